@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases through it. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=workload`` and so on).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - The throughput budget counted no SRAM cycles for write-backs and read-modify-writes. After block 7 at BER 1e-3 one bank owed about 750 accesses in a 256-cycle phase, and four streams needed about 6,080 of 5,202 cycles.
+     - high
+     - Slots alternate banks, so reads and own write-backs use the read bank and crossing updates the other. Two streams' phases run interleaved, so drains overlap.
+     - ``test=workload`` (goals on stream rate, passes and missed retires); ``test=stress`` at 4.5e-3
+   * - 2
+     - A fixed 16-cycle hazard window fails in ordinary traffic: the last phase-A word's updates land after phase B has read the word, and its write-back erases them.
+     - high
+     - A phase starts only when the stream's queued updates and in-flight decodes are zero. Issue also checks each word against the queued updates.
+     - case ``hazard`` in ``test=cases``; Murphi pipeline model
+   * - 3
+     - A registered ``flip_ready`` loses or duplicates flips.
+     - high
+     - The raw ``flip_ready`` drives only the load enables of the port register and one skid register. The FIFO side uses registered state.
+     - ``test=stress`` (random ready every cycle, flips compared as sets); flip port budget in sign-off timing
+   * - 4
+     - An ``in_ready`` that depends on the offered beat leaves 66 ps pin to pin.
+     - high
+     - ``in_ready`` comes from a flop, and a first beat waits in a holding register.
+     - ingress port budget in sign-off timing; ``test=ingress``
+   * - 5
+     - Stopping issue when the flip FIFO or update queue is full overflows it, since about twelve words are in flight.
+     - high
+     - One enable holds every stage from issue to the result. The update queues are protected by issue credits.
+     - ``test=stress`` with long ``flip_ready`` stalls; Murphi pipeline model
+   * - 6
+     - A retire record could leave before the retiring block's flips.
+     - high
+     - A record waits until every flip written before its boundary has been taken.
+     - every bench run checks that no flip of a block follows its record
+   * - 7
+     - Enable, start-up and disable read never-written slots, decode into a block never received, retire blocks that never arrived, and never retire the last four blocks after a disable.
+     - high
+     - Arrival bits per block, cleared at enable; decodes into a block never received are discarded; only arrived blocks retire; the timer makes boundaries until no arrived block is left; beats for an inactive stream are counted.
+     - ``test=config``; gate simulation from random starts
+   * - 8
+     - ``DECODERS`` of 5 or 6 gets no data from a four-lane word.
+     - medium
+     - Above 4, issue would read a word of each running stream into a lane buffer. The count stays at 4 (see the run records), and the lane buffer is not built.
+     - first synthesis cell count
+   * - 9
+     - The locked size limit allows up to 150,000 cells against a planned 50,000.
+     - medium
+     - None: the figure is a ceiling. The size is held by the decoder count and the project's own cell count per unit.
+     - cell count table in the run records
+   * - 10
+     - Word 127's lanes 2 and 3 would decode if the generator sent nonzero data there.
+     - low
+     - Ingress writes zeros there, and issue masks them.
+     - case ``decoder`` in ``test=cases`` (nonzero lanes 2 and 3 on word 127)
+   * - 11
+     - After a core reset alone the block numbers restart while the window buffer keeps its own, and the generator resumes mid-block.
+     - medium
+     - ``in_block`` carries the generator's block number, and beats are discarded until a stream's next word 0.
+     - ``test=resets`` (core reset in mid-traffic)
+   * - 12
+     - A core reset during a register transfer can change read data while the register side samples it.
+     - medium
+     - The read-data register is not reset and changes only on a new access, and the reset lengths cover the crossing.
+     - ``test=resets`` (reset in each cycle of a transfer, at minimum length)
+   * - 13
+     - Scan chains that mix ``clk`` and ``reg_clk`` flops are untimed for hold in shift mode.
+     - low
+     - Each chain holds flops of one clock only.
+     - scan shift simulation; sign-off timing in shift mode
+   * - 14
+     - Admission checked only before and after a change can be broken between stream boundaries.
+     - low
+     - The host checks every intermediate state, one stream's change at a time.
+     - ``test=config``
+   * - 15
+     - The stream-rate figure did not require the four streams to run together.
+     - low
+     - The figure is the lowest of four concurrent streams.
+     - ``test=workload``
+   * - 16
+     - Hold buffers on the macro inputs and the clock tree are outside the cell estimates.
+     - low
+     - The first synthesis and placement set the outline.
+     - floorplan check on each layout
+   * - 17
+     - A waiting first beat blocks the shared ingress port and delays other streams' boundaries.
+     - low
+     - No phase is granted that would still run at its stream's expected boundary, so the wait is at most one phase and its drain.
+     - ``test=workload``
+   * - 18
+     - After a boundary the first phase A re-decodes the new oldest set, which cannot change.
+     - low
+     - None: the result is the same, and the model decodes it too.
+     - none needed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 19
+     - A block that arrives one cycle late after a timer boundary at exactly one period makes two boundaries, so phase B decodes adjacent sets together.
+     - high
+     - The timer waits a quarter period beyond PERIOD, and the block number decides the number of boundaries, so a late block makes one.
+     - ``test=config`` (blocks one cycle and PERIOD/8 late)
+   * - 20
+     - Nearly all crossing updates of a block come in one phase A, and a shared full update queue would hold both running streams for hundreds of cycles.
+     - high
+     - Each stream has its own update queue and issue credit, so a full queue stops only that stream's issue.
+     - ``test=workload`` and ``test=stress`` (passes made)
+   * - 21
+     - The last block before a disable or a stop is never retired, because a block outlives its own set by one period.
+     - high
+     - Arrival bits cover five blocks, ages -1 to 3, and the timer makes boundaries until none is set.
+     - ``test=config`` (disable, and a stream that stops)
+   * - 22
+     - Enabling a stream again while it drains loses the blocks still in its window.
+     - high
+     - An enable stays pending until the stream holds no arrived block, and then takes effect at its next word 0.
+     - ``test=config`` (re-enable while draining)

@@ -1,0 +1,225 @@
+Tympanum-FECD specification
+===========================
+
+Tympanum-FECD (top module ``fecd``) is the multi-stream staircase FEC decoder of a flexible-rate muxponder. One instance serves one 200G line port and decodes up to four client streams through one shared array of four component decoders. It sits between the line-side syndrome generator, which sends the syndromes of every received codeword, and the window buffer, which holds the received bits and applies the bit flips that the block sends back. The block is closed as one flat ASAP7 block at 1.0625 GHz with eight 256x128 single-port SRAM macros.
+
+The ports and registers are specified in the interface specification. This document gives the code, the window and its passes, the micro-architecture that the results depend on, the clocking and resets, the floorplan and the budgets.
+
+Code
+----
+
+The code is a staircase code with 6.25% overhead. A block is 510 x 510 bits. Codeword r of block k (r = 0 to 509) is column r of block k-1 followed by row r of block k, 1,020 bits in all:
+
+* positions 0 to 509 (the column half) hold column r of block k-1, so position j is the bit in row j, column r of block k-1;
+* positions 510 to 1,019 (the row half) hold row r of block k, so position 510 + c is the bit in row r, column c of block k.
+
+The 510 codewords of block k form set k. Every bit of block k lies in row r of set k and in column c, which is codeword c of set k+1.
+
+The component code is the triple-error-correcting binary BCH code over GF(2^10) with primitive polynomial x^10 + x^3 + 1 and generator m1(x) m3(x) m5(x) (30 parity bits), shortened from 1,023 to 1,020 bits. A field element is held in polynomial basis, bit i being the coefficient of alpha^i. Position i (0 to 1,019) has the error locator alpha^i, and exponents 1,020 to 1,022 are the shortened positions, which always hold zero.
+
+The syndrome of a codeword is S1, S3 and S5, the sums of X, X^3 and X^5 over the locators X of its bits in error. It is held in a 32-bit lane:
+
+=====  ==============
+bits   field
+=====  ==============
+9:0    S1
+19:10  S3
+29:20  S5
+31:30  zero
+=====  ==============
+
+Worked codeword
+~~~~~~~~~~~~~~~
+
+A codeword with errors at positions 7, 512 and 1,000 has the syndromes given in the model's case ``worked`` (tests/cases/worked). The values are quoted in the verification section below.
+
+Decoding result
+~~~~~~~~~~~~~~~
+
+The component decoder is a bounded-distance decoder. For a zero syndrome it finds nothing. Otherwise, if an error pattern of weight 1 to 3 that lies entirely in positions 0 to 1,019 has exactly the given syndrome, it returns the positions of that pattern, which is unique because the code's minimum distance is 7. In every other case it reports a failure, and a failure changes nothing. The result is therefore fixed by the syndrome alone and does not depend on the algorithm.
+
+The hardware computes the error locator by Peterson's direct solution for t = 3 and finds its roots by tables and linear maps:
+
+* D = S1^3 + S3 and N = S1^2 S3 + S5.
+* If D = 0, there is one error at X = S1 when S1 is nonzero and N = 0. Any other syndrome with D = 0 is a failure.
+* If D is nonzero, sigma2 = N / D and p = S1^2 + sigma2. The substitution x = y + S1 turns the locator x^3 + S1 x^2 + sigma2 x + sigma3 into y^3 + p y + D.
+* With p nonzero and s = sqrt(p), the roots are y = s z, where z^3 + z + k = 0 and k = D / (p s). A table over k gives the three roots or none. With p = 0 the roots are the three cube roots of D, which exist only when D is a cube.
+* The locators are x = y + S1. One of them may be zero, which leaves two errors. Every other locator must have a logarithm of at most 1,019, or the decode is a failure.
+
+Window and memory map
+---------------------
+
+Each stream keeps a window of four codeword sets, ages 0 (oldest) to 3 (newest). The window of a stream is described by the block number of its newest position (``newest``, modulo 8) and five arrival bits, one for each block from age -1 (block newest-4) to age 3 (block newest). A bit is set when all 128 beats of that block have been written and cleared when the block retires. The set of age a is present when the arrival bit of age a is set. The block of age -1 has no set left in the window, but its columns are still in the set of age 0.
+
+The set of block k lives in slot k mod 4 of its stream. Slot j of stream s lies in bank 2s + (j mod 2), at addresses (j >> 1) x 128 to (j >> 1) x 128 + 127, so sets of adjacent blocks are always in different banks. Word w of a slot holds the syndromes of rows 4w to 4w + 3 in lanes 0 to 3 (bits 32l + 31 to 32l). Word 127 holds rows 508 and 509, and its lanes 2 and 3 are written as zeros and never decoded.
+
+The SRAM has no write mask, so every write is a whole word.
+
+Passes and phases
+-----------------
+
+A pass over a window has two phases. Phase A decodes the present sets of ages 0 and 2, phase B those of ages 1 and 3. Both sets of a phase lie in one bank, the read bank of the phase, and every crossing codeword of the phase lies in the other bank, the crossing bank. A phase reads its sets one word (four codewords) at a time, in age order and word order, and decoder d takes lane d. A phase with no present set issues nothing and counts as made at once. After each boundary the phases alternate A, B, A, B, and a stream makes at most 2 x PASSES phases in a window.
+
+These rules define the result:
+
+1. Within a phase every decode reads the syndromes as they stood at the start of the phase. No correction of a phase changes a syndrome that another decode of the same phase reads, because the crossing codewords lie in the sets of the other phase. The order of decodes within a phase is therefore free.
+2. A stream starts a phase only when none of its updates is queued and none of its decodes is in the pipeline. Issue also compares each word with the stream's queued updates and holds on a match. Within a phase no match can occur, and the testbench reports one as an error.
+3. A decode of the set of age a is discarded whole if one of its positions lies in the row half while the set of age a+1 is not present (a = 3, or that block never arrived), or in the column half while the block of age a-1 never arrived. A column-half correction in the set of age 0 flips a bit of the block of age -1, which retires at the next boundary, and has no crossing update, because that bit's other codeword has left the window.
+4. A correction that is not discarded sends one flip for each position, writes its own syndrome lane to zero and adds the crossing delta to the crossing codeword:
+
+   ==========  ============================  ==================================  ===========================================
+   half        flip (block, row, column)     crossing codeword                   delta
+   ==========  ============================  ==================================  ===========================================
+   row         (k, r, c) for position 510+c  codeword c of the set of age a+1    alpha^r, alpha^3r, alpha^5r
+   column      (k-1, j, r) for position j    codeword j of the set of age a-1    alpha^e, alpha^3e, alpha^5e with e = 510+r
+   ==========  ============================  ==================================  ===========================================
+
+   Here k is the block of the decoded set (age a) and r its row. The delta depends only on the row and the half, so it is computed from the row and not from the found position. Updates to one word are merged by XOR, which is free of order.
+5. The result of a window depends only on its syndromes at the boundary and on the number of phases made before the next boundary. The window record reports that number, so that a testbench can follow the model even in a window that is short of phases.
+
+Pipeline
+--------
+
+The array issues one word in each cycle in which the pipeline advances. Two issue slots alternate: slot 0 issues in even pipeline cycles and slot 1 in odd ones, each for the phase of one stream. A stream's read bank is therefore read in every other cycle, and the write-backs of its corrected words land in the cycles between. This holds with one stream running too.
+
+The pipeline stages from issue to the outputs are:
+
+==========  =====================================================================
+stage       work
+==========  =====================================================================
+issue       read address, credit and hazard checks, registered into the macro
+read        SRAM access (240 ps clock to output at SS, with the 10% derate)
+lanes       bank mux to four lane registers, word 127 masked
+decode      seven stages of the component decoder
+result      discard rule, flips into the flip FIFO, updates into the update queue
+write-back  corrected lanes zeroed, word written into the read bank
+==========  =====================================================================
+
+Every stage from issue to the result has one enable. When the flip FIFO cannot take a result, the whole pipeline holds in the same cycle, including issue, and nothing in flight is lost. SRAM data that arrives in the first cycle of a hold is captured. The decoders' registers sit behind one clock gate that opens when the pipeline advances or the core is in reset.
+
+Update path
+-----------
+
+Each stream has its own update queue of eight entries. An entry holds one decoded word: its word index, the age of its set and up to three positions for each lane. Only words with a crossing update enter the queue. A stream issues a word only while its queued entries and its words in flight together stay below the queue depth, so a full queue stops only that stream's issue and never holds the pipeline.
+
+A read-modify-write engine for each stream takes one correction at a time from the head of its queue. It reads the crossing word from the crossing bank, adds the delta to its lane and writes the word back, two bank cycles in all. Corrections that follow each other to the same word are merged into one read-modify-write. The crossing bank is free at every cycle for this, because the stream's phase reads only its read bank, and the ingress writes only to a stream that runs no phase.
+
+Flip link
+---------
+
+The flip FIFO holds word entries (the flips of one issued word, with their stream, block and row context) and is 16 entries deep. Its output side forms beats of up to four flips. The port register and one skid register hold the beats on the pins. The raw ``flip_ready`` drives only their load enables (941 - 612 - 28 = 301 ps of the period), while the FIFO side decides on registered state, so that a beat is never lost or presented twice.
+
+Flips of one phase and stream can leave in any order. All flips of one phase of a stream leave before any flip of that stream's next phase, because the next phase starts only after the previous one has drained and the FIFO keeps its order.
+
+Window record
+-------------
+
+A stream makes a boundary when a block starts, or on its timer. At each boundary of a stream whose window held an arrived block, one window record is queued. It leaves on the ``retire_*`` outputs only after every flip that was written into the flip FIFO before the boundary has been accepted on the flip link, so no flip of a block follows its record. The fields are given in the interface specification.
+
+Boundaries
+----------
+
+The first beat (word 0) of a block of an enabled stream makes a boundary, and so does the stream's timer. The first beat waits in the ingress holding register, with ``in_ready`` low, until the stream's current phase has finished issuing and drained. At the boundary the block of age -1 retires if it arrived, every arrival bit moves one age older, the new age 3 stays empty until the new block's last beat, the stream's configuration (enable, PASSES and PERIOD) takes effect, the phase count restarts and the timer restarts. A block of age -1 therefore retires exactly five block periods after it arrived.
+
+The block number of a first beat decides how many boundaries it makes, with d = (in_block - newest) mod 8:
+
+=======================  ===================================================================
+case                     action
+=======================  ===================================================================
+window empty             the window restarts with newest = in_block, and nothing retires
+d = 1                    one boundary
+d = 0, age 3 empty       a late block that the timer already passed: it fills age 3, and no boundary is made
+d = 0, age 3 present     a duplicate block: discarded and counted as an ingress error
+d = 2 to 7               d boundaries, the first d - 1 of them empty
+=======================  ===================================================================
+
+A block is present only after its beat 127 has been written. A beat whose word index is not the next one expected, or a first beat that arrives before the previous block was complete, aborts the block in progress, so that its set stays absent, and counts as an ingress error. A stream is not eligible for phases while a block arrives.
+
+The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat for a running phase. It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+Beats for a stream that is not active are accepted, discarded and counted. An enable takes effect at the stream's next first beat, but only once the stream holds no arrived block, so that a stream that is still draining keeps the enable pending and every block that arrived is retired. The window then restarts, and because the blocks before it never arrived, rule 3 discards corrections in the column half of its first set. A disable takes effect at the stream's next boundary. The first beat that makes it is discarded, and the present sets keep decoding between the draining boundaries. After a core reset every stream is disabled, and beats are discarded until a first beat of an enabled stream.
+
+Stream scheduler
+----------------
+
+The scheduler grants phases to the two issue slots. A slot holds a stream's phase until the phase has issued its last word, and is then free for any stream, while the first stream's updates drain on its own banks.
+
+A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, does not hold the other slot, and its timer plus PHASE_CYCLES (640) is at most PERIOD. No phase is therefore granted that would still run at the stream's expected boundary. PHASE_CYCLES is the 512 cycles of a full phase plus 128 cycles for the pipeline and the update drain.
+
+An eligible stream is urgent when its timer plus its remaining phases times PHASE_CYCLES plus a margin of 640 cycles reaches PERIOD. The most urgent stream, the one with the least slack PERIOD - timer - remaining x 640, is served first, and ties go to the lower stream number. Otherwise the scheduler rotates over the eligible streams from a pointer that moves past a stream only when the rotation grants it a phase. This order follows the frame scheduling of The Scheduling Question (USB module 27), sections 2 and 11 to 14: urgent work first, round robin for the rest, a pointer that moves only on service, configuration only at a boundary, and admission as a precondition.
+
+Admission
+~~~~~~~~~
+
+The host enables a set of streams only if it meets the admission rule:
+
+* the sum over the enabled streams of 2 x PASSES x 640 / PERIOD is at most 2, because two slots are shared;
+* each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 cycles, which leaves one phase for the ingress and the drain.
+
+Four streams at 50 Gb/s with PASSES = 2 need 4 x 4 x 640 = 10,240 slot cycles of the 2 x 5,202 = 10,404 available, so they are admissible with 1.6% to spare. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
+
+Throughput budget
+-----------------
+
+At 50 Gb/s of payload (244,800 payload bits a block) a block period is 4.896 us, exactly 5,202 cycles of the 1.0625 GHz clock. A phase reads 256 words in every other cycle, 512 cycles, so four streams at two passes need 4 x 4 x 512 / 2 = 4,096 cycles of the 5,202, or 79% of the array.
+
+A block at input bit error rate p carries 260,100 p errors, 780 at 3e-3 and 1,170 at 4.5e-3. Nearly all of them are corrected in the first phase A after the next block arrives, when the set of age 2 is decoded with its crossing set present. The crossing bank then takes one read-modify-write every two cycles, 256 in a 512-cycle phase, so that phase can slow to the rate of its update engine while the other slot runs another stream. The sustained workload measures the effect at 3e-3 with four concurrent 50 Gb/s streams, and a second run at 4.5e-3 records the passes made.
+
+Clocks and resets
+-----------------
+
+=========  ======  ========  ==========================================
+clock      period  source    logic
+=========  ======  ========  ==========================================
+clk        941 ps  port      everything but the register port
+reg_clk    4 ns    port      register port and its side of the crossing
+=========  ======  ========  ==========================================
+
+The clocks are asynchronous. In shift mode both run at 10 ns and ``scan_en`` is high.
+
+Each reset is active low and synchronized in its own domain by a two-flop synchronizer, and then used synchronously, because ASAP7's scan flops have no asynchronous reset. A reset of one domain alone leaves the other working. The minimum lengths are:
+
+===========  =====================================  ======================================================================
+reset        minimum low time                        what it must cover
+===========  =====================================  ======================================================================
+rst_n        16 cycles of clk and 4 of reg_clk      synchronizer, pipeline clear, and the crossing's acknowledge seen low
+reg_rst_n    4 cycles of reg_clk and 16 of clk      synchronizer and the request seen low by the core side
+===========  =====================================  ======================================================================
+
+The register crossing is a four-phase handshake. The register side holds address, write flag and data in registers that are not reset, and raises its request only when the synchronized acknowledge is low. The core side performs the access on the synchronized rising request, loads a read-data register that is not reset, and raises its acknowledge. Because the held values never change while a request is open, and the read data never change while an acknowledge is high, a reset of either side cannot start a phantom access or change read data while they are sampled.
+
+Scan
+----
+
+Every flop is a scan flop in the layout. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the ``reg_clk`` flops, so every chain has one clock. ``scan_en`` opens every clock gate through its test enable. The RTL declares the scan ports and ties ``scan_out`` low, and the chains are stitched by location after a first global placement.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle at 54% utilization, counted as cells, taps and macros over the core on the final layout. The eight macros (16.72 x 84 um each) stand in one row along the north edge, unrotated, banks 0 to 7 from west to east. Their pins are all on one edge, so the even bank of each stream is mirrored to face east and the odd bank faces west, across a pin channel of about 13 um where the stream's write muxes, read mux stage and hold buffers sit. The band below the row holds the decoders in its middle, the update path and issue logic near the macros' feet, the ingress at the west end, the flip FIFO and the flip port registers at the east end, and the register block and retire logic at the south edge by their pins. Signals route on M1 to M7, and the power grid ends in M8 and M9 straps, which are the block's supply pins.
+
+The outline figures from the first synthesis and placement are kept in the run records.
+
+Timing
+------
+
+The slow corner is SS, 0.63 V, 100 C with 5% OCV on cells and nets, and hold is also checked at FF. The fakeram macros have a typical view only and carry a 10% derate, which makes their 218 ps clock to output 240 ps. Setup uncertainty is 28 ps and hold uncertainty 8 ps.
+
+==============  ===========  ===========================  =========================================
+interface       budget       outside the block            left inside
+==============  ===========  ===========================  =========================================
+ingress         45% of clk   423 ps in, 423 ps out        in_ready from a flop: 941 - 2 x 423 - 28 = 66 ps would remain for a combinational path
+flip link       65% of clk   612 ps in and out            301 ps from flip_ready to two load enables
+retire status   40% of clk   376 ps out                   537 ps from the clock for the output flops
+register port   50% of 4 ns  2 ns in and out              2 ns
+==============  ===========  ===========================  =========================================
+
+The paths that set the floorplan are the SRAM read through the bank mux to the lane registers, the issue hazard check into the macros' address pins, the update writes to any bank, and the flip link, which has only its port register, so the flip FIFO's output register sits at the east pins.
+
+Verification
+------------
+
+The reference model (model/fecd_model.py) follows this specification bit for bit. Given the ingress beats and the phases made in each window, it gives the flips of every phase as a set, the window records and the counters. It writes the directed cases under tests/cases. The update protocol is model-checked with two Murphi models (model/murphi), one of its messages and one of its pipeline, which ``make model`` runs. The top-level testbench (tb/) checks the design against its own model of this specification, and the sign-off configuration runs it on the RTL and on the netlists.
