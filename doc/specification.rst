@@ -31,7 +31,7 @@ bits   field
 Worked codeword
 ~~~~~~~~~~~~~~~
 
-A codeword with errors at positions 7, 512 and 1,000 has the syndromes given in the model's case ``worked`` (tests/cases/worked). The values are quoted in the verification section below.
+Codeword 17 of block 0 with errors at positions 530, 777 and 1,001 (row 17, columns 20, 267 and 491 of block 0) has S1 = 0x1FB, S3 = 0x320 and S5 = 0x10F, so lane 1 of word 4 reads 0x10FC81FB. Its locator has sigma1 = 0x1FB, sigma2 = 0x284 and sigma3 = 0x310. The directed case ``worked`` carries it.
 
 Decoding result
 ~~~~~~~~~~~~~~~
@@ -58,7 +58,7 @@ The SRAM has no write mask, so every write is a whole word.
 Passes and phases
 -----------------
 
-A pass over a window has two phases. Phase A decodes the present sets of ages 0 and 2, phase B those of ages 1 and 3. Both sets of a phase lie in one bank, the read bank of the phase, and every crossing codeword of the phase lies in the other bank, the crossing bank. A phase reads its sets one word (four codewords) at a time, in age order and word order, and decoder d takes lane d. A phase with no present set issues nothing and counts as made at once. After each boundary the phases alternate A, B, A, B, and a stream makes at most 2 x PASSES phases in a window.
+A pass over a window has two phases. Phase A decodes the present sets of ages 0 and 2, phase B those of ages 1 and 3, the older set first. Both sets of a phase lie in one bank, the read bank of the phase, and every crossing codeword of the phase lies in the other bank, the crossing bank. A phase reads its sets one word (four codewords) at a time, in age order and word order, and decoder d takes lane d. A phase with no present set issues nothing and counts as made at once, but a stream whose window holds no present set makes no phase at all. After each boundary the phases alternate A, B, A, B, and a stream makes at most 2 x PASSES phases in a window.
 
 These rules define the result:
 
@@ -114,7 +114,20 @@ Flips of one phase and stream can leave in any order. All flips of one phase of 
 Window record
 -------------
 
-A stream makes a boundary when a block starts, or on its timer. At each boundary of a stream whose window held an arrived block, one window record is queued. It leaves on the ``retire_*`` outputs only after every flip that was written into the flip FIFO before the boundary has been accepted on the flip link, so no flip of a block follows its record. The fields are given in the interface specification.
+A stream makes a boundary when a block starts, or on its timer. At each boundary of a stream whose window held an arrived block, one window record is queued. It leaves on the ``retire_*`` outputs only after every flip that was written into the flip FIFO before the boundary has been accepted on the flip link, so no flip of a block follows its record.
+
+==================  ==========================================================================================
+field               value
+==================  ==========================================================================================
+retire_block        newest - 4 modulo 8 of the window that ended, also when no block retires
+retire_none         the block of age -1 had not arrived, or the boundary did not move the window
+retire_phases       phases made in the window that ended
+retire_missed       that window held a present set at its end and made fewer than 2 x PASSES phases
+retire_corrections  flips sent for that window, the age 0 column-half flips included, saturating at 65,535
+retire_uncorrected  decoder failures (not discards) in the set of age 0 during the window's last phase A
+==================  ==========================================================================================
+
+The counters follow the records and the ingress. RETIRED counts records with a retiring block. MISSED counts records with ``retire_missed``. ERRORS counts events: one for each aborted block, duplicate block or stray beat. DISCARDS counts every beat of a stream that is not active, including the beats of a stream whose enable is pending before the first beat that activates it, which is not counted.
 
 Boundaries
 ----------
@@ -128,12 +141,14 @@ case                     action
 =======================  ===================================================================
 window empty             the window restarts with newest = in_block, and nothing retires
 d = 1                    one boundary
-d = 0, age 3 empty       a late block that the timer already passed: it fills age 3, and no boundary is made
+d = 0, age 3 empty       a late block that the timer already passed: it fills age 3 with a boundary that does not move the window
 d = 0, age 3 present     a duplicate block: discarded and counted as an ingress error
 d = 2 to 7               d boundaries, the first d - 1 of them empty
 =======================  ===================================================================
 
-A block is present only after its beat 127 has been written. A beat whose word index is not the next one expected, or a first beat that arrives before the previous block was complete, aborts the block in progress, so that its set stays absent, and counts as an ingress error. A stream is not eligible for phases while a block arrives.
+A boundary that does not move the window retires nothing, but it makes a window record (with ``retire_none`` set) and restarts the phase count, so that rule 5 still holds. The windows between the d boundaries of a skipped block number make no phase, and count as missed if they held a present set. A first beat that meets a disable pending for its stream makes exactly one boundary, whatever d is, and its block is discarded.
+
+A block is present only after its beat 127 has been written. A beat whose word index is not the next one expected, or a first beat that arrives before the previous block was complete, aborts the block in progress, so that its set stays absent, and counts as one ingress error. The beat that aborts is discarded too, and further beats of the stream are discarded without counting until its next first beat. A beat with a nonzero word index while no block is in progress is one more error. A stream is not eligible for phases while a block arrives, and its timer does not make a boundary then.
 
 The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat for a running phase. It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
 
@@ -167,6 +182,21 @@ Throughput budget
 At 50 Gb/s of payload (244,800 payload bits a block) a block period is 4.896 us, exactly 5,202 cycles of the 1.0625 GHz clock. A phase reads 256 words in every other cycle, 512 cycles, so four streams at two passes need 4 x 4 x 512 / 2 = 4,096 cycles of the 5,202, or 79% of the array.
 
 A block at input bit error rate p carries 260,100 p errors, 780 at 3e-3 and 1,170 at 4.5e-3. Nearly all of them are corrected in the first phase A after the next block arrives, when the set of age 2 is decoded with its crossing set present. The crossing bank then takes one read-modify-write every two cycles, 256 in a 512-cycle phase, so that phase can slow to the rate of its update engine while the other slot runs another stream. The sustained workload measures the effect at 3e-3 with four concurrent 50 Gb/s streams, and a second run at 4.5e-3 records the passes made.
+
+The reference model gives these figures for one stream with every window making four phases (16 blocks, averaged over full windows, from ``python3 model/fecd_model.py --figures``):
+
+===============================================  ==========  ==========
+figure                                           BER 3e-3    BER 4.5e-3
+===============================================  ==========  ==========
+errors per block                                 778.5       1,171.7
+flips per window                                 868.0       1,550.2
+flips in the first and second pass               750 / 118   909 / 642
+codewords over three errors at their first full  10%         60%
+decode (age 2)
+errors left in a retired block                   0           816.4
+===============================================  ==========  ==========
+
+At 3e-3 there are more flips than errors, because some miscorrections are flipped back later. At 4.5e-3 a window of four sets does not converge with two or more passes, so that run is a stress case for the pipeline and records the passes made, not the residual errors.
 
 Clocks and resets
 -----------------
