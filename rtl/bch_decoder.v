@@ -1,0 +1,386 @@
+module bch_decoder (
+  input  wire        clk,
+  input  wire        enable,
+  input  wire [29:0] syndrome,
+  output wire [1:0]  error_count,
+  output wire        failure,
+  output wire [29:0] positions
+);
+
+  // elaboration-time field arithmetic
+  function [9:0] times_alpha(input [9:0] value);
+    begin
+      times_alpha = {value[8:0], 1'b0} ^ (value[9] ? 10'h009 : 10'h000);
+    end
+  endfunction
+
+  function [9:0] field_product(input [9:0] left, input [9:0] right);
+    integer bit_index;
+    reg [9:0] shifted;
+    begin
+      field_product = 10'd0;
+      shifted = left;
+      for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
+        if (right[bit_index])
+          field_product = field_product ^ shifted;
+        shifted = times_alpha(shifted);
+      end
+    end
+  endfunction
+
+  function [9:0] alpha_power(input integer exponent);
+    integer step;
+    begin
+      alpha_power = 10'd1;
+      for (step = 0; step < exponent; step = step + 1)
+        alpha_power = times_alpha(alpha_power);
+    end
+  endfunction
+
+  // table[alpha^i] = alpha^(exponent * i), table[0] = 0
+  function [10239:0] build_power_table(input integer exponent);
+    integer i;
+    reg [9:0] element;
+    reg [9:0] image;
+    reg [9:0] image_step;
+    begin
+      build_power_table = 0;
+      element = 10'd1;
+      image = 10'd1;
+      image_step = alpha_power(exponent);
+      for (i = 0; i < 1023; i = i + 1) begin
+        build_power_table[element * 10 +: 10] = image;
+        element = times_alpha(element);
+        image = field_product(image, image_step);
+      end
+    end
+  endfunction
+
+  // entry {cube, root}
+  function [11263:0] build_cube_root_table(input integer unused);
+    integer i;
+    reg [9:0] root;
+    reg [9:0] cube;
+    reg [9:0] cube_step;
+    begin
+      build_cube_root_table = 0;
+      root = 10'd1;
+      cube = 10'd1;
+      cube_step = alpha_power(3);
+      for (i = 0; i < 1023; i = i + 1) begin
+        build_cube_root_table[cube * 11 +: 11] = {1'b1, root};
+        root = times_alpha(root);
+        cube = field_product(cube, cube_step);
+      end
+    end
+  endfunction
+
+  // entry {three roots, second root, first root} of z^3 + z + k
+  function [21503:0] build_cubic_table(input integer unused);
+    integer z;
+    reg [9:0] root;
+    reg [9:0] key;
+    reg [1:0] found;
+    reg [2047:0] counts;
+    begin
+      build_cubic_table = 0;
+      counts = 0;
+      for (z = 0; z < 1024; z = z + 1) begin
+        root = z[9:0];
+        key = field_product(field_product(root, root), root) ^ root;
+        found = counts[key * 2 +: 2];
+        if (found == 2'd0)
+          build_cubic_table[key * 21 +: 10] = root;
+        else if (found == 2'd1)
+          build_cubic_table[key * 21 + 10 +: 10] = root;
+        else
+          build_cubic_table[key * 21 + 20] = 1'b1;
+        counts[key * 2 +: 2] = found + 2'd1;
+      end
+    end
+  endfunction
+
+  // entry {shortened position, log}, zero maps to 0
+  function [11263:0] build_log_table(input integer unused);
+    integer i;
+    reg [9:0] element;
+    reg [9:0] exponent;
+    begin
+      build_log_table = 0;
+      element = 10'd1;
+      for (i = 0; i < 1023; i = i + 1) begin
+        exponent = i[9:0];
+        build_log_table[element * 11 +: 11] = {i >= 1020, exponent};
+        element = times_alpha(element);
+      end
+    end
+  endfunction
+
+  // the tables give k = d^(5/2) e^(-3/2) and s = e^(1/2) d^(-1/2), where
+  // e = s1^5 + s5 = p d, so each takes one product after the table stage
+  localparam [10239:0] KEY_FROM_D_TABLE = build_power_table(514);
+  localparam [10239:0] KEY_FROM_E_TABLE = build_power_table(510);
+  localparam [10239:0] SCALE_FROM_D_TABLE = build_power_table(511);
+  localparam [11263:0] CUBE_ROOT_TABLE = build_cube_root_table(0);
+  localparam [21503:0] CUBIC_TABLE = build_cubic_table(0);
+  localparam [11263:0] LOG_TABLE = build_log_table(0);
+  localparam [9:0] CUBE_ROOT_OF_ONE = alpha_power(341);
+
+  // linear maps
+  function [9:0] square(input [9:0] a);
+    begin
+      square[0] = a[0] ^ a[5];
+      square[1] = a[9];
+      square[2] = a[1] ^ a[6];
+      square[3] = a[5];
+      square[4] = a[2] ^ a[7] ^ a[9];
+      square[5] = a[6];
+      square[6] = a[3] ^ a[8];
+      square[7] = a[7];
+      square[8] = a[4] ^ a[9];
+      square[9] = a[8];
+    end
+  endfunction
+
+  function [9:0] square_root(input [9:0] a);
+    begin
+      square_root[0] = a[0] ^ a[3];
+      square_root[1] = a[2] ^ a[5];
+      square_root[2] = a[1] ^ a[4] ^ a[7];
+      square_root[3] = a[6] ^ a[9];
+      square_root[4] = a[1] ^ a[8];
+      square_root[5] = a[3];
+      square_root[6] = a[5];
+      square_root[7] = a[7];
+      square_root[8] = a[9];
+      square_root[9] = a[1];
+    end
+  endfunction
+
+  // stage 1: d = s1^3 + s3, e = s1^5 + s5
+  wire [9:0] s1 = syndrome[9:0];
+  wire [9:0] s3 = syndrome[19:10];
+  wire [9:0] s5 = syndrome[29:20];
+  wire [9:0] s1_square = square(s1);
+  wire [9:0] s1_fourth = square(s1_square);
+  wire [9:0] s1_cube;
+  wire [9:0] s1_fifth;
+
+  gf_multiplier cube_product (
+    .a       (s1),
+    .b       (s1_square),
+    .product (s1_cube)
+  );
+
+  gf_multiplier fifth_product (
+    .a       (s1),
+    .b       (s1_fourth),
+    .product (s1_fifth)
+  );
+
+  reg [9:0] stage1_s1;
+  reg [9:0] stage1_d;
+  reg [9:0] stage1_e;
+
+  always @(posedge clk) begin
+    if (enable) begin
+      stage1_s1 <= s1;
+      stage1_d <= s1_cube ^ s3;
+      stage1_e <= s1_fifth ^ s5;
+    end
+  end
+
+  // stage 2: tables on d and e
+  wire [10:0] cube_root_entry = CUBE_ROOT_TABLE[stage1_d * 11 +: 11];
+
+  reg [9:0] stage2_s1;
+  reg       stage2_d_zero;
+  reg       stage2_e_zero;
+  reg [9:0] stage2_key_d;
+  reg [9:0] stage2_key_e;
+  reg [9:0] stage2_scale_d;
+  reg [9:0] stage2_scale_e;
+  reg [9:0] stage2_cube_root;
+  reg       stage2_cube;
+
+  always @(posedge clk) begin
+    if (enable) begin
+      stage2_s1 <= stage1_s1;
+      stage2_d_zero <= stage1_d == 10'd0;
+      stage2_e_zero <= stage1_e == 10'd0;
+      stage2_key_d <= KEY_FROM_D_TABLE[stage1_d * 10 +: 10];
+      stage2_key_e <= KEY_FROM_E_TABLE[stage1_e * 10 +: 10];
+      stage2_scale_d <= SCALE_FROM_D_TABLE[stage1_d * 10 +: 10];
+      stage2_scale_e <= square_root(stage1_e);
+      stage2_cube_root <= cube_root_entry[9:0];
+      stage2_cube <= cube_root_entry[10];
+    end
+  end
+
+  // stage 3: k and s
+  wire [9:0] key;
+  wire [9:0] scale;
+
+  gf_multiplier key_product (
+    .a       (stage2_key_d),
+    .b       (stage2_key_e),
+    .product (key)
+  );
+
+  gf_multiplier scale_product (
+    .a       (stage2_scale_d),
+    .b       (stage2_scale_e),
+    .product (scale)
+  );
+
+  reg [9:0] stage3_s1;
+  reg       stage3_d_zero;
+  reg       stage3_e_zero;
+  reg       stage3_cube;
+  reg [9:0] stage3_key;
+  reg [9:0] stage3_scale;
+
+  // with e = 0 the roots are the cube roots of d, scaled from 1, w, w^2
+  always @(posedge clk) begin
+    if (enable) begin
+      stage3_s1 <= stage2_s1;
+      stage3_d_zero <= stage2_d_zero;
+      stage3_e_zero <= stage2_e_zero;
+      stage3_cube <= stage2_cube;
+      stage3_key <= key;
+      stage3_scale <= stage2_e_zero ? stage2_cube_root : scale;
+    end
+  end
+
+  // stage 4: roots of z^3 + z + k
+  wire [20:0] cubic_entry = CUBIC_TABLE[stage3_key * 21 +: 21];
+
+  reg [9:0] stage4_s1;
+  reg       stage4_single;
+  reg       stage4_valid;
+  reg [9:0] stage4_scale;
+  reg [9:0] stage4_root1;
+  reg [9:0] stage4_root2;
+
+  always @(posedge clk) begin
+    if (enable) begin
+      stage4_s1 <= stage3_s1;
+      stage4_single <= stage3_d_zero;
+      stage4_scale <= stage3_scale;
+      if (stage3_d_zero) begin
+        stage4_valid <= stage3_e_zero;
+        stage4_root1 <= 10'd0;
+        stage4_root2 <= 10'd0;
+      end else if (stage3_e_zero) begin
+        stage4_valid <= stage3_cube;
+        stage4_root1 <= 10'd1;
+        stage4_root2 <= CUBE_ROOT_OF_ONE;
+      end else begin
+        stage4_valid <= cubic_entry[20];
+        stage4_root1 <= cubic_entry[9:0];
+        stage4_root2 <= cubic_entry[19:10];
+      end
+    end
+  end
+
+  // stage 5: locators x = s z + s1
+  wire [9:0] scaled_root1;
+  wire [9:0] scaled_root2;
+
+  gf_multiplier root1_product (
+    .a       (stage4_scale),
+    .b       (stage4_root1),
+    .product (scaled_root1)
+  );
+
+  gf_multiplier root2_product (
+    .a       (stage4_scale),
+    .b       (stage4_root2),
+    .product (scaled_root2)
+  );
+
+  reg       stage5_single;
+  reg       stage5_valid;
+  reg [9:0] stage5_locator1;
+  reg [9:0] stage5_locator2;
+  reg [9:0] stage5_locator3;
+
+  always @(posedge clk) begin
+    if (enable) begin
+      stage5_single <= stage4_single;
+      stage5_valid <= stage4_valid;
+      stage5_locator1 <= scaled_root1 ^ stage4_s1;
+      stage5_locator2 <= scaled_root2 ^ stage4_s1;
+      stage5_locator3 <= scaled_root1 ^ scaled_root2 ^ stage4_s1;
+    end
+  end
+
+  // stage 6: logs
+  wire [10:0] log1 = LOG_TABLE[stage5_locator1 * 11 +: 11];
+  wire [10:0] log2 = LOG_TABLE[stage5_locator2 * 11 +: 11];
+  wire [10:0] log3 = LOG_TABLE[stage5_locator3 * 11 +: 11];
+
+  reg       stage6_single;
+  reg       stage6_valid;
+  reg [2:0] stage6_zero;
+  reg [2:0] stage6_shortened;
+  reg [9:0] stage6_position1;
+  reg [9:0] stage6_position2;
+  reg [9:0] stage6_position3;
+
+  always @(posedge clk) begin
+    if (enable) begin
+      stage6_single <= stage5_single;
+      stage6_valid <= stage5_valid;
+      stage6_zero[0] <= stage5_locator1 == 10'd0;
+      stage6_zero[1] <= stage5_locator2 == 10'd0;
+      stage6_zero[2] <= stage5_locator3 == 10'd0;
+      stage6_shortened <= {log3[10], log2[10], log1[10]};
+      stage6_position1 <= log1[9:0];
+      stage6_position2 <= log2[9:0];
+      stage6_position3 <= log3[9:0];
+    end
+  end
+
+  // stage 7: result
+  // a zero locator is the spare root of a two error locator, so its slot
+  // takes the third position
+  wire error_free = stage6_valid && stage6_zero[0] && stage6_single;
+  wire found_single = stage6_valid && !stage6_zero[0] && !stage6_shortened[0];
+  wire found_multiple = stage6_valid && stage6_shortened == 3'b000;
+  wire corrected = stage6_single ? found_single : found_multiple;
+  wire two_errors = stage6_zero != 3'b000;
+
+  reg [1:0]  count_q;
+  reg        failure_q;
+  reg [29:0] positions_q;
+
+  always @(posedge clk) begin
+    if (enable) begin
+      if (error_free) begin
+        count_q <= 2'd0;
+        failure_q <= 1'b0;
+        positions_q <= 30'd0;
+      end else if (!corrected) begin
+        count_q <= 2'd0;
+        failure_q <= 1'b1;
+        positions_q <= 30'd0;
+      end else if (stage6_single) begin
+        count_q <= 2'd1;
+        failure_q <= 1'b0;
+        positions_q <= {20'd0, stage6_position1};
+      end else begin
+        count_q <= two_errors ? 2'd2 : 2'd3;
+        failure_q <= 1'b0;
+        positions_q[9:0] <= stage6_zero[0] ? stage6_position3 : stage6_position1;
+        positions_q[19:10] <= stage6_zero[1] ? stage6_position3 : stage6_position2;
+        positions_q[29:20] <= two_errors ? 10'd0 : stage6_position3;
+      end
+    end
+  end
+
+  assign error_count = count_q;
+  assign failure = failure_q;
+  assign positions = positions_q;
+
+endmodule
