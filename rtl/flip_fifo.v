@@ -1,0 +1,238 @@
+module flip_fifo (
+  input              clk,
+  input              reset,
+  input              scan_en,
+
+  input              push,
+  input      [1:0]   push_stream,
+  input      [2:0]   push_block,
+  input      [6:0]   push_word,
+  input      [7:0]   push_flip_count,
+  input      [11:0]  push_half,
+  input      [107:0] push_value,
+  output             stall_next,
+
+  output reg         flip_valid,
+  input              flip_ready,
+  output reg [3:0]   flip_mask,
+  output reg [91:0]  flip_data,
+
+  output     [5:0]   write_count,
+  output     [5:0]   done_count
+);
+
+  localparam DEPTH = 16;
+  localparam WIDTH = 142;
+
+  reg  [5:0]       write_seq;
+  reg  [5:0]       read_seq;
+  reg  [5:0]       done_seq;
+  reg  [1:0]       beat_index;
+  reg              port_last;
+  reg              skid_valid;
+  reg  [3:0]       skid_mask;
+  reg  [91:0]      skid_data;
+  reg              skid_last;
+
+  wire [DEPTH*WIDTH-1:0] entries;
+  wire [WIDTH-1:0] push_entry;
+  wire [WIDTH-1:0] head;
+  reg  [4:0]       occupancy;
+  wire [1:0]       head_stream;
+  wire [2:0]       head_block;
+  wire [6:0]       head_word;
+  wire [7:0]       head_flip_count;
+  wire [11:0]      head_half;
+  wire [107:0]     head_value;
+  reg  [1:0]       head_beats;
+  wire [5:0]       read_seq_next;
+  wire [1:0]       next_beats;
+  wire [1:0]       push_flip_most;
+  wire [1:0]       push_flip_rest;
+  wire [1:0]       push_total;
+  wire             beat_push;
+  wire             pop;
+  wire             port_load;
+  wire             skid_load;
+  wire             skid_change;
+  wire             port_clk;
+  wire             skid_clk;
+  reg              beat_last;
+  reg  [3:0]       beat_mask;
+  reg  [91:0]      beat_data;
+  reg  [1:0]       lane_count;
+  reg  [8:0]       lane_row;
+  reg              flip_half;
+  reg  [8:0]       flip_value;
+  integer          l;
+
+  assign push_flip_most = push_flip_count[1:0] > push_flip_count[3:2] ? push_flip_count[1:0] : push_flip_count[3:2];
+  assign push_flip_rest = push_flip_count[5:4] > push_flip_count[7:6] ? push_flip_count[5:4] : push_flip_count[7:6];
+  assign push_total = push_flip_most > push_flip_rest ? push_flip_most : push_flip_rest;
+  assign push_entry = {push_total, push_value, push_half, push_flip_count, push_word, push_block, push_stream};
+
+  // entry storage, one clock gate per entry
+  genvar ge;
+  generate
+    for (ge = 0; ge < DEPTH; ge = ge + 1) begin : gen_entry
+      wire            entry_clk;
+      reg [WIDTH-1:0] entry;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push && write_seq[3:0] == ge),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= push_entry;
+      end
+
+      assign entries[WIDTH*ge +: WIDTH] = entry;
+    end
+  endgenerate
+
+  // full after this edge, which the pipeline registers as its stall
+  assign stall_next = !pop && (occupancy == DEPTH || (occupancy == DEPTH - 1 && push));
+
+  always @(posedge clk) begin
+    if (reset) begin
+      occupancy <= 5'd0;
+    end else begin
+      occupancy <= occupancy + {4'd0, push} - {4'd0, pop};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      write_seq <= 6'd0;
+    end else if (push) begin
+      write_seq <= write_seq + 6'd1;
+    end
+  end
+
+  // beats of the head entry: beat i carries position i of every lane, lane l in flip slot l
+  assign head = entries[WIDTH*read_seq[3:0] +: WIDTH];
+  assign head_stream = head[1:0];
+  assign head_block = head[4:2];
+  assign head_word = head[11:5];
+  assign head_flip_count = head[19:12];
+  assign head_half = head[31:20];
+  assign head_value = head[139:32];
+
+  always @(*) begin
+    beat_mask = 4'd0;
+    beat_data = 92'd0;
+    for (l = 0; l < 4; l = l + 1) begin
+      lane_count = head_flip_count[2*l +: 2];
+      lane_row = {head_word, l[1:0]};
+      case (beat_index)
+        2'd1: begin
+          flip_half = head_half[3*l + 1];
+          flip_value = head_value[9*(3*l + 1) +: 9];
+        end
+        2'd2: begin
+          flip_half = head_half[3*l + 2];
+          flip_value = head_value[9*(3*l + 2) +: 9];
+        end
+        default: begin
+          flip_half = head_half[3*l];
+          flip_value = head_value[9*(3*l) +: 9];
+        end
+      endcase
+      beat_mask[l] = lane_count > beat_index;
+      if (flip_half) begin
+        beat_data[23*l +: 23] = {head_stream, head_block, lane_row, flip_value};
+      end else begin
+        beat_data[23*l +: 23] = {head_stream, head_block - 3'd1, flip_value, lane_row};
+      end
+    end
+    beat_last = beat_index + 2'd1 == head_beats;
+  end
+
+  assign beat_push = occupancy != 5'd0 && !skid_valid;
+  assign pop = beat_push && beat_last;
+
+  // beats of the head entry, kept in a register so the pop does not wait for the head mux
+  assign read_seq_next = pop ? read_seq + 6'd1 : read_seq;
+  assign next_beats = entries[WIDTH*read_seq_next[3:0] + 140 +: 2];
+
+  always @(posedge clk) begin
+    if (push && write_seq[3:0] == read_seq_next[3:0]) begin
+      head_beats <= push_total;
+    end else begin
+      head_beats <= next_beats;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      read_seq <= 6'd0;
+      beat_index <= 2'd0;
+    end else if (beat_push) begin
+      if (beat_last) begin
+        read_seq <= read_seq + 6'd1;
+        beat_index <= 2'd0;
+      end else begin
+        beat_index <= beat_index + 2'd1;
+      end
+    end
+  end
+
+  // port and skid registers, each behind its own clock gate, so flip_ready reaches only two gate enables
+  assign port_load = !flip_valid || flip_ready;
+  assign skid_load = !skid_valid && beat_push && !port_load;
+  assign skid_change = skid_load || (skid_valid && port_load);
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_change || reset),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge port_clk) begin
+    if (reset) begin
+      flip_valid <= 1'b0;
+      done_seq <= 6'd0;
+    end else begin
+      flip_valid <= skid_valid || beat_push;
+      if (flip_valid && port_last) begin
+        done_seq <= done_seq + 6'd1;
+      end
+    end
+  end
+
+  always @(posedge port_clk) begin
+    flip_mask <= skid_valid ? skid_mask : beat_mask;
+    flip_data <= skid_valid ? skid_data : beat_data;
+    port_last <= skid_valid ? skid_last : beat_last;
+  end
+
+  // a load fills the empty skid register, the next enabled edge empties it into the port
+  always @(posedge skid_clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= !skid_valid;
+    end
+  end
+
+  always @(posedge skid_clk) begin
+    skid_mask <= beat_mask;
+    skid_data <= beat_data;
+    skid_last <= beat_last;
+  end
+
+  assign write_count = write_seq;
+  assign done_count = done_seq;
+
+endmodule

@@ -1,0 +1,65 @@
+module reg_port (
+  input             reg_clk,
+  input             reg_reset,
+
+  input             reg_req,
+  input             reg_write,
+  input      [7:0]  reg_addr,
+  input      [31:0] reg_wdata,
+  output reg        reg_ack,
+  output reg [31:0] reg_rdata,
+
+  output reg        xreq,
+  output reg        access_write,
+  output reg [7:0]  access_addr,
+  output reg [31:0] access_wdata,
+  input             xack,
+  input      [31:0] rdata_hold
+);
+
+  wire xack_sync;
+
+  sync_2ff u_xack_sync (
+    .clk      (reg_clk),
+    .data_in  (xack),
+    .data_out (xack_sync)
+  );
+
+  // request, acknowledge and release
+  always @(posedge reg_clk) begin
+    if (reg_reset) begin
+      xreq <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (!xreq && !reg_ack && reg_req && !xack_sync) begin
+        xreq <= 1'b1;
+      end
+      if (xreq && !reg_ack && xack_sync) begin
+        reg_ack <= 1'b1;
+      end
+      if (xreq && reg_ack && !reg_req) begin
+        xreq <= 1'b0;
+      end
+      if (!xreq && reg_ack && !xack_sync) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // access latches stay still during a reset, so a transfer cut by it is done whole or not at all
+  always @(posedge reg_clk) begin
+    if (!reg_reset && !xreq && !reg_ack && reg_req && !xack_sync) begin
+      access_write <= reg_write;
+      access_addr <= reg_addr;
+      access_wdata <= reg_wdata;
+    end
+  end
+
+  // read data, stable while the core holds xack
+  always @(posedge reg_clk) begin
+    if (xreq && !reg_ack && xack_sync) begin
+      reg_rdata <= rdata_hold;
+    end
+  end
+
+endmodule

@@ -1,0 +1,692 @@
+module scheduler (
+  input              clk,
+  input              reset,
+
+  input      [3:0]   ctrl_enable,
+  input      [2:0]   passes,
+  input      [63:0]  period,
+
+  input              row0_request,
+  input      [1:0]   row0_stream,
+  input      [2:0]   row0_block,
+  output reg         row0_done,
+  output reg [1:0]   row0_action,
+  input      [3:0]   arriving,
+  input              arrival_done,
+  input      [1:0]   arrival_stream,
+
+  input      [3:0]   pipe_idle,
+  input      [3:0]   update_idle,
+
+  input      [1:0]   issue,
+  output     [1:0]   slot_valid,
+  output     [3:0]   slot_stream,
+  output     [5:0]   slot_bank,
+  output     [15:0]  slot_addr,
+  output     [5:0]   slot_block,
+  output     [13:0]  slot_word,
+  output     [7:0]   slot_flags,
+
+  input              result_valid,
+  input      [1:0]   result_stream,
+  input      [3:0]   result_flips,
+  input      [2:0]   result_failures,
+
+  input      [5:0]   flip_write_count,
+  input      [5:0]   flip_done_count,
+
+  output reg [3:0]   active,
+  output     [3:0]   draining,
+  output     [3:0]   enable_pending,
+
+  output reg         retire_valid,
+  output reg [1:0]   retire_stream,
+  output reg [2:0]   retire_block,
+  output reg         retire_none,
+  output reg [3:0]   retire_phases,
+  output reg         retire_missed,
+  output reg [15:0]  retire_corrections,
+  output reg [8:0]   retire_uncorrected
+);
+
+  localparam [1:0]  ACTION_ACCEPT    = 2'd0;
+  localparam [1:0]  ACTION_DISABLED  = 2'd1;
+  localparam [1:0]  ACTION_DUPLICATE = 2'd2;
+  localparam [17:0] PHASE_CYCLES     = 18'd640;
+  localparam signed [18:0] MARGIN    = 19'sd640;
+  localparam [15:0] PERIOD_RESET     = 16'd5202;
+
+  // saturating count of flips, the carry out of the low nibble only increments the rest
+  function [15:0] add_flips;
+    input [15:0] count;
+    input [3:0]  flips;
+    reg   [4:0]  low;
+    begin
+      low = {1'b0, count[3:0]} + {1'b0, flips};
+      if (low[4] && count[15:4] == 12'hfff) begin
+        add_flips = 16'hffff;
+      end else begin
+        add_flips = {count[15:4] + {11'd0, low[4]}, low[3:0]};
+      end
+    end
+  endfunction
+
+  // window state
+  reg  [2:0]  newest [0:3];
+  reg  [4:0]  unretired [0:3];
+  reg  [16:0] timer [0:3];
+  reg  [3:0]  phases [0:3];
+  reg  [2:0]  passes_window [0:3];
+  reg  [15:0] period_window [0:3];
+  reg  [15:0] corrections [0:3];
+  reg  [8:0]  uncorrected [0:3];
+  reg  [1:0]  hold [0:3];
+  reg  [18:0] budget [0:3];
+  reg  [16:0] boundary_limit [0:3];
+  reg  [18:0] budget_now [0:3];
+  reg  [16:0] limit_now [0:3];
+
+  // registered eligibility and urgency
+  reg  [3:0]  eligible_q;
+  reg  [3:0]  empty_q;
+  reg  [3:0]  boundary_due_q;
+  reg  [3:0]  urgent_q;
+  reg  signed [18:0] slack_q [0:3];
+  reg  [3:0]  before_q [0:3];
+  reg  [1:0]  rotation;
+
+  // issue slots
+  reg  [1:0]  slot_busy;
+  reg  [1:0]  slot_owner [0:1];
+  reg  [1:0]  slot_present [0:1];
+  reg  [1:0]  slot_second;
+  reg  [6:0]  slot_word_count [0:1];
+  reg  [2:0]  slot_first_block [0:1];
+  reg  [3:0]  slot_first_flags [0:1];
+  reg  [3:0]  slot_second_flags [0:1];
+
+  // window records
+  reg  [41:0] record_entry [0:7];
+  reg  [2:0]  record_write;
+  reg  [2:0]  record_read;
+  reg  [3:0]  record_count;
+  reg         record_staged;
+  reg  [41:0] record_stage;
+
+  reg  [3:0]  in_slot;
+  reg  [3:0]  drained;
+  reg  [3:0]  settled;
+  reg  [3:0]  row0_here;
+  reg  [3:0]  eligible_now;
+  reg  [3:0]  empty_now;
+  reg  [3:0]  boundary_due_now;
+  reg  signed [18:0] slack_now [0:3];
+  reg  [3:0]  want;
+  reg  [3:0]  empty_fire;
+  reg  [3:0]  boundary_fire;
+  reg  [3:0]  restart_fire;
+  reg  [3:0]  grant_fire;
+  reg  [3:0]  urgent_candidate;
+  reg  [3:0]  urgent_win;
+  reg  [3:0]  rotation_win;
+  reg  [1:0]  grant_stream;
+  reg         grant_any;
+  reg         grant_slot;
+  reg         grant_by_rotation;
+  reg         grant_pending;
+  reg         counted_valid;
+  reg  [1:0]  counted_stream;
+  reg  [3:0]  counted_flips;
+  reg  [2:0]  counted_failures;
+  reg  [1:0]  grant_owner;
+  reg         grant_target;
+  reg         grant_rotated;
+  reg  [3:0]  timer_candidate;
+  reg  [2:0]  distance;
+  reg  [3:0]  phase_limit;
+  reg  [3:0]  remaining;
+  reg  [13:0] remaining_cycles;
+  reg  [1:0]  candidate;
+  reg         timer_found;
+  reg  [1:0]  timer_choice;
+  reg         timer_boundary;
+  reg  [1:0]  timer_stream;
+  reg         rotation_found;
+  reg  [3:0]  record_limit;
+  reg  [3:0]  urgent_now;
+  reg  [3:0]  before_now [0:3];
+
+  wire        record_room;
+  wire        record_ready_now;
+  reg         record_ready_q;
+  wire        record_ready;
+  wire [41:0] record_head;
+  wire [5:0]  flips_outstanding;
+  reg         record_push;
+  reg  [41:0] record_new;
+  reg         row0_seen;
+  reg  [1:0]  row0_seen_stream;
+  reg  [2:0]  row0_seen_block;
+  wire [1:0]  row_stream;
+  wire        row_settled;
+  wire        row_drained;
+  wire        row_active;
+  wire        row_enable;
+  wire [4:0]  row_unretired;
+  wire        row_empty;
+  reg         row0_boundary;
+  reg         row0_restart;
+  reg         row0_boundary_now;
+  reg         row0_restart_now;
+  reg         row0_done_now;
+  reg  [1:0]  row0_action_now;
+
+  integer     s;
+  integer     j;
+  integer     g;
+
+  // stream conditions
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      in_slot[s] = (slot_busy[0] && slot_owner[0] == s[1:0]) || (slot_busy[1] && slot_owner[1] == s[1:0]);
+      drained[s] = !in_slot[s] && pipe_idle[s] && update_idle[s];
+      settled[s] = hold[s] == 2'd0 && !(timer_boundary && timer_stream == s[1:0])
+                   && !(grant_pending && grant_owner == s[1:0])
+                   && !((row0_boundary || row0_restart) && row_stream == s[1:0]);
+      row0_here[s] = (row0_request && row0_stream == s[1:0]) || (row0_seen && row0_seen_stream == s[1:0]);
+    end
+  end
+
+  // cycles left after the remaining phases, and the boundary limit, both registered ahead of the timer compares
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      phase_limit = {passes_window[s], 1'b0};
+      remaining = phase_limit - phases[s];
+      remaining_cycles = {remaining, 9'd0} + {3'd0, remaining, 7'd0};
+      budget_now[s] = {3'd0, period_window[s]} - {5'd0, remaining_cycles};
+      limit_now[s] = active[s] ? {1'b0, period_window[s]} + {3'd0, period_window[s][15:2]} : {1'b0, period_window[s]};
+    end
+  end
+
+  always @(posedge clk) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      budget[s] <= budget_now[s];
+      boundary_limit[s] <= limit_now[s];
+    end
+  end
+
+  // eligibility, emptiness, urgency and the boundary timer
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      slack_now[s] = budget[s] - {2'd0, timer[s]};
+      eligible_now[s] = (active[s] || unretired[s][4:1] != 4'd0)
+                        && phases[s] < {passes_window[s], 1'b0}
+                        && {1'b0, timer[s]} + PHASE_CYCLES <= {2'd0, period_window[s]};
+      empty_now[s] = phases[s][0] ? !(unretired[s][2] || unretired[s][4]) : !(unretired[s][1] || unretired[s][3]);
+      boundary_due_now[s] = unretired[s] != 5'd0 && timer[s] >= boundary_limit[s];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      eligible_q <= 4'd0;
+      empty_q <= 4'd0;
+      boundary_due_q <= 4'd0;
+      urgent_q <= 4'd0;
+    end else begin
+      eligible_q <= eligible_now;
+      empty_q <= empty_now;
+      boundary_due_q <= boundary_due_now;
+      urgent_q <= urgent_now;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      slack_q[s] <= slack_now[s];
+      before_q[s] <= before_now[s];
+    end
+  end
+
+  // urgency and pairwise order of slack, ties to the lower stream
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      urgent_now[s] = slack_q[s] <= MARGIN;
+      for (j = 0; j < 4; j = j + 1) begin
+        if (s == j) begin
+          before_now[s][j] = 1'b1;
+        end else if (s < j) begin
+          before_now[s][j] = slack_q[s] <= slack_q[j];
+        end else begin
+          before_now[s][j] = slack_q[s] < slack_q[j];
+        end
+      end
+    end
+  end
+
+  // row 0 handshake with the ingress, from a registered copy of the waiting beat
+  always @(posedge clk) begin
+    if (reset) begin
+      row0_seen <= 1'b0;
+    end else begin
+      row0_seen <= row0_request && !row0_done;
+    end
+  end
+
+  always @(posedge clk) begin
+    row0_seen_stream <= row0_stream;
+    row0_seen_block <= row0_block;
+  end
+
+  assign row_stream = row0_seen_stream;
+  assign row_settled = settled[row_stream];
+  assign row_drained = drained[row_stream];
+  assign row_active = active[row_stream];
+  assign row_enable = ctrl_enable[row_stream];
+  assign row_unretired = unretired[row_stream];
+  assign row_empty = row_unretired == 5'd0;
+
+  // the decision is registered and applied a cycle later, so no second decision is taken meanwhile
+  always @(*) begin
+    row0_done_now = 1'b0;
+    row0_action_now = ACTION_ACCEPT;
+    row0_boundary_now = 1'b0;
+    row0_restart_now = 1'b0;
+    distance = row0_seen_block - newest[row_stream];
+    if (row0_seen && !row0_boundary && !row0_restart && !row0_done) begin
+      if (!row_active) begin
+        if (row_enable && row_empty) begin
+          if (row_settled && row_drained) begin
+            row0_restart_now = 1'b1;
+            row0_done_now = 1'b1;
+          end
+        end else begin
+          row0_done_now = 1'b1;
+          row0_action_now = ACTION_DISABLED;
+        end
+      end else if (row_settled && row_drained) begin
+        if (!row_enable) begin
+          if (row_empty || record_room) begin
+            row0_boundary_now = 1'b1;
+            row0_done_now = 1'b1;
+            row0_action_now = ACTION_DISABLED;
+          end
+        end else if (row_empty) begin
+          row0_restart_now = 1'b1;
+          row0_done_now = 1'b1;
+        end else if (distance == 3'd0) begin
+          row0_done_now = 1'b1;
+          row0_action_now = row_unretired[4] ? ACTION_DUPLICATE : ACTION_ACCEPT;
+        end else if (record_room) begin
+          row0_boundary_now = 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      row0_done <= 1'b0;
+      row0_boundary <= 1'b0;
+      row0_restart <= 1'b0;
+    end else begin
+      row0_done <= row0_done_now;
+      row0_boundary <= row0_boundary_now;
+      row0_restart <= row0_restart_now;
+    end
+  end
+
+  always @(posedge clk) begin
+    row0_action <= row0_action_now;
+  end
+
+  // timer boundaries are chosen a cycle ahead, one a cycle, and none next to a row 0 boundary
+  always @(*) begin
+    timer_found = 1'b0;
+    timer_choice = 2'd0;
+    for (s = 0; s < 4; s = s + 1) begin
+      timer_candidate[s] = settled[s] && drained[s] && !row0_here[s] && !arriving[s]
+                           && boundary_due_q[s] && record_room;
+    end
+    if (!row0_boundary && !row0_boundary_now) begin
+      for (s = 0; s < 4; s = s + 1) begin
+        if (!timer_found && timer_candidate[s]) begin
+          timer_found = 1'b1;
+          timer_choice = s[1:0];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      timer_boundary <= 1'b0;
+    end else begin
+      timer_boundary <= timer_found;
+    end
+  end
+
+  always @(posedge clk) begin
+    timer_stream <= timer_choice;
+  end
+
+  always @(*) begin
+    boundary_fire = 4'd0;
+    restart_fire = 4'd0;
+    if (row0_boundary) begin
+      boundary_fire[row_stream] = 1'b1;
+    end else if (row0_restart) begin
+      restart_fire[row_stream] = 1'b1;
+    end
+    if (timer_boundary) begin
+      boundary_fire[timer_stream] = 1'b1;
+    end
+  end
+
+  // phase grants
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      want[s] = settled[s] && drained[s] && !row0_here[s] && !arriving[s]
+                && eligible_q[s] && !empty_q[s];
+      empty_fire[s] = settled[s] && drained[s] && !row0_here[s] && !arriving[s]
+                      && eligible_q[s] && empty_q[s];
+      urgent_candidate[s] = want[s] && urgent_q[s];
+    end
+    for (s = 0; s < 4; s = s + 1) begin
+      urgent_win[s] = urgent_candidate[s];
+      for (j = 0; j < 4; j = j + 1) begin
+        if (j != s && urgent_candidate[j] && !before_q[s][j]) begin
+          urgent_win[s] = 1'b0;
+        end
+      end
+    end
+    rotation_win = 4'd0;
+    rotation_found = 1'b0;
+    for (j = 0; j < 4; j = j + 1) begin
+      candidate = rotation + j[1:0];
+      if (!rotation_found && want[candidate]) begin
+        rotation_found = 1'b1;
+        rotation_win[candidate] = 1'b1;
+      end
+    end
+    grant_any = !grant_pending && (slot_busy != 2'b11) && want != 4'd0;
+    grant_slot = slot_busy[0];
+    grant_by_rotation = urgent_candidate == 4'd0;
+    grant_fire = 4'd0;
+    if (grant_any) begin
+      grant_fire = grant_by_rotation ? rotation_win : urgent_win;
+    end
+    grant_stream = 2'd0;
+    for (s = 0; s < 4; s = s + 1) begin
+      if (grant_fire[s]) begin
+        grant_stream = s[1:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      rotation <= 2'd0;
+    end else if (grant_pending && grant_rotated) begin
+      rotation <= grant_owner + 2'd1;
+    end
+  end
+
+  // the grant is registered and the slot loads a cycle later
+  always @(posedge clk) begin
+    if (reset) begin
+      grant_pending <= 1'b0;
+    end else begin
+      grant_pending <= grant_any;
+    end
+  end
+
+  always @(posedge clk) begin
+    grant_owner <= grant_stream;
+    grant_target <= grant_slot;
+    grant_rotated <= grant_by_rotation;
+  end
+
+  // results are counted a cycle late, still ahead of any boundary, which is applied a cycle after its decision
+  always @(posedge clk) begin
+    if (reset) begin
+      counted_valid <= 1'b0;
+    end else begin
+      counted_valid <= result_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    counted_stream <= result_stream;
+    counted_flips <= result_flips;
+    counted_failures <= result_failures;
+  end
+
+  // per stream window state
+  always @(posedge clk) begin
+    if (reset) begin
+      active <= 4'd0;
+      for (s = 0; s < 4; s = s + 1) begin
+        newest[s] <= 3'd0;
+        unretired[s] <= 5'd0;
+        timer[s] <= 17'd0;
+        phases[s] <= 4'd0;
+        passes_window[s] <= 3'd2;
+        period_window[s] <= PERIOD_RESET;
+        corrections[s] <= 16'd0;
+        uncorrected[s] <= 9'd0;
+        hold[s] <= 2'd0;
+      end
+    end else begin
+      for (s = 0; s < 4; s = s + 1) begin
+        if (boundary_fire[s] || restart_fire[s]) begin
+          timer[s] <= 17'd0;
+          phases[s] <= 4'd0;
+          corrections[s] <= 16'd0;
+          uncorrected[s] <= 9'd0;
+          passes_window[s] <= passes == 3'd0 ? 3'd1 : passes;
+          period_window[s] <= period[16*s +: 16];
+          hold[s] <= 2'd3;
+          if (boundary_fire[s]) begin
+            newest[s] <= newest[s] + 3'd1;
+            unretired[s] <= {1'b0, unretired[s][4:1]};
+            active[s] <= active[s] && ctrl_enable[s];
+          end else begin
+            newest[s] <= row0_seen_block;
+            unretired[s] <= 5'd0;
+            active[s] <= 1'b1;
+          end
+        end else begin
+          if (timer[s] != 17'h1ffff) begin
+            timer[s] <= timer[s] + 17'd1;
+          end
+          if (hold[s] != 2'd0) begin
+            hold[s] <= hold[s] - 2'd1;
+          end
+          if ((grant_pending && grant_owner == s[1:0]) || empty_fire[s]) begin
+            phases[s] <= phases[s] + 4'd1;
+            hold[s] <= 2'd3;
+            if (!phases[s][0]) begin
+              uncorrected[s] <= 9'd0;
+            end
+          end
+          if (arrival_done && arrival_stream == s[1:0]) begin
+            unretired[s][4] <= 1'b1;
+            hold[s] <= 2'd3;
+          end
+          if (counted_valid && counted_stream == s[1:0]) begin
+            corrections[s] <= add_flips(corrections[s], counted_flips);
+            uncorrected[s] <= uncorrected[s] + {6'd0, counted_failures};
+          end
+        end
+      end
+    end
+  end
+
+  assign draining[0] = !active[0] && unretired[0] != 5'd0;
+  assign draining[1] = !active[1] && unretired[1] != 5'd0;
+  assign draining[2] = !active[2] && unretired[2] != 5'd0;
+  assign draining[3] = !active[3] && unretired[3] != 5'd0;
+  assign enable_pending = ctrl_enable & ~active;
+
+  // issue slots
+  always @(posedge clk) begin
+    if (reset) begin
+      slot_busy <= 2'd0;
+      slot_second <= 2'd0;
+      for (g = 0; g < 2; g = g + 1) begin
+        slot_owner[g] <= 2'd0;
+        slot_present[g] <= 2'd0;
+        slot_word_count[g] <= 7'd0;
+      end
+    end else begin
+      for (g = 0; g < 2; g = g + 1) begin
+        if (grant_pending && grant_target == g[0]) begin
+          slot_busy[g] <= 1'b1;
+          slot_owner[g] <= grant_owner;
+          slot_present[g] <= phases[grant_owner][0]
+                             ? {unretired[grant_owner][4], unretired[grant_owner][2]}
+                             : {unretired[grant_owner][3], unretired[grant_owner][1]};
+          slot_second[g] <= phases[grant_owner][0] ? !unretired[grant_owner][2] : !unretired[grant_owner][1];
+          slot_word_count[g] <= 7'd0;
+        end else if (issue[g]) begin
+          slot_word_count[g] <= slot_word_count[g] + 7'd1;
+          if (slot_word_count[g] == 7'd127) begin
+            if (!slot_second[g] && slot_present[g][1]) begin
+              slot_second[g] <= 1'b1;
+            end else begin
+              slot_busy[g] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // set context, fixed for the whole phase: ages phase_b and phase_b + 2
+  always @(posedge clk) begin
+    for (g = 0; g < 2; g = g + 1) begin
+      if (grant_pending && grant_target == g[0]) begin
+        slot_first_block[g] <= newest[grant_owner] + 3'd5 + {2'd0, phases[grant_owner][0]};
+        if (phases[grant_owner][0]) begin
+          slot_first_flags[g] <= {unretired[grant_owner][3], unretired[grant_owner][1], 1'b1, 1'b0};
+          slot_second_flags[g] <= {1'b0, unretired[grant_owner][3], 1'b1, 1'b0};
+        end else begin
+          slot_first_flags[g] <= {unretired[grant_owner][2], unretired[grant_owner][0], 1'b0, 1'b1};
+          slot_second_flags[g] <= {unretired[grant_owner][4], unretired[grant_owner][2], 1'b1, 1'b0};
+        end
+      end
+    end
+  end
+
+  genvar gs;
+  generate
+    for (gs = 0; gs < 2; gs = gs + 1) begin : gen_slot_out
+      wire [2:0] block = slot_second[gs] ? slot_first_block[gs] + 3'd2 : slot_first_block[gs];
+      assign slot_valid[gs] = slot_busy[gs];
+      assign slot_stream[2*gs +: 2] = slot_owner[gs];
+      assign slot_block[3*gs +: 3] = block;
+      assign slot_word[7*gs +: 7] = slot_word_count[gs];
+      assign slot_bank[3*gs +: 3] = {slot_owner[gs], block[0]};
+      assign slot_addr[8*gs +: 8] = {block[1], slot_word_count[gs]};
+      assign slot_flags[4*gs +: 4] = slot_second[gs] ? slot_second_flags[gs] : slot_first_flags[gs];
+    end
+  endgenerate
+
+  // window record at a boundary of a window that held a block
+  assign record_room = record_count + {3'd0, record_staged} + {3'd0, row0_boundary || timer_boundary} < 4'd8;
+
+  always @(*) begin
+    record_push = 1'b0;
+    record_new = 42'd0;
+    record_limit = 4'd0;
+    for (s = 0; s < 4; s = s + 1) begin
+      if (boundary_fire[s] && unretired[s] != 5'd0) begin
+        record_push = 1'b1;
+        record_limit = {passes_window[s], 1'b0};
+        record_new[41:40] = s[1:0];
+        record_new[39:37] = newest[s] + 3'd4;
+        record_new[36] = !unretired[s][0];
+        record_new[35:32] = phases[s];
+        record_new[31] = phases[s] < record_limit && unretired[s][4:1] != 4'd0;
+        record_new[30:15] = corrections[s];
+        record_new[14:6] = uncorrected[s];
+        record_new[5:0] = flip_write_count;
+      end
+    end
+  end
+
+  assign record_head = record_entry[record_read];
+  assign flips_outstanding = flip_done_count - record_head[5:0];
+  assign record_ready_now = record_count != 4'd0 && !flips_outstanding[5];
+
+  // readiness is registered, so a release is followed by one idle cycle while it settles for the next head
+  always @(posedge clk) begin
+    if (reset) begin
+      record_ready_q <= 1'b0;
+    end else begin
+      record_ready_q <= record_ready_now && !record_ready;
+    end
+  end
+
+  assign record_ready = record_ready_q;
+
+  // staged for a cycle on the way into the queue
+  always @(posedge clk) begin
+    if (reset) begin
+      record_staged <= 1'b0;
+    end else begin
+      record_staged <= record_push;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (record_push) begin
+      record_stage <= record_new;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (record_staged) begin
+      record_entry[record_write] <= record_stage;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      record_write <= 3'd0;
+      record_read <= 3'd0;
+      record_count <= 4'd0;
+    end else begin
+      if (record_staged) begin
+        record_write <= record_write + 3'd1;
+      end
+      if (record_ready) begin
+        record_read <= record_read + 3'd1;
+      end
+      record_count <= record_count + {3'd0, record_staged} - {3'd0, record_ready};
+    end
+  end
+
+  // retire port
+  always @(posedge clk) begin
+    if (reset) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= record_ready;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (record_ready) begin
+      retire_stream <= record_head[41:40];
+      retire_block <= record_head[39:37];
+      retire_none <= record_head[36];
+      retire_phases <= record_head[35:32];
+      retire_missed <= record_head[31];
+      retire_corrections <= record_head[30:15];
+      retire_uncorrected <= record_head[14:6];
+    end
+  end
+
+endmodule
