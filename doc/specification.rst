@@ -38,13 +38,27 @@ Decoding result
 
 The component decoder is a bounded-distance decoder. For a zero syndrome it finds nothing. Otherwise, if an error pattern of weight 1 to 3 that lies entirely in positions 0 to 1,019 has exactly the given syndrome, it returns the positions of that pattern, which is unique because the code's minimum distance is 7. In every other case it reports a failure, and a failure changes nothing. The result is therefore fixed by the syndrome alone and does not depend on the algorithm.
 
-The hardware computes the error locator by Peterson's direct solution for t = 3 and finds its roots by tables and linear maps:
+The hardware computes the error locator by Peterson's direct solution for t = 3 and finds its roots by tables and linear maps, in seven pipeline stages:
 
-* D = S1^3 + S3 and N = S1^2 S3 + S5.
-* If D = 0, there is one error at X = S1 when S1 is nonzero and N = 0. Any other syndrome with D = 0 is a failure.
-* If D is nonzero, sigma2 = N / D and p = S1^2 + sigma2. The substitution x = y + S1 turns the locator x^3 + S1 x^2 + sigma2 x + sigma3 into y^3 + p y + D.
-* With p nonzero and s = sqrt(p), the roots are y = s z, where z^3 + z + k = 0 and k = D / (p s). A table over k gives the three roots or none. With p = 0 the roots are the three cube roots of D, which exist only when D is a cube.
+* D = S1^3 + S3 and E = S1^5 + S5.
+* If D = 0, there is one error at X = S1 when S1 is nonzero and E = 0. Any other syndrome with D = 0 is a failure.
+* If D is nonzero, sigma2 = (S1^2 S3 + S5) / D and p = S1^2 + sigma2 = E / D. The substitution x = y + S1 turns the locator x^3 + S1 x^2 + sigma2 x + sigma3 into y^3 + p y + D.
+* With p nonzero, s = sqrt(p) and the roots are y = s z, where z^3 + z + k = 0 and k = D / (p s) = D^(5/2) E^(-3/2). A table over k gives two roots and whether a third exists, which is their sum. With p = 0 the roots are the three cube roots of D, which exist only when D is a cube.
 * The locators are x = y + S1. One of them may be zero, which leaves two errors. Every other locator must have a logarithm of at most 1,019, or the decode is a failure.
+
+=====  ==============================================================================
+stage  work
+=====  ==============================================================================
+1      S1^2 and S1^4 (linear), two products, D and E
+2      tables of D^(5/2), D^(-1/2), the cube root of D, E^(-3/2), and sqrt(E) (linear)
+3      products for k and s, the cube root in place of s when E = 0
+4      table of the cubic's roots over k
+5      y = s z, the three locators
+6      three logarithm tables, with the shortened exponents flagged
+7      case decision and the result slots
+=====  ==============================================================================
+
+Every table is a constant computed when the RTL is elaborated, so no table is typed in. Every one of the 2^30 syndromes was compared in simulation with a Berlekamp-Massey decoder followed by a search over all 1,023 exponents, and the results agreed.
 
 Window and memory map
 ---------------------
@@ -127,7 +141,7 @@ retire_corrections  flips sent for that window, the age 0 column-half flips incl
 retire_uncorrected  decoder failures (not discards) in the set of age 0 during the window's last phase A
 ==================  ==========================================================================================
 
-The counters follow the records and the ingress. RETIRED counts records with a retiring block. MISSED counts records with ``retire_missed``. ERRORS counts events: one for each aborted block, duplicate block or stray beat. DISCARDS counts every beat of a stream that is not active, including the beats of a stream whose enable is pending before the first beat that activates it, which is not counted.
+The counters follow the records and the ingress. RETIRED counts records with a retiring block. MISSED counts records with ``retire_missed``. ERRORS counts every beat that an active stream discards. DISCARDS counts every beat of a stream that is not active, including the beats of a stream whose enable is pending before the first beat that activates it, which is not counted.
 
 Boundaries
 ----------
@@ -148,7 +162,7 @@ d = 2 to 7               d boundaries, the first d - 1 of them empty
 
 A boundary that does not move the window retires nothing, but it makes a window record (with ``retire_none`` set) and restarts the phase count, so that rule 5 still holds. The windows between the d boundaries of a skipped block number make no phase, and count as missed if they held a present set. A first beat that meets a disable pending for its stream makes exactly one boundary, whatever d is, and its block is discarded.
 
-A block is present only after its beat 127 has been written. A beat whose word index is not the next one expected, or a first beat that arrives before the previous block was complete, aborts the block in progress, so that its set stays absent, and counts as one ingress error. The beat that aborts is discarded too, and further beats of the stream are discarded without counting until its next first beat. A beat with a nonzero word index while no block is in progress is one more error. A stream is not eligible for phases while a block arrives, and its timer does not make a boundary then.
+A block is present only after its beat 127 has been written. A beat whose word index or block number is not the one expected, or a first beat that arrives before the previous block was complete, aborts the block in progress, so that its set stays absent. The beat that aborts is discarded, and so is every further beat of the stream until its next first beat. Every beat that an active stream discards counts as one ingress error, so a duplicate block counts 128. A stream is not eligible for phases while a block arrives, and its timer does not make a boundary then.
 
 The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat for a running phase. It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
 

@@ -448,13 +448,14 @@ class Stream:
             if row == 0 and self.enable and not any(self.unretired):
                 self.active = True
                 self._restart(block)
-                self._accept_first(data)
+                self._accept_first(block, data)
             else:
                 self.counts.discards = _saturate(self.counts.discards + 1)
             return
 
+        # every beat that an active stream drops counts as an ingress error
         if self.ingress == "receive":
-            if row == self.expected:
+            if row == self.expected and block == self.arriving_block:
                 self._store(row, data)
                 return
             self.arriving = None
@@ -462,8 +463,7 @@ class Stream:
             return
 
         if row != 0:
-            if self.ingress == "idle":
-                self._error()
+            self._error()
             return
 
         if not any(self.unretired):
@@ -471,7 +471,7 @@ class Stream:
             if not self.active:
                 self.counts.discards = _saturate(self.counts.discards + 1)
                 return
-            self._accept_first(data)
+            self._accept_first(block, data)
             return
 
         if not self.enable:
@@ -488,14 +488,15 @@ class Stream:
         else:
             for _ in range(distance):
                 self.boundary()
-        self._accept_first(data)
+        self._accept_first(block, data)
 
     def _error(self):
         self.counts.errors = _saturate(self.counts.errors + 1)
         self.ingress = "drop"
 
-    def _accept_first(self, data):
+    def _accept_first(self, block, data):
         self.arriving = [0] * ROWS
+        self.arriving_block = block
         self.ingress = "receive"
         self.expected = 0
         self._store(0, data)
