@@ -119,4 +119,4 @@ an access in the first cycle after a reset ends     taken normally, once the res
 Resets
 ------
 
-A reset of one clock domain alone leaves the other working. No port takes a transfer while the logic behind it is in reset: ``in_ready`` and ``flip_valid`` are low from the second rising ``clk`` edge after ``rst_n`` falls until after it rises, and ``reg_ack`` is low from the second rising ``reg_clk`` edge after ``reg_rst_n`` falls. A beat taken in the two cycles before ``in_ready`` falls is lost with the rest of the core state. The minimum reset lengths are in the specification.
+A reset of one clock domain alone leaves the other working. No port takes a transfer while the logic behind it is in reset: ``in_ready`` and ``flip_valid`` are low from the third rising ``clk`` edge after ``rst_n`` falls until after it rises, and ``reg_ack`` is low from the third rising ``reg_clk`` edge after ``reg_rst_n`` falls, because each reset passes a two-flop synchronizer and then acts synchronously. A beat taken in the cycles before ``in_ready`` falls is lost with the rest of the core state. The minimum reset lengths are in the specification.
