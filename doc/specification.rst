@@ -118,6 +118,22 @@ Each stream has its own update queue of eight entries. An entry holds one decode
 
 A read-modify-write engine for each stream takes one correction at a time from the head of its queue. It reads the crossing word from the crossing bank, adds the delta to its lane and writes the word back, two bank cycles in all. Corrections that follow each other to the same word are merged into one read-modify-write. The crossing bank is free at every cycle for this, because the stream's phase reads only its read bank, and the ingress writes only to a stream that runs no phase.
 
+Protocol rules
+~~~~~~~~~~~~~~
+
+Two Murphi models check the update protocol, one of its messages and one of its pipeline cycle by cycle (model/murphi). They fixed these rules, and each rule has a broken variant that the models reject:
+
+* A word counts as in the pipeline from its issue until its write-back has been written, or until the result stage if it corrects nothing. A full flip FIFO can hold a write-back while the update engine empties the queue, so a drain counted at the result stage would end the phase with a write still to come.
+* A queue entry counts as queued until the write of its last correction, not its last read.
+* A word holds one credit from issue to the result stage, and the entry it makes keeps that credit until its last write.
+* A late block waits in the holding register until the stream's current phase has drained, as a first beat does, because its set lies in a bank that the phase uses. The window is therefore constant from a phase's start to its drain, and rule 3 gives the same answer at the result stage as at issue.
+* While a first beat of a stream waits, the stream starts no new phase.
+* The distance from a word's read to its write-back is an odd number of pipeline cycles, and the slot parity counts pipeline cycles, not clock cycles, so a stall of any length keeps every write-back off its bank's read cycles.
+* The update engines sit outside the stall and keep working while the pipeline is held. The next read of an engine follows the previous write, unless both touch the same word and are merged.
+* A bank-level hazard check is equivalent to a word-level one here, because every update of a phase targets its crossing bank and rule 2 empties the queue before the banks change roles. It does not replace rule 2, because words still in the decoder are not queued yet.
+
+The models reduce a set to two words of one lane (or one word of two lanes), a syndrome to one bit, the queue to two entries and the flip FIFO to one, and model one stream with PASSES = 1. They leave out timers, urgency and rotation (the environment fires every allowed event instead), the masked lanes of word 127, enable and disable, records, registers, resets and throughput.
+
 Flip link
 ---------
 

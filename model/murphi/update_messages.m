@@ -147,7 +147,8 @@ begin
   return positions / 2 = 1;
 end;
 
--- 1 row half, 2 column half, 3 both
+-- a syndrome is one bit, and the positions it decodes to depend only on
+-- the set age and the codeword (1 row half, 2 column half, 3 both)
 function Decoded(age: Age; word: Word; syndrome: Syndrome): Positions;
 begin
   if syndrome = 0 then return 0; end;
@@ -368,8 +369,8 @@ rule "result"
 var decode: Decode; positions: Positions; entry: boolean; corrected: boolean;
 begin
   decode := pipe[0];
-  for i: 0..PIPE-2 do
-    pipe[i] := pipe[i + 1];
+  for i: 0..PIPE-1 do
+    if i < PIPE-1 then pipe[i] := pipe[i + 1]; end;
   end;
   undefine pipe[PIPE-1];
   piped := piped - 1;
@@ -434,6 +435,7 @@ rule "update read"
 ==>
 var entry: Entry; age: Age;
 begin
+  -- column half first, so two consecutive corrections can hit one word
   entry := queue[reading];
   if isundefined(remaining) then
     remaining := Updates(entry.age, entry.positions);
@@ -473,8 +475,8 @@ begin
   memory[access.slot][access.word] := access.data ^ 1;
 
   if access.last then
-    for i: 0..DEPTH-2 do
-      queue[i] := queue[i + 1];
+    for i: 0..DEPTH-1 do
+      if i < DEPTH-1 then queue[i] := queue[i + 1]; end;
     end;
     undefine queue[DEPTH-1];
     scheduler.queued := scheduler.queued - 1;

@@ -1,14 +1,14 @@
 const
   STREAMS: 1;
   WORDS: 2;
-  LANES: 2;
+  LANES: 1;
   DECODE: 3;
   DEPTH: 2;
   FLIPS: 1;
   PASSES: 1;
   FAULT: 0;
 
-  RESULT: DECODE + 2 - (FAULT = 2 ? 1 : 0);
+  RESULT: DECODE + 2 - (FAULT = 7 ? 1 : 0);
   WRITE: RESULT + 1;
 
 type
@@ -160,7 +160,8 @@ begin
   return positions / 2 = 1;
 end;
 
--- 1 row half, 2 column half, 3 both
+-- a syndrome is one bit, and the positions it decodes to depend only on
+-- the set age and the codeword (1 row half, 2 column half, 3 both)
 function Decoded(age: Age; word: Word; lane: Lane; syndrome: Syndrome): Positions;
 begin
   if syndrome = 0 then return 0; end;
@@ -297,6 +298,16 @@ begin
   return data;
 end;
 
+procedure Pop(s: Stream);
+begin
+  for i: 0..DEPTH-1 do
+    if i < DEPTH-1 then queue[s][i] := queue[s][i + 1]; end;
+  end;
+  undefine queue[s][DEPTH-1];
+  control[s].queued := control[s].queued - 1;
+  cursor[s] := 0;
+end;
+
 -- hazard check of issue against queued updates
 
 function Queued(s: Stream; slot: Slot; word: Word): boolean;
@@ -359,8 +370,8 @@ ruleset ready: boolean do
       age := AgeAt(slots[parity].kind, slots[parity].index);
       word := slots[parity].index % WORDS;
       slot := SlotOf(reader, age);
-      if (FAULT = 3 | control[reader].pending + control[reader].queued < DEPTH)
-         & control[reader].queued < DEPTH then
+      if control[reader].pending + control[reader].queued < DEPTH
+         | (FAULT = 3 & control[reader].queued < DEPTH) then
         if Queued(reader, slot, word) then
           hazard := true;
         else
@@ -369,7 +380,7 @@ ruleset ready: boolean do
       end;
     end;
 
-    -- update engines
+    -- update engines, which the stall does not hold
     for t: Stream do
       wrote := false;
       if engine[t].writing then
@@ -378,13 +389,8 @@ ruleset ready: boolean do
           "order: update lands after its phase ended";
         assert BankOf(engine[t].slot) != ReadBank(t) "ownership: update to the read bank";
         memory[t][engine[t].slot][engine[t].word] := engine[t].data;
-        if engine[t].last then
-          for i: 0..DEPTH-1 do
-            if i < DEPTH-1 then queue[t][i] := queue[t][i + 1]; end;
-          end;
-          undefine queue[t][DEPTH-1];
-          control[t].queued := control[t].queued - 1;
-          cursor[t] := 0;
+        if engine[t].last & FAULT != 8 then
+          Pop(t);
         end;
         engine[t].writing := false;
         undefine engine[t].slot;
@@ -395,7 +401,7 @@ ruleset ready: boolean do
         wrote := true;
       end;
 
-      if control[t].queued > 0 & (!wrote | FAULT = 5) then
+      if control[t].queued > 0 & (!wrote | FAULT = 6) then
         entry := queue[t][0];
         k := NextCorrection(entry, cursor[t]);
         target := Crossing(entry.word, k / 2);
@@ -418,20 +424,28 @@ ruleset ready: boolean do
         end;
         cursor[t] := k;
         engine[t].last := k = 2*LANES;
+        if engine[t].last & FAULT = 8 then
+          Pop(t);
+        end;
       end;
     end;
 
+    -- a stall holds every stage, and stage 0 stands for the register that
+    -- captures a word the bank returns in a stalled cycle
     if !stall then
       -- write-back
       item := stages[WRITE];
       if item.valid then
         s := item.stream;
         access[s][BankOf(item.slot)] := access[s][BankOf(item.slot)] + 1;
+        assert item.parity != parity "collision: write-back in the parity of its reads";
         assert control[s].state != Idle & item.epoch = control[s].epoch
           "order: write-back lands after its phase ended";
         assert BankOf(item.slot) = ReadBank(s) "ownership: write-back to the crossing bank";
         memory[s][item.slot][item.word] := item.data;
-        control[s].inflight := control[s].inflight - 1;
+        if FAULT != 2 then
+          control[s].inflight := control[s].inflight - 1;
+        end;
       end;
 
       -- result stage
@@ -459,7 +473,8 @@ ruleset ready: boolean do
         if corrected then
           flips := flips + 1;
           stages[WRITE] := item;
-        else
+        end;
+        if !corrected | FAULT = 2 then
           control[s].inflight := control[s].inflight - 1;
         end;
         if updates then
@@ -514,10 +529,15 @@ ruleset ready: boolean do
       end;
 
       parity := 1 - parity;
-    elsif FAULT = 4 & stages[0].valid then
-      control[stages[0].stream].pending := control[stages[0].stream].pending - 1;
-      undefine stages[0];
-      stages[0].valid := false;
+    else
+      if FAULT = 4 & stages[0].valid then
+        control[stages[0].stream].pending := control[stages[0].stream].pending - 1;
+        undefine stages[0];
+        stages[0].valid := false;
+      end;
+      if FAULT = 9 then
+        parity := 1 - parity;
+      end;
     end;
 
     if ready & occupied then
@@ -580,7 +600,7 @@ end;
 ruleset s: Stream; value: Pattern do
   rule "row 0 accepted"
     ingress[s].holding
-    & ((control[s].state = Idle & Drained(s)) | (FAULT = 6 & ingress[s].late))
+    & ((control[s].state = Idle & Drained(s)) | (FAULT = 5 & ingress[s].late))
   ==>
   begin
     if !ingress[s].late then
