@@ -1,0 +1,21 @@
+SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -n 1)
+LAYOUT_VERSION := $(shell laypnr --version 2>&1 | head -n 1)
+
+# synthesis reads TOP, RTL_FILES, SDC and SYNTH_DIR from the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_SUMMARY = grep -h '\[FLOW-040\]'
+
+# layout runs one OpenROAD script a stage
+LAYOUT = laypnr -exit -no_splash
+
+# equivalence of $(EQUIV_DIR)/in/net.v against a word-level reference of the RTL without the scan outputs;
+# eqcheck refuses a path through a symbolic link, so it runs in the real folder behind build/
+define check_equivalence
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	cp -r $(B)/synth/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+	    -e "s|@IGNORED@|'TAPCELL_ASAP7_75t_R'|" -e 's|@THREADS@|$(THREADS)|' \
+	    tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(TIME) eqcheck --config job.yaml
+endef

@@ -1,0 +1,34 @@
+source flow/settings.tcl
+
+set top $::env(TOP)
+set out_dir $::env(SYNTH_DIR)
+
+set_thread_count $threads
+
+# libraries, the macro's last
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+set_dont_use $synth_dont_use
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $macro_lef
+
+# design
+set_design_rules -same_polarity
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS)} {
+    set_register_policy keep
+    set_keep_registers
+}
+read_rtl -top $top {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+synthesize -stages $out_dir/stages
+report_results
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+report_checks -path_count 10 > $out_dir/paths.txt
+write_netlist $out_dir/$top.v
