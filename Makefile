@@ -1,0 +1,145 @@
+TOP := fecd
+B := build/flow
+SDC := constraints/fecd.sdc
+SETTINGS := flow/settings.tcl
+RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+VIEWER ?= openroad
+TIMING_REPORTS := func_SS shift_SS func_FF
+PICTURE_OUT ?= runs/$(TOP)-placed.png
+EQUIV_STAGE ?= place
+
+include tools/flow.mk
+
+SLOW_LIBS := $(shell echo 'source $(SETTINGS); puts [join $$slow_libs]' | tclsh)
+THREADS := $(shell echo 'source $(SETTINGS); puts $$threads' | tclsh)
+TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o $(@D)/time.txt
+
+# a stage is redone only when the content of its inputs or the tool's version changes
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place picture check-floorplan early equivalence test model ci FORCE
+FORCE:
+
+synth: $(B)/synth/$(TOP).v
+floorplan: $(B)/scan/$(TOP).def
+place: $(B)/place/$(TOP).def $(foreach report,$(TIMING_REPORTS),$(B)/place/timing_$(report).txt)
+picture: $(PICTURE_OUT)
+
+# synthesis
+$(B)/synth/inputs.sha256: $(RTL_FILES) $(SDC) $(SETTINGS) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_VERSION))
+
+$(B)/synth/$(TOP).v: $(B)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	env TOP=$(TOP) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SDC=$(SDC) \
+	    $(TIME) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# floorplan, power grid and scan swap
+$(B)/floorplan/inputs.sha256: flow/floorplan.tcl $(SETTINGS) $(B)/synth/$(TOP).v FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/floorplan/$(TOP).def: $(B)/floorplan/inputs.sha256
+	env TOP=$(TOP) NETLIST=$(B)/synth/$(TOP).v OUT_DEF=$@ \
+	    $(TIME) $(LAYOUT) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null
+
+$(B)/pdn/inputs.sha256: flow/pdn.tcl $(SETTINGS) $(B)/floorplan/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/pdn/$(TOP).def: $(B)/pdn/inputs.sha256
+	env IN_DEF=$(B)/floorplan/$(TOP).def OUT_DEF=$@ \
+	    $(TIME) $(LAYOUT) -log $(@D)/pdn.log flow/pdn.tcl > /dev/null
+
+$(B)/scan/inputs.sha256: flow/scan_swap.tcl $(SETTINGS) $(B)/pdn/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/scan/$(TOP).def: $(B)/scan/inputs.sha256
+	env IN_DEF=$(B)/pdn/$(TOP).def OUT_DEF=$@ \
+	    $(TIME) $(LAYOUT) -log $(@D)/scan_swap.log flow/scan_swap.tcl > /dev/null
+
+# first placement and scan stitching, then timing-driven placement
+$(B)/stitch/inputs.sha256: flow/scan_stitch.tcl $(SETTINGS) $(B)/scan/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/stitch/$(TOP).def: $(B)/stitch/inputs.sha256
+	env IN_DEF=$(B)/scan/$(TOP).def OUT_DEF=$@ \
+	    $(TIME) $(LAYOUT) -log $(@D)/scan_stitch.log flow/scan_stitch.tcl > /dev/null
+
+$(B)/place/inputs.sha256: flow/place.tcl $(SETTINGS) $(SDC) $(B)/stitch/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/place/$(TOP).def: $(B)/place/inputs.sha256
+	env IN_DEF=$(B)/stitch/$(TOP).def OUT_DEF=$@ SDC=$(SDC) \
+	    $(TIME) $(LAYOUT) -log $(@D)/place.log flow/place.tcl > /dev/null
+
+# placed timing, a session for each mode and corner
+$(B)/report/inputs.sha256: flow/report_placed.tcl $(SETTINGS) $(SDC) $(B)/place/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/place/timing_%.txt: $(B)/report/inputs.sha256
+	env IN_DEF=$(B)/place/$(TOP).def SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    REPORT=$@ $(LAYOUT) -log $(B)/report/$*.log flow/report_placed.tcl | grep 'setup wns'
+
+# picture of the placed layout
+# the viewer leaves out cells under a few pixels, so the layout is drawn large and then shrunk
+$(B)/picture/inputs.sha256: flow/picture.tcl $(SETTINGS) $(B)/place/$(TOP).def FORCE
+	$(call stamp,$(VIEWER))
+
+$(PICTURE_OUT): $(B)/picture/inputs.sha256
+	mkdir -p $(dir $@)
+	env IN_DEF=$(B)/place/$(TOP).def PICTURE=$(B)/picture/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -exit -no_splash flow/picture.tcl > $(B)/picture/picture.log 2>&1
+	convert $(B)/picture/$(TOP).png -resize 800x -colors 64 $@
+
+# floorplan and scan targets, held against the placed design
+check-floorplan: $(B)/place/$(TOP).def
+	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/check_floorplan.tcl
+
+# constraints and taps before routing
+early: $(B)/place/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# the synthesized (EQUIV_STAGE=synth) or placed (place) netlist against the RTL, without scan outputs
+EQUIV_NETLIST = $(if $(filter place,$(EQUIV_STAGE)),$(B)/place/$(TOP).def,$(B)/synth/$(TOP).v)
+EQUIV_DIR = $(B)/equivalence/$(EQUIV_STAGE)
+
+equivalence: $(EQUIV_NETLIST) $(B)/synth/$(TOP).v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	env TOP=$(TOP) IN_NETLIST=$(EQUIV_NETLIST) OUT_NETLIST=$(EQUIV_DIR)/in/net.v \
+	    $(VIEWER) -exit -no_splash scripts/equivalence_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	$(check_equivalence)
+
+# lock, design description, testbench on the RTL and mutants
+SIGNOFF_OUT ?= build/signoff
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# model checks of the update protocol, outside CI
+MURPHI_OUT := build/murphi
+MURPHI_MODELS := update_messages update_pipeline update_lanes
+
+$(MURPHI_OUT)/update_lanes.m: model/murphi/update_pipeline.m
+	mkdir -p $(@D)
+	sed -e 's/^  WORDS: 2;/  WORDS: 1;/' -e 's/^  LANES: 1;/  LANES: 2;/' $< > $@
+
+$(MURPHI_OUT)/%.m: model/murphi/%.m
+	mkdir -p $(@D)
+	cp $< $@
+
+$(MURPHI_OUT)/%: $(MURPHI_OUT)/%.m
+	rumur --threads 2 --output $@.c $<
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+model: $(addprefix $(MURPHI_OUT)/,$(MURPHI_MODELS))
+	for name in $(MURPHI_MODELS); do $(MURPHI_OUT)/$$name | tail -n 4 || exit 1; done
+
+# what every landing must pass
+ci: test place check-floorplan early equivalence

@@ -1,0 +1,212 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set site asap7sc7p5t
+
+# threshold flavours, the first gives taps, ties and port drivers
+set vt_tags {R L SL}
+set vt_names {R RVT L LVT SL SLVT}
+set primary_vt [lindex $vt_tags 0]
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap tag $vt_tags { string cat $lef_dir/asap7sc7p5t_28_ ${tag} _1x_220121a.lef }]
+set macro_master fakeram_256x128
+set macro_lef $lef_dir/$macro_master.lef
+
+# corners; the macro's Liberty is its only (typical) view, read last
+proc corner_libs {corner} {
+    global lib_dir vt_tags vt_names macro_master
+    set files {}
+    foreach tag $vt_tags {
+        set vt [dict get $vt_names $tag]
+        foreach family {AO OA SIMPLE} {
+            lappend files $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_211120.lib.gz
+        }
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    lappend files $lib_dir/$macro_master.lib
+    return $files
+}
+set slow_libs [corner_libs SS]
+
+# cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*}
+set synth_dont_use [concat $dont_use SDF*]
+
+# threads for every tool of the flow
+set threads 6
+
+# outline
+set die_aspect 2.0
+set target_utilization 0.54
+set core_margin 1.08
+
+# area that the layout adds to the synthesized netlist
+# each flop grows by its scan twin (SDFHx1 over DFFHQNx1)
+set flop_pattern {^DFF[HL]QNx[0-9]_ASAP7_75t_}
+set scan_flop_growth 0.0729
+# clock tree, repair and the hold buffers of register paths grow the logic by about a tenth
+set logic_growth 0.12
+# fakeram needs about 50 ps of hold at every corner, some five BUFx2 on each input
+set macro_count 8
+set macro_inputs 138
+set hold_buffers_per_input 5
+set hold_buffer_area 0.0729
+
+# macros
+set macro_halo 2.0
+set pin_channel 13.0
+# macro rows stay on the M4 track pitch, so the pins land on tracks
+set macro_y_grid 0.048
+
+# the macros with their bank index, in bank order; the index is read from the numbers that differ
+# between the instance paths, as a mixed-radix number (g_stream[1].g_bank[0] is bank 2)
+proc macro_banks {insts} {
+    set numbers [lmap inst $insts { regexp -all -inline {[0-9]+} [$inst getName] }]
+    set positions [tcl::mathfunc::min {*}[lmap list $numbers { llength $list }]]
+    set indices [lrepeat [llength $insts] 0]
+    for {set position 0} {$position < $positions} {incr position} {
+        set digits [lmap list $numbers { scan [lindex $list $position] %d }]
+        set radix [expr {[tcl::mathfunc::max {*}$digits] + 1}]
+        if {[llength [lsort -unique $digits]] > 1} {
+            set indices [lmap index $indices digit $digits { expr {$index * $radix + $digit} }]
+        }
+    }
+    set banks [lsort -integer -index 0 [lmap index $indices inst $insts { list $index $inst }]]
+    set expected {}
+    for {set bank 0} {$bank < [llength $insts]} {incr bank} {
+        lappend expected $bank
+    }
+    if {[lmap bank $banks { lindex $bank 0 }] ne $expected} {
+        error "no bank index runs 0 to [expr {[llength $insts] - 1}] in [lmap inst $insts { $inst getName }]"
+    }
+    return $banks
+}
+
+# pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_groups {
+    west  {in_*}
+    east  {flip_*}
+    south {reg_* retire_* scan_* clk rst_n reg_clk reg_rst_n}
+}
+
+# taps
+set tap_distance 25
+set tap_limit 30.0
+
+# supplies of every cell, also of cells added after the grid
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# power grid: rails, then straps as layer, width, spacing, pitch and offset
+set grid_pin_layers {M8 M9}
+set rail_width 0.018
+set rail_pitch 0.54
+set grid_straps {
+    M5 0.12 0.072 2.16 1.5
+    M6 0.288 0.096 4.32 1.504
+    M7 0.544 0.192 10.88 2.0
+    M8 1.6 1.0 21.6 5.0
+    M9 1.6 1.0 21.6 5.0
+}
+set macro_straps {
+    M5 0.12 0.072 2.16 1.0
+    M6 0.288 0.096 4.32 1.504
+}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# routing
+set signal_layers M2-M7
+set clock_layers M2-M7
+set top_signal_layer M7
+
+# scan chains, by number and clock
+set scan_flop_pattern {^SDF[HL]x[0-9]_ASAP7_75t_}
+set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 reg_clk}
+set async_inputs {rst_n reg_rst_n}
+set stitch_band 10.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+# a tree rebuilt by repair is held only to this
+set scan_enable_limit 64
+
+# placement
+set place_density 0.70
+set place_seed 1
+# the flow times func clocks with scan_en left free, so that repair sees the shift paths too
+set flow_mode flow
+
+# picture
+set picture_width 1200
+
+# netlist tracing for the scan scripts and checks
+set repeater_pattern {^(BUF|INV|CKINV|HB)}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
+        }
+    }
+    return NULL
+}
+
+# the port at the start of a clock net, through buffers, inverters and clock gates
+proc source_port {net} {
+    while {$net ne "NULL"} {
+        set from [driver $net]
+        if {$from eq "NULL"} {
+            return ""
+        }
+        if {[string match *dbBTerm $from]} {
+            return [$from getName]
+        }
+        set inst [$from getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp $::repeater_pattern $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+
+# flops that must not end a chain: those whose data come straight (through buffers and inverters)
+# from an asynchronous input or from a flop of another clock; flop_clock maps each flop to its clock
+proc synchronizer_stages {flop_clock} {
+    set stages {}
+    dict for {inst clock} $flop_clock {
+        set from [driver [[$inst findITerm D] getNet]]
+        while {$from ne "NULL" && [string match *dbITerm $from]
+               && [regexp $::repeater_pattern [[[$from getInst] getMaster] getName]]} {
+            set from [driver [[[$from getInst] findITerm A] getNet]]
+        }
+        if {$from eq "NULL"} continue
+        if {[string match *dbBTerm $from]} {
+            if {[$from getName] in $::async_inputs} {
+                dict set stages $inst 1
+            }
+        } elseif {[dict exists $flop_clock [$from getInst]] && [dict get $flop_clock [$from getInst]] ne $clock} {
+            dict set stages $inst 1
+        }
+    }
+    return $stages
+}
