@@ -288,7 +288,7 @@ module bank_mux (
     result_data_d = last_data;
     for (l = 0; l < 4; l = l + 1) begin
       lane_count = decoder_count[2*l +: 2];
-      lane_masked = last_meta[11:5] == 7'd127 && l >= 2;
+      lane_masked = last_meta[12:6] == 7'd127 && l >= 2;
       any_row = 1'b0;
       any_column = 1'b0;
       for (i = 0; i < 3; i = i + 1) begin
