@@ -125,6 +125,7 @@ module scheduler (
   reg  [3:0]  empty_fire;
   reg  [3:0]  boundary_fire;
   reg  [3:0]  restart_fire;
+  reg  [3:0]  refill_fire;
   reg  [3:0]  grant_fire;
   reg  [3:0]  urgent_candidate;
   reg  [3:0]  urgent_win;
@@ -162,6 +163,7 @@ module scheduler (
   wire        record_ready;
   wire [41:0] record_head;
   wire [5:0]  flips_outstanding;
+  wire [1:0]  record_stream;
   reg         record_push;
   reg  [41:0] record_new;
   reg         row0_seen;
@@ -176,8 +178,11 @@ module scheduler (
   wire        row_empty;
   reg         row0_boundary;
   reg         row0_restart;
+  reg         row0_refill;
+  reg         row0_shifted;
   reg         row0_boundary_now;
   reg         row0_restart_now;
+  reg         row0_refill_now;
   reg         row0_done_now;
   reg  [1:0]  row0_action_now;
 
@@ -192,7 +197,7 @@ module scheduler (
       drained[s] = !in_slot[s] && pipe_idle[s] && update_idle[s];
       settled[s] = hold[s] == 2'd0 && !(timer_boundary && timer_stream == s[1:0])
                    && !(grant_pending && grant_owner == s[1:0])
-                   && !((row0_boundary || row0_restart) && row_stream == s[1:0]);
+                   && !((row0_boundary || row0_restart || row0_refill) && row_stream == s[1:0]);
       row0_here[s] = (row0_request && row0_stream == s[1:0]) || (row0_seen && row0_seen_stream == s[1:0]);
     end
   end
@@ -292,8 +297,9 @@ module scheduler (
     row0_action_now = ACTION_ACCEPT;
     row0_boundary_now = 1'b0;
     row0_restart_now = 1'b0;
+    row0_refill_now = 1'b0;
     distance = row0_seen_block - newest[row_stream];
-    if (row0_seen && !row0_boundary && !row0_restart && !row0_done) begin
+    if (row0_seen && !row0_boundary && !row0_restart && !row0_refill && !row0_done) begin
       if (!row_active) begin
         if (row_enable && row_empty) begin
           if (row_settled && row_drained) begin
@@ -315,8 +321,14 @@ module scheduler (
           row0_restart_now = 1'b1;
           row0_done_now = 1'b1;
         end else if (distance == 3'd0) begin
-          row0_done_now = 1'b1;
-          row0_action_now = row_unretired[4] ? ACTION_DUPLICATE : ACTION_ACCEPT;
+          if (row_unretired[4]) begin
+            row0_done_now = 1'b1;
+            row0_action_now = ACTION_DUPLICATE;
+          end else if (row0_shifted) begin
+            row0_done_now = 1'b1;
+          end else if (record_room) begin
+            row0_refill_now = 1'b1;
+          end
         end else if (record_room) begin
           row0_boundary_now = 1'b1;
         end
@@ -329,10 +341,21 @@ module scheduler (
       row0_done <= 1'b0;
       row0_boundary <= 1'b0;
       row0_restart <= 1'b0;
+      row0_refill <= 1'b0;
     end else begin
       row0_done <= row0_done_now;
       row0_boundary <= row0_boundary_now;
       row0_restart <= row0_restart_now;
+      row0_refill <= row0_refill_now;
+    end
+  end
+
+  // set once a boundary is made for the waiting beat, after which d = 0 with age 3 empty means the block is due, not late
+  always @(posedge clk) begin
+    if (reset || row0_done) begin
+      row0_shifted <= 1'b0;
+    end else if (row0_boundary || row0_refill) begin
+      row0_shifted <= 1'b1;
     end
   end
 
@@ -348,7 +371,7 @@ module scheduler (
       timer_candidate[s] = settled[s] && drained[s] && !row0_here[s] && !arriving[s]
                            && boundary_due_q[s] && record_room;
     end
-    if (!row0_boundary && !row0_boundary_now) begin
+    if (!row0_boundary && !row0_boundary_now && !row0_refill && !row0_refill_now) begin
       for (s = 0; s < 4; s = s + 1) begin
         if (!timer_found && timer_candidate[s]) begin
           timer_found = 1'b1;
@@ -373,10 +396,15 @@ module scheduler (
   always @(*) begin
     boundary_fire = 4'd0;
     restart_fire = 4'd0;
+    refill_fire = 4'd0;
     if (row0_boundary) begin
       boundary_fire[row_stream] = 1'b1;
-    end else if (row0_restart) begin
+    end
+    if (row0_restart) begin
       restart_fire[row_stream] = 1'b1;
+    end
+    if (row0_refill) begin
+      refill_fire[row_stream] = 1'b1;
     end
     if (timer_boundary) begin
       boundary_fire[timer_stream] = 1'b1;
@@ -479,7 +507,7 @@ module scheduler (
       end
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
-        if (boundary_fire[s] || restart_fire[s]) begin
+        if (boundary_fire[s] || restart_fire[s] || refill_fire[s]) begin
           timer[s] <= 17'd0;
           phases[s] <= 4'd0;
           corrections[s] <= 16'd0;
@@ -490,6 +518,8 @@ module scheduler (
           if (boundary_fire[s]) begin
             newest[s] <= newest[s] + 3'd1;
             unretired[s] <= {1'b0, unretired[s][4:1]};
+            active[s] <= active[s] && ctrl_enable[s];
+          end else if (refill_fire[s]) begin
             active[s] <= active[s] && ctrl_enable[s];
           end else begin
             newest[s] <= row0_seen_block;
@@ -594,26 +624,22 @@ module scheduler (
   endgenerate
 
   // window record at a boundary of a window that held a block
-  assign record_room = record_count + {3'd0, record_staged} + {3'd0, row0_boundary || timer_boundary} < 4'd8;
+  assign record_room = record_count + {3'd0, record_staged} + {3'd0, row0_boundary || row0_refill || timer_boundary} < 4'd8;
+
+  // one boundary at most a cycle makes a record, so its stream is taken straight from the decision
+  assign record_stream = timer_boundary ? timer_stream : row_stream;
 
   always @(*) begin
-    record_push = 1'b0;
-    record_new = 42'd0;
-    record_limit = 4'd0;
-    for (s = 0; s < 4; s = s + 1) begin
-      if (boundary_fire[s] && unretired[s] != 5'd0) begin
-        record_push = 1'b1;
-        record_limit = {passes_window[s], 1'b0};
-        record_new[41:40] = s[1:0];
-        record_new[39:37] = newest[s] + 3'd4;
-        record_new[36] = !unretired[s][0];
-        record_new[35:32] = phases[s];
-        record_new[31] = phases[s] < record_limit && unretired[s][4:1] != 4'd0;
-        record_new[30:15] = corrections[s];
-        record_new[14:6] = uncorrected[s];
-        record_new[5:0] = flip_write_count;
-      end
-    end
+    record_push = (row0_boundary || row0_refill || timer_boundary) && unretired[record_stream] != 5'd0;
+    record_limit = {passes_window[record_stream], 1'b0};
+    record_new[41:40] = record_stream;
+    record_new[39:37] = newest[record_stream] + 3'd4;
+    record_new[36] = row0_refill || !unretired[record_stream][0];
+    record_new[35:32] = phases[record_stream];
+    record_new[31] = phases[record_stream] < record_limit && unretired[record_stream][4:1] != 4'd0;
+    record_new[30:15] = corrections[record_stream];
+    record_new[14:6] = uncorrected[record_stream];
+    record_new[5:0] = flip_write_count;
   end
 
   assign record_head = record_entry[record_read];
