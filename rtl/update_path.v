@@ -47,10 +47,11 @@ module update_path (
     end
   endfunction
 
-  // [alpha^5r, alpha^3r, alpha^r] for the four rows r = 4w + l of every word w
-  function [128*4*LANE-1:0] row_delta_table;
+  // [alpha^20w, alpha^12w, alpha^4w] for the first row 4w of every word w
+  function [128*LANE-1:0] word_delta_table;
     input integer unused;
-    integer r;
+    integer w;
+    integer n;
     reg [9:0] power1;
     reg [9:0] power3;
     reg [9:0] power5;
@@ -58,11 +59,13 @@ module update_path (
       power1 = 10'h001;
       power3 = 10'h001;
       power5 = 10'h001;
-      for (r = 0; r < 512; r = r + 1) begin
-        row_delta_table[LANE*r +: LANE] = {power5, power3, power1};
-        power1 = times_alpha(power1);
-        power3 = times_alpha(times_alpha(times_alpha(power3)));
-        power5 = times_alpha(times_alpha(times_alpha(times_alpha(times_alpha(power5)))));
+      for (w = 0; w < 128; w = w + 1) begin
+        word_delta_table[LANE*w +: LANE] = {power5, power3, power1};
+        for (n = 0; n < 4; n = n + 1) begin
+          power1 = times_alpha(power1);
+          power3 = times_alpha(times_alpha(times_alpha(power3)));
+          power5 = times_alpha(times_alpha(times_alpha(times_alpha(times_alpha(power5)))));
+        end
       end
     end
   endfunction
@@ -113,75 +116,91 @@ module update_path (
     end
   endfunction
 
-  localparam [128*4*LANE-1:0] ROW_DELTA = row_delta_table(0);
+  localparam [128*LANE-1:0] WORD_DELTA = word_delta_table(0);
 
   // a column position of row r has exponent 510 + r: scale by alpha^510, alpha^1530, alpha^2550
   localparam [99:0] SCALE_S1 = multiply_matrix(510);
   localparam [99:0] SCALE_S3 = multiply_matrix(1530 % 1023);
   localparam [99:0] SCALE_S5 = multiply_matrix(2550 % 1023);
 
-  // shared delta table, one turn per stream in four cycles
-  reg  [1:0]        table_turn;
-  reg               table_valid;
-  reg  [1:0]        table_owner;
-  reg  [6:0]        table_index;
-  reg  [11:0]       table_update;
-  reg  [1:0]        table_block;
-  wire [4*LANE-1:0] table_data;
-  wire [3:0]        table_request;
-  wire [27:0]       head_word;
-  wire [47:0]       head_updates;
-  wire [7:0]        head_blocks;
+  // crossing word states
+  localparam [1:0] WORD_IDLE    = 2'd0;
+  localparam [1:0] WORD_COLLECT = 2'd1;
+  localparam [1:0] WORD_READ    = 2'd2;
+  localparam [1:0] WORD_WRITE   = 2'd3;
 
-  assign table_data = ROW_DELTA[4*LANE*table_index +: 4*LANE];
+  // delta table, one port for each pair of streams, which take turns every cycle
+  reg               table_turn;
+  reg  [1:0]        table_valid;
+  reg  [13:0]       table_index;
+  wire [27:0]       lookup_word;
+  wire [3:0]        lookup_valid;
+  wire [2*LANE-1:0] table_data;
 
   always @(posedge clk) begin
     if (reset) begin
-      table_turn <= 2'd0;
-      table_valid <= 1'b0;
+      table_turn <= 1'b0;
+      table_valid <= 2'd0;
     end else begin
-      table_turn <= table_turn + 2'd1;
-      table_valid <= table_request[table_turn];
+      table_turn <= !table_turn;
+      table_valid <= {lookup_valid[{1'b1, table_turn}], lookup_valid[{1'b0, table_turn}]};
     end
   end
 
   always @(posedge clk) begin
-    table_owner <= table_turn;
-    table_index <= head_word[7*table_turn +: 7];
-    table_update <= head_updates[12*table_turn +: 12];
-    table_block <= head_blocks[2*table_turn +: 2];
+    table_index <= {lookup_word[7*{1'b1, table_turn} +: 7], lookup_word[7*{1'b0, table_turn} +: 7]};
   end
+
+  assign table_data = {WORD_DELTA[LANE*table_index[13:7] +: LANE], WORD_DELTA[LANE*table_index[6:0] +: LANE]};
 
   genvar gs;
   genvar ge;
+  genvar gl;
+  genvar gw;
   generate
     for (gs = 0; gs < 4; gs = gs + 1) begin : gen_stream
       wire                   stream_push = push && push_stream == gs;
       wire [DEPTH*WIDTH-1:0] entries;
       wire [WIDTH-1:0]       head;
       wire [1:0]             head_block;
-      wire [6:0]             head_index;
       wire [11:0]            head_half;
       wire [107:0]           head_value;
       wire [11:0]            head_update;
-      wire                   table_hit = table_valid && table_owner == gs;
+      wire [2:0]             lookup_pointer;
+      wire                   table_hit;
+      wire                   delta_load;
+      wire [4*LANE-1:0]      lane_delta;
+      wire                   last_pick;
       wire                   pick_ready;
+      wire                   pick_clk;
       wire                   pick_consumed;
-      wire                   same_word;
+      wire [LANE-1:0]        pick_scaled;
       wire [4*LANE-1:0]      pick_placed;
+      wire [1:0]             word_idle;
+      wire [1:0]             word_free;
+      wire [1:0]             word_collect;
+      wire [1:0]             word_write;
+      wire [1:0]             word_match;
+      wire [1:0]             word_allocate;
+      wire [15:0]            word_addr;
+      wire [1:0]             word_parity;
+      wire [8*LANE-1:0]      word_mask;
+      wire [7:0]             word_targets;
+      wire                   collecting;
+      wire                   writing;
       wire                   launch;
+      wire                   allocate;
+      wire                   port_word;
+      wire [4*LANE-1:0]      port_mask;
       wire [127:0]           crossing_word;
-      wire                   capture_clk;
-      wire                   acc_clk;
 
       reg  [DEPTH-1:0]       entry_valid;
       reg  [2:0]             write_pointer;
       reg  [2:0]             read_pointer;
       reg  [3:0]             count;
       reg                    delta_ready;
-      reg  [4*LANE-1:0]      row_delta;
+      reg  [LANE-1:0]        row_delta;
       reg  [11:0]            remaining;
-      reg                    last_pick;
       reg                    row_high;
       reg                    crossing_parity;
       reg                    pick_valid;
@@ -190,14 +209,7 @@ module update_path (
       reg  [LANE-1:0]        pick_delta;
       reg                    pick_row;
       reg                    pick_parity;
-      wire [LANE-1:0]        pick_scaled;
-      reg                    acc_valid;
-      reg  [7:0]             acc_addr;
-      reg                    acc_parity;
-      reg  [4*LANE-1:0]      acc_mask;
-      reg  [1:0]             rmw_stage;
       reg  [3:0]             queue_targets;
-      reg  [4*LANE-1:0]      capture;
 
       reg                    next_found;
       reg  [11:0]            next_bit;
@@ -231,15 +243,27 @@ module update_path (
 
       assign head = entries[WIDTH*read_pointer +: WIDTH];
       assign head_block = head[1:0];
-      assign head_index = head[8:2];
       assign head_half = head[20:9];
       assign head_value = head[128:21];
       assign head_update = head[140:129];
-      assign head_word[7*gs +: 7] = head_index;
-      assign head_updates[12*gs +: 12] = head_update;
-      assign head_blocks[2*gs +: 2] = head_block;
 
-      assign table_request[gs] = count != 4'd0 && !delta_ready && !table_hit;
+      // while the head is picked the table looks up the entry behind it, so the next delta is ready when the head leaves
+      assign lookup_pointer = read_pointer + {2'd0, delta_ready};
+      assign lookup_word[7*gs +: 7] = entries[WIDTH*lookup_pointer + 2 +: 7];
+      assign lookup_valid[gs] = count > {3'd0, delta_ready};
+      assign table_hit = table_valid[gs/2] && table_turn == (gs % 2 == 0);
+      assign delta_load = table_hit && !delta_ready;
+
+      // delta of lane l: the delta of the word's first row times [alpha^5l, alpha^3l, alpha^l]
+      for (gl = 0; gl < 4; gl = gl + 1) begin : gen_lane
+        localparam [99:0] STEP_S1 = multiply_matrix(gl);
+        localparam [99:0] STEP_S3 = multiply_matrix(3 * gl);
+        localparam [99:0] STEP_S5 = multiply_matrix(5 * gl);
+
+        assign lane_delta[LANE*gl +: LANE] = {constant_multiply(STEP_S5, row_delta[29:20]),
+                                              constant_multiply(STEP_S3, row_delta[19:10]),
+                                              constant_multiply(STEP_S1, row_delta[9:0])};
+      end
 
       // next correction of the head entry
       always @(*) begin
@@ -255,7 +279,7 @@ module update_path (
             next_found = 1'b1;
             next_bit[j] = 1'b1;
             position_target = {1'b0, head_value[9*j +: 9]};
-            next_delta = row_delta[LANE*(j/3) +: LANE];
+            next_delta = lane_delta[LANE*(j/3) +: LANE];
             next_lane = position_target[1:0];
             next_row = head_half[j];
             next_addr = {head_half[j] == row_high, position_target[8:2]};
@@ -263,6 +287,7 @@ module update_path (
         end
       end
 
+      assign last_pick = !more_than_one(remaining);
       assign pick_ready = !pick_valid || pick_consumed;
 
       always @(posedge clk) begin
@@ -273,17 +298,15 @@ module update_path (
           count <= 4'd0;
           delta_ready <= 1'b0;
           remaining <= 12'd0;
-          last_pick <= 1'b0;
           pick_valid <= 1'b0;
         end else begin
           if (stream_push) begin
             entry_valid[write_pointer] <= 1'b1;
             write_pointer <= write_pointer + 3'd1;
           end
-          if (table_hit) begin
+          if (delta_load) begin
             delta_ready <= 1'b1;
-            remaining <= table_update;
-            last_pick <= !more_than_one(table_update);
+            remaining <= head_update;
           end
           if (pick_consumed) begin
             pick_valid <= 1'b0;
@@ -291,7 +314,6 @@ module update_path (
           if (delta_ready && pick_ready) begin
             pick_valid <= 1'b1;
             remaining <= remaining & ~next_bit;
-            last_pick <= !more_than_one(remaining & ~next_bit);
             if (last_pick) begin
               delta_ready <= 1'b0;
               entry_valid[read_pointer] <= 1'b0;
@@ -303,88 +325,122 @@ module update_path (
         end
       end
 
+      // the pick register sits behind a clock gate to keep the take decision off its 42 enables
+      clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (delta_ready && pick_ready),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clk)
+      );
+
+      always @(posedge pick_clk) begin
+        pick_addr <= next_addr;
+        pick_lane <= next_lane;
+        pick_delta <= next_delta;
+        pick_row <= next_row;
+        pick_parity <= crossing_parity;
+      end
+
       always @(posedge clk) begin
-        if (delta_ready && pick_ready) begin
-          pick_addr <= next_addr;
-          pick_lane <= next_lane;
-          pick_delta <= next_delta;
-          pick_row <= next_row;
-          pick_parity <= crossing_parity;
-        end
-        if (table_hit) begin
-          row_delta <= table_data;
-          row_high <= table_block[1] ^ table_block[0];
-          crossing_parity <= !table_block[0];
+        if (delta_load) begin
+          row_delta <= table_data[LANE*(gs/2) +: LANE];
+          row_high <= head_block[1] ^ head_block[0];
+          crossing_parity <= !head_block[0];
         end
       end
 
-      // merge consecutive corrections of one word, then read, capture, write
-      assign same_word = pick_valid && acc_valid && pick_addr == acc_addr;
-      assign launch = rmw_stage == 2'd0 && acc_valid && !same_word;
-      assign pick_consumed = pick_valid && ((rmw_stage == 2'd0 && (!acc_valid || same_word)) || rmw_stage == 2'd3);
       assign pick_scaled = pick_row ? pick_delta : {constant_multiply(SCALE_S5, pick_delta[29:20]),
                                                     constant_multiply(SCALE_S3, pick_delta[19:10]),
                                                     constant_multiply(SCALE_S1, pick_delta[9:0])};
       assign pick_placed = {{LANE{pick_lane == 2'd3}} & pick_scaled, {LANE{pick_lane == 2'd2}} & pick_scaled,
                             {LANE{pick_lane == 2'd1}} & pick_scaled, {LANE{pick_lane == 2'd0}} & pick_scaled};
 
-      always @(posedge clk) begin
-        if (reset) begin
-          acc_valid <= 1'b0;
-          rmw_stage <= 2'd0;
-        end else begin
-          if (launch) begin
-            rmw_stage <= 2'd1;
-          end else if (rmw_stage != 2'd0) begin
-            rmw_stage <= rmw_stage + 2'd1;
-          end
-          if (rmw_stage == 2'd3) begin
-            acc_valid <= pick_valid;
-          end else if (pick_consumed) begin
-            acc_valid <= 1'b1;
+      // two crossing words in flight, reads and writes on alternate pairs of cycles. A read can reach the macro
+      // before the other word's write, which is safe because a correction to a word not yet written merges into it.
+      assign collecting = word_collect != 2'b00;
+      assign writing = word_write != 2'b00;
+      assign launch = collecting && !writing;
+
+      // a correction is taken only when it could start a word, so the merge compare stays off the pick enables
+      assign pick_consumed = pick_valid && (!collecting || launch) && word_free != 2'b00;
+      assign allocate = pick_consumed && word_match == 2'b00;
+
+      for (gw = 0; gw < 2; gw = gw + 1) begin : gen_word
+        wire              word_clk;
+        reg  [1:0]        state;
+        reg  [7:0]        addr;
+        reg               parity;
+        reg  [4*LANE-1:0] mask;
+
+        assign word_idle[gw] = state == WORD_IDLE;
+        assign word_collect[gw] = state == WORD_COLLECT;
+        assign word_write[gw] = state == WORD_WRITE;
+        assign word_free[gw] = state == WORD_IDLE || state == WORD_WRITE;
+        assign word_match[gw] = (state == WORD_COLLECT || state == WORD_READ) && pick_addr == addr;
+        assign word_allocate[gw] = allocate && (gw == 0 ? word_free[0] : !word_free[0]);
+
+        always @(posedge clk) begin
+          if (reset) begin
+            state <= WORD_IDLE;
+          end else begin
+            case (state)
+              WORD_IDLE: begin
+                if (word_allocate[gw]) begin
+                  state <= WORD_COLLECT;
+                end
+              end
+              WORD_COLLECT: begin
+                if (launch) begin
+                  state <= WORD_READ;
+                end
+              end
+              WORD_READ: begin
+                state <= WORD_WRITE;
+              end
+              default: begin
+                state <= word_allocate[gw] ? WORD_COLLECT : WORD_IDLE;
+              end
+            endcase
           end
         end
+
+        // the merge compare reaches only this gate enable, not the 129 enables behind it
+        clock_gate u_word_gate (
+          .clk         (clk),
+          .enable      (word_allocate[gw] || (pick_consumed && word_match[gw])),
+          .test_enable (scan_en),
+          .gated_clk   (word_clk)
+        );
+
+        always @(posedge word_clk) begin
+          addr <= pick_addr;
+          parity <= pick_parity;
+          mask <= word_free[gw] ? pick_placed : mask ^ pick_placed;
+        end
+
+        assign word_addr[8*gw +: 8] = addr;
+        assign word_parity[gw] = parity;
+        assign word_mask[4*LANE*gw +: 4*LANE] = mask;
+        assign word_targets[4*gw +: 4] = word_idle[gw] ? 4'd0 : 4'd1 << {addr[7], parity};
       end
 
-      // the merge compare reaches only this gate enable, not the 129 enables behind it
-      clock_gate u_acc_gate (
-        .clk         (clk),
-        .enable      (pick_consumed),
-        .test_enable (scan_en),
-        .gated_clk   (acc_clk)
-      );
+      // bank port: the word being written, else the one being read
+      assign port_word = word_write[1] || (!word_write[0] && word_collect[1]);
+      assign port_mask = word_mask[4*LANE*port_word +: 4*LANE];
+      assign crossing_word = word_parity[port_word] ? ram_rd[128*(2*gs+1) +: 128] : ram_rd[128*(2*gs) +: 128];
 
-      always @(posedge acc_clk) begin
-        acc_addr <= pick_addr;
-        acc_parity <= pick_parity;
-        acc_mask <= (acc_valid && rmw_stage == 2'd0) ? acc_mask ^ pick_placed : pick_placed;
-      end
-
-      assign crossing_word = acc_parity ? ram_rd[128*(2*gs+1) +: 128] : ram_rd[128*(2*gs) +: 128];
-
-      clock_gate u_capture_gate (
-        .clk         (clk),
-        .enable      (rmw_stage == 2'd2),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk)
-      );
-
-      always @(posedge capture_clk) begin
-        capture <= {crossing_word[125:96], crossing_word[93:64], crossing_word[61:32], crossing_word[29:0]};
-      end
-
-      assign rmw_valid[gs] = launch || rmw_stage == 2'd3;
-      assign rmw_write[gs] = rmw_stage == 2'd3;
-      assign rmw_parity[gs] = acc_parity;
-      assign rmw_addr[8*gs +: 8] = acc_addr;
-      assign rmw_data[128*gs +: 128] = {2'b00, capture[119:90] ^ acc_mask[119:90],
-                                        2'b00, capture[89:60] ^ acc_mask[89:60],
-                                        2'b00, capture[59:30] ^ acc_mask[59:30],
-                                        2'b00, capture[29:0] ^ acc_mask[29:0]};
+      assign rmw_valid[gs] = launch || writing;
+      assign rmw_write[gs] = writing;
+      assign rmw_parity[gs] = word_parity[port_word];
+      assign rmw_addr[8*gs +: 8] = word_addr[8*port_word +: 8];
+      assign rmw_data[128*gs +: 128] = {2'b00, crossing_word[125:96] ^ port_mask[119:90],
+                                        2'b00, crossing_word[93:64] ^ port_mask[89:60],
+                                        2'b00, crossing_word[61:32] ^ port_mask[59:30],
+                                        2'b00, crossing_word[29:0] ^ port_mask[29:0]};
 
       // set slots still to be written by this stream
       always @(*) begin
-        entry_targets = 4'd0;
+        entry_targets = word_targets[3:0] | word_targets[7:4];
         for (e = 0; e < DEPTH; e = e + 1) begin
           if (entry_valid[e]) begin
             entry_targets = entry_targets | entries[WIDTH*e + 141 +: 4];
@@ -392,9 +448,6 @@ module update_path (
         end
         if (pick_valid) begin
           entry_targets[{pick_addr[7], pick_parity}] = 1'b1;
-        end
-        if (acc_valid) begin
-          entry_targets[{acc_addr[7], acc_parity}] = 1'b1;
         end
       end
 
@@ -409,7 +462,7 @@ module update_path (
 
       assign hazard_mask[4*gs +: 4] = queue_targets;
       assign queued[4*gs +: 4] = count;
-      assign update_idle[gs] = count == 4'd0 && !pick_valid && !acc_valid && rmw_stage == 2'd0 && !table_hit;
+      assign update_idle[gs] = count == 4'd0 && !pick_valid && word_idle == 2'b11;
     end
   endgenerate
 
