@@ -379,7 +379,7 @@ class Stream:
     def _block_of(self, age):
         return (self.newest - 3 + age) % 8
 
-    def _close_window(self):
+    def _close_window(self, moving=True):
         self._apply_late()
         had_block = any(self.unretired)
         flips = sum(len(phase) for phase in self.window.phases)
@@ -393,7 +393,7 @@ class Stream:
             stream=self.index,
             window=self.records,
             block=(self.newest - 4) % 8,
-            none=not self.unretired[0],
+            none=not (moving and self.unretired[0]),
             phases=self.phases_made,
             missed=held_present and self.phases_made < 2 * self.passes,
             corrections=_saturate(flips),
@@ -428,7 +428,7 @@ class Stream:
         # result still depends only on its syndromes and its phases
         if self.arriving is not None:
             raise ValueError("stream %d: boundary while a block arrives" % self.index)
-        self._close_window()
+        self._close_window(moving=False)
         self._take_config()
         self._open_window()
 
