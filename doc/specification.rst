@@ -116,7 +116,7 @@ Update path
 
 Each stream has its own update queue of eight entries. An entry holds one decoded word: its word index, the age of its set and up to three positions for each lane. Only words with a crossing update enter the queue. A stream issues a word only while its queued entries and its words in flight together stay below the queue depth, so a full queue stops only that stream's issue and never holds the pipeline.
 
-A read-modify-write engine for each stream takes one correction at a time from the head of its queue. It reads the crossing word from the crossing bank, adds the delta to its lane and writes the word back, two bank cycles in all. Corrections that follow each other to the same word are merged into one read-modify-write. The crossing bank is free at every cycle for this, because the stream's phase reads only its read bank, and the ingress writes only to a stream that runs no phase.
+A read-modify-write engine for each stream takes the corrections of its queue's head entry in turn. It reads the crossing word from the crossing bank, adds the delta to its lane and writes the word back. Two words are in flight, with reads and writes on alternate pairs of cycles, so an engine sustains one correction every two cycles, which is the limit of a single-port bank. A correction to a word whose write is still to come is merged into that write, and corrections that follow each other to one word are merged into one read-modify-write, so a read never returns a word with an update still pending. The deltas come from a table of [alpha^r, alpha^3r, alpha^5r] over the row r, shared by two streams and read in alternate cycles. A column-half delta is the row delta multiplied by the constants alpha^510, alpha^1530 and alpha^2550. The crossing bank is free at every cycle for this, because the stream's phase reads only its read bank, and the ingress writes only to a stream that runs no phase.
 
 Protocol rules
 ~~~~~~~~~~~~~~
