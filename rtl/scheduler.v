@@ -83,6 +83,7 @@ module scheduler (
   reg  [1:0]  hold [0:3];
   reg  [18:0] budget [0:3];
   reg  [16:0] boundary_limit [0:3];
+  reg  [16:0] period_extended [0:3];
   reg  [18:0] budget_now [0:3];
   reg  [16:0] limit_now [0:3];
 
@@ -209,7 +210,7 @@ module scheduler (
       remaining = phase_limit - phases[s];
       remaining_cycles = {remaining, 9'd0} + {3'd0, remaining, 7'd0};
       budget_now[s] = {3'd0, period_window[s]} - {5'd0, remaining_cycles};
-      limit_now[s] = active[s] ? {1'b0, period_window[s]} + {3'd0, period_window[s][15:2]} : {1'b0, period_window[s]};
+      limit_now[s] = active[s] ? period_extended[s] : {1'b0, period_window[s]};
     end
   end
 
@@ -224,7 +225,7 @@ module scheduler (
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
       slack_now[s] = budget[s] - {2'd0, timer[s]};
-      eligible_now[s] = (active[s] || unretired[s][4:1] != 4'd0)
+      eligible_now[s] = unretired[s][4:1] != 4'd0
                         && phases[s] < {passes_window[s], 1'b0}
                         && {1'b0, timer[s]} + PHASE_CYCLES <= {2'd0, period_window[s]};
       empty_now[s] = phases[s][0] ? !(unretired[s][2] || unretired[s][4]) : !(unretired[s][1] || unretired[s][3]);
@@ -501,6 +502,7 @@ module scheduler (
         phases[s] <= 4'd0;
         passes_window[s] <= 3'd2;
         period_window[s] <= PERIOD_RESET;
+        period_extended[s] <= {1'b0, PERIOD_RESET} + {3'd0, PERIOD_RESET[15:2]};
         corrections[s] <= 16'd0;
         uncorrected[s] <= 9'd0;
         hold[s] <= 2'd0;
@@ -514,6 +516,7 @@ module scheduler (
           uncorrected[s] <= 9'd0;
           passes_window[s] <= passes == 3'd0 ? 3'd1 : passes;
           period_window[s] <= period[16*s +: 16];
+          period_extended[s] <= {1'b0, period[16*s +: 16]} + {3'd0, period[16*s+2 +: 14]};
           hold[s] <= 2'd3;
           if (boundary_fire[s]) begin
             newest[s] <= newest[s] + 3'd1;
