@@ -1,0 +1,11 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS and TNS are setup at SS in mode func, hold is the worst of SS and FF, and area is the standard-cell area without macros.
+
+=====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
+run    stage reached               commit        WNS (ps)  TNS (ps)  hold      overflow  DRC        area (um^2)  record
+=====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
+r01    global placement            f9c95c3       -85.5     -493      -15.5     not run   not run    21,307       r01-trial-placement.rst
+r02    global placement            77c2150       -41.6     -71.8     -11.3     not run   not run    21,542       r02-placement-after-fixes.rst
+=====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
