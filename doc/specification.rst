@@ -77,7 +77,7 @@ A pass over a window has two phases. Phase A decodes the present sets of ages 0 
 These rules define the result:
 
 1. Within a phase every decode reads the syndromes as they stood at the start of the phase. No correction of a phase changes a syndrome that another decode of the same phase reads, because the crossing codewords lie in the sets of the other phase. The order of decodes within a phase is therefore free.
-2. A stream starts a phase only when none of its updates is queued and none of its decodes is in the pipeline. Issue also compares each word with the stream's queued updates and holds on a match. Within a phase no match can occur, and the testbench reports one as an error.
+2. A stream starts a phase only when none of its updates is queued and none of its decodes is in the pipeline. Issue also compares the bank of each word with the banks that the stream's queued updates, and its words from the last two decoder stages on, may write, and holds on a match. Within a phase no match can occur.
 3. A decode of the set of age a is discarded whole if one of its positions lies in the row half while the set of age a+1 is not present (a = 3, or that block never arrived), or in the column half while the block of age a-1 never arrived. A column-half correction in the set of age 0 flips a bit of the block of age -1, which retires at the next boundary, and has no crossing update, because that bit's other codeword has left the window.
 4. A correction that is not discarded sends one flip for each position, writes its own syndrome lane to zero and adds the crossing delta to the crossing codeword:
 
@@ -94,14 +94,14 @@ These rules define the result:
 Pipeline
 --------
 
-The array issues one word in each cycle in which the pipeline advances. Two issue slots alternate: slot 0 issues in even pipeline cycles and slot 1 in odd ones, each for the phase of one stream. A stream's read bank is therefore read in every other cycle, and the write-backs of its corrected words land in the cycles between. This holds with one stream running too.
+The array issues at most one word in each cycle in which the pipeline advances. Each running phase takes a parity when it is granted, the one that fewer running phases use, and issues only in pipeline cycles of that parity. In each pipeline cycle the array issues one word from one such phase that has credit and no hazard, an urgent stream first and the others in turn from a pointer kept for each parity. Up to four phases run at once, one for each stream. A stream's read bank is therefore read in every other cycle at most, and the write-backs of its corrected words land in the cycles between.
 
 The pipeline stages from issue to the outputs are:
 
 ==========  =====================================================================
 stage       work
 ==========  =====================================================================
-issue       read address, credit and hazard checks, registered into the macro
+issue       choice of stream a cycle ahead, credit and hazard checks, read address registered into the macro
 read        SRAM access (240 ps clock to output at SS, with the 10% derate)
 lanes       bank mux to four lane registers, word 127 masked
 decode      seven stages of the component decoder
@@ -114,7 +114,7 @@ Every stage from issue to the result has one enable. When the flip FIFO cannot t
 Update path
 -----------
 
-Each stream has its own update queue of eight entries. An entry holds one decoded word: its word index, the age of its set and up to three positions for each lane. Only words with a crossing update enter the queue. A stream issues a word only while its queued entries and its words in flight together stay below the queue depth, so a full queue stops only that stream's issue and never holds the pipeline.
+Each stream has its own update queue of eight entries. An entry holds one decoded word: its word index, the age of its set and up to three positions for each lane. Only words with a crossing update enter the queue. A stream issues a word only while its queued entries and its words in flight together stay below the queue depth, so a full queue stops only that stream's issue and never holds the pipeline. The cycles of its parity then go to the other running phases of that parity.
 
 A read-modify-write engine for each stream takes the corrections of its queue's head entry in turn. It reads the crossing word from the crossing bank, adds the delta to its lane and writes the word back. Two words are in flight, with reads and writes on alternate pairs of cycles, so an engine sustains one correction every two cycles, which is the limit of a single-port bank. A correction to a word whose write is still to come is merged into that write, and corrections that follow each other to one word are merged into one read-modify-write, so a read never returns a word with an update still pending. The deltas come from a table of [alpha^r, alpha^3r, alpha^5r] over the row r, shared by two streams and read in alternate cycles. A column-half delta is the row delta multiplied by the constants alpha^510, alpha^1530 and alpha^2550. The crossing bank is free at every cycle for this, because the stream's phase reads only its read bank, and the ingress writes only to a stream that runs no phase.
 
@@ -128,7 +128,7 @@ Two Murphi models check the update protocol, one of its messages and one of its 
 * A word holds one credit from issue to the result stage, and the entry it makes keeps that credit until its last write.
 * A late block waits in the holding register until the stream's current phase has drained, as a first beat does, because its set lies in a bank that the phase uses. The window is therefore constant from a phase's start to its drain, and rule 3 gives the same answer at the result stage as at issue.
 * While a first beat of a stream waits, the stream starts no new phase.
-* The distance from a word's read to its write-back is an odd number of pipeline cycles, and the slot parity counts pipeline cycles, not clock cycles, so a stall of any length keeps every write-back off its bank's read cycles.
+* The distance from a word's read to its write-back is an odd number of pipeline cycles, and the parity of a phase counts pipeline cycles, not clock cycles, so a stall of any length keeps every write-back off its bank's read cycles.
 * The update engines sit outside the stall and keep working while the pipeline is held. The next read of an engine follows the previous write, unless both touch the same word and are merged.
 * A bank-level hazard check is equivalent to a word-level one here, because every update of a phase targets its crossing bank and rule 2 empties the queue before the banks change roles. It does not replace rule 2, because words still in the decoder are not queued yet.
 
@@ -190,9 +190,9 @@ Beats for a stream that is not active are accepted, discarded and counted. An en
 Stream scheduler
 ----------------
 
-The scheduler grants phases to the two issue slots. A slot holds a stream's phase until the phase has issued its last word, and is then free for any stream, while the first stream's updates drain on its own banks.
+The scheduler grants at most one phase a cycle, and each stream runs at most one phase at a time, until it has issued its last word, while its updates drain on its own banks.
 
-A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, does not hold the other slot, and its timer plus PHASE_CYCLES (640) is at most PERIOD. No phase is therefore granted that would still run at the stream's expected boundary. PHASE_CYCLES is the 512 cycles of a full phase plus 128 cycles for the pipeline and the update drain.
+A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer plus PHASE_CYCLES (640) is at most PERIOD. No phase is therefore granted that would still run at the stream's expected boundary. PHASE_CYCLES is the 512 cycles of a full phase plus 128 cycles for the pipeline and the update drain.
 
 An eligible stream is urgent when its timer plus its remaining phases times PHASE_CYCLES plus a margin of 640 cycles reaches PERIOD. The most urgent stream, the one with the least slack PERIOD - timer - remaining x 640, is served first, and ties go to the lower stream number. Otherwise the scheduler rotates over the eligible streams from a pointer that moves past a stream only when the rotation grants it a phase. This order follows the frame scheduling of The Scheduling Question (USB module 27), sections 2 and 11 to 14: urgent work first, round robin for the rest, a pointer that moves only on service, configuration only at a boundary, and admission as a precondition.
 
@@ -201,17 +201,17 @@ Admission
 
 The host enables a set of streams only if it meets the admission rule:
 
-* the sum over the enabled streams of 2 x PASSES x 640 / PERIOD is at most 2, because two slots are shared;
+* the sum over the enabled streams of 2 x PASSES x 640 / PERIOD is at most 2, because a full phase issues in every other cycle and the array issues one word a cycle;
 * each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 cycles, which leaves one phase for the ingress and the drain.
 
-Four streams at 50 Gb/s with PASSES = 2 need 4 x 4 x 640 = 10,240 slot cycles of the 2 x 5,202 = 10,404 available, so they are admissible with 1.6% to spare. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
+Four streams at 50 Gb/s with PASSES = 2 need 4 x 4 x 640 = 10,240 phase cycles of the 2 x 5,202 = 10,404 available, so they are admissible with 1.6% to spare. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
 
 Throughput budget
 -----------------
 
 At 50 Gb/s of payload (244,800 payload bits a block) a block period is 4.896 us, exactly 5,202 cycles of the 1.0625 GHz clock. A phase reads 256 words in every other cycle, 512 cycles, so four streams at two passes need 4 x 4 x 512 / 2 = 4,096 cycles of the 5,202, or 79% of the array.
 
-A block at input bit error rate p carries 260,100 p errors, 780 at 3e-3 and 1,170 at 4.5e-3. Nearly all of them are corrected in the first phase A after the next block arrives, when the set of age 2 is decoded with its crossing set present. The crossing bank then takes one read-modify-write every two cycles, 256 in a 512-cycle phase, so that phase can slow to the rate of its update engine while the other slot runs another stream. The sustained workload measures the effect at 3e-3 with four concurrent 50 Gb/s streams, and a second run at 4.5e-3 records the passes made.
+A block at input bit error rate p carries 260,100 p errors, 780 at 3e-3 and 1,170 at 4.5e-3. Nearly all of them are corrected in the first phase A after the next block arrives, when the set of age 2 is decoded with its crossing set present. The crossing bank then takes one read-modify-write every two cycles, 256 in a 512-cycle phase, so that phase can slow to the rate of its update engine while other streams' phases use the cycles of its parity that it leaves. The sustained workload measures the effect at 3e-3 with four concurrent 50 Gb/s streams, and a second run at 4.5e-3 records the passes made.
 
 The reference model gives these figures for one stream with every window making four phases (16 blocks, averaged over full windows, from ``python3 model/fecd_model.py --figures``):
 

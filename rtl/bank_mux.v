@@ -7,14 +7,13 @@ module bank_mux (
   input               stall_next,
   output              advance,
 
-  input       [1:0]   slot_valid,
-  input       [3:0]   slot_stream,
-  input       [5:0]   slot_bank,
-  input       [15:0]  slot_addr,
-  input       [5:0]   slot_block,
-  input       [13:0]  slot_word,
-  input       [7:0]   slot_flags,
-  output      [1:0]   issue,
+  input       [3:0]   phase_valid,
+  input       [3:0]   phase_parity,
+  input       [11:0]  phase_block,
+  input       [27:0]  phase_word,
+  input       [15:0]  phase_flags,
+  input       [3:0]   phase_urgent,
+  output      [3:0]   issue,
 
   input       [15:0]  queued,
   input       [15:0]  hazard_mask,
@@ -67,7 +66,10 @@ module bank_mux (
   reg          advanced;
   reg          parity;
   reg  [3:0]   inflight [0:3];
-  reg  [3:0]   credit;
+  reg  [3:0]   pick;
+  reg  [1:0]   pick_stream;
+  reg  [1:0]   pointer [0:1];
+  reg  [7:0]   bank_targets;
 
   // token context: {flags, word, block, stream, valid}, flags {row_ok, col_ok, col_update, count_fail}
   reg  [STAGES:1]   meta_valid;
@@ -97,17 +99,13 @@ module bank_mux (
   wire [7:0]   bank_ce;
   wire [7:0]   bank_pending;
 
-  wire         issue_slot;
+  wire         parity_next;
+  wire [1:0]   start;
   wire         issue_any;
   wire [1:0]   issue_stream;
-  wire [2:0]   issue_bank;
-  wire [7:0]   issue_addr;
   wire [2:0]   issue_block;
   wire [6:0]   issue_word;
   wire [3:0]   issue_flags;
-  wire         credit_ok;
-  wire [3:0]   stream_hazard;
-  wire         hazard;
   wire         fresh;
   wire         capture_enable;
   wire         capture_clk;
@@ -137,6 +135,14 @@ module bank_mux (
   reg  [2:0]   position_valid;
   reg  [2:0]   position_row;
   reg  [9:0]   position_offset;
+  reg  [3:0]   ready;
+  reg  [3:0]   ready_urgent;
+  reg  [3:0]   contender;
+  reg  [3:0]   targets [0:3];
+  reg  [7:0]   bank_targets_next;
+  reg  [3:0]   blocked;
+  reg  [3:0]   choice;
+  reg  [1:0]   choice_stream;
 
   integer      s;
   integer      k;
@@ -157,7 +163,7 @@ module bank_mux (
   assign advance = !stall_q;
   assign fresh = advanced;
 
-  // issue: slot 0 on even pipeline cycles, slot 1 on odd
+  // pipeline cycle parity
   always @(posedge pipe_clk) begin
     if (reset) begin
       parity <= 1'b0;
@@ -166,36 +172,92 @@ module bank_mux (
     end
   end
 
-  assign issue_slot = parity;
-  assign issue_stream = slot_stream[2*issue_slot +: 2];
-  assign issue_bank = slot_bank[3*issue_slot +: 3];
-  assign issue_addr = slot_addr[8*issue_slot +: 8];
-  assign issue_block = slot_block[3*issue_slot +: 3];
-  assign issue_word = slot_word[7*issue_slot +: 7];
-  assign issue_flags = slot_flags[4*issue_slot +: 4];
+  assign parity_next = advance ? !parity : parity;
 
-  // credit: queued entries and words in flight stay below the queue depth. The sum is taken a cycle
-  // early, which is safe because it only grows by the stream's own issue, and that changes the parity.
-  always @(posedge clk) begin
-    if (reset) begin
-      credit <= 4'd0;
-    end else begin
-      for (s = 0; s < 4; s = s + 1) begin
-        credit[s] <= inflight[s] + queued[4*s +: 4] < 4'd8;
+  // hazard: banks that the stream's queued updates and its words from stage 9 on may still write. A bank check
+  // is as strict as a word check here, because a phase updates only its crossing bank and the queue empties
+  // before the banks swap roles. It is registered two cycles ahead of the issue, so an undecoded word counts
+  // with the whole crossing bank of its set.
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      targets[s] = hazard_mask[4*s +: 4];
+      if (r_valid && r_stream == s[1:0]) begin
+        targets[s] = targets[s] | r_targets;
       end
+      for (k = STAGES - 1; k <= STAGES; k = k + 1) begin
+        if (meta_valid[k] && meta_context[k][2:1] == s[1:0]) begin
+          targets[s] = targets[s] | (meta_context[k][3] ? 4'b0101 : 4'b1010);
+        end
+      end
+      bank_targets_next[2*s] = targets[s][0] || targets[s][2];
+      bank_targets_next[2*s+1] = targets[s][1] || targets[s][3];
     end
   end
 
-  assign credit_ok = credit[issue_stream];
+  always @(posedge clk) begin
+    if (reset) begin
+      bank_targets <= 8'd0;
+    end else begin
+      bank_targets <= bank_targets_next;
+    end
+  end
 
-  // hazard: the word's set against the targets of the stream's queued updates
-  assign stream_hazard = hazard_mask[4*issue_stream +: 4]
-                         | ((r_valid && r_stream == issue_stream) ? r_targets : 4'd0);
-  assign hazard = stream_hazard[issue_block[1:0]];
+  // issue choice
+  // the word of the next pipeline cycle is chosen a cycle ahead, so the macro ports see only the registered
+  // pick and the stall. A stream that issues now has the other parity next, so its credit and word are
+  // settled before its next turn, and the pointer of the next parity does not move meanwhile.
+  assign start = advance ? pointer[!parity] : pointer[parity];
 
-  assign issue_any = advance && slot_valid[issue_slot] && credit_ok && !hazard;
-  assign issue[0] = issue_any && !issue_slot;
-  assign issue[1] = issue_any && issue_slot;
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      blocked[s] = bank_targets[{s[1:0], phase_block[3*s]}];
+      ready[s] = phase_valid[s] && phase_parity[s] == parity_next
+                 && inflight[s] + queued[4*s +: 4] < 4'd8 && !blocked[s];
+    end
+    ready_urgent = ready & phase_urgent;
+    contender = ready_urgent != 4'd0 ? ready_urgent : ready;
+  end
+
+  // round robin from the pointer of the next parity
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      choice[s] = contender[s];
+      for (k = 0; k < 4; k = k + 1) begin
+        if (k != s && contender[k] && k[1:0] - start < s[1:0] - start) begin
+          choice[s] = 1'b0;
+        end
+      end
+    end
+    choice_stream = {choice[3] || choice[2], choice[3] || choice[1]};
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pick <= 4'd0;
+    end else begin
+      pick <= choice;
+    end
+  end
+
+  always @(posedge clk) begin
+    pick_stream <= choice_stream;
+  end
+
+  assign issue_any = advance && pick != 4'd0;
+  assign issue = advance ? pick : 4'd0;
+  assign issue_stream = pick_stream;
+  assign issue_block = phase_block[3*pick_stream +: 3];
+  assign issue_word = phase_word[7*pick_stream +: 7];
+  assign issue_flags = phase_flags[4*pick_stream +: 4];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pointer[0] <= 2'd0;
+      pointer[1] <= 2'd0;
+    end else if (issue_any) begin
+      pointer[parity] <= pick_stream + 2'd1;
+    end
+  end
 
   // words in flight, from issue to the result push
   assign push = advance && r_valid;
@@ -207,7 +269,7 @@ module bank_mux (
       end
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
-        inflight[s] <= inflight[s] + {3'd0, issue_any && issue_stream == s[1:0]} - {3'd0, push && r_stream == s[1:0]};
+        inflight[s] <= inflight[s] + {3'd0, issue[s]} - {3'd0, push && r_stream == s[1:0]};
       end
     end
   end
@@ -374,7 +436,7 @@ module bank_mux (
   // bank ports, every macro input from a flop
   generate
     for (gb = 0; gb < 8; gb = gb + 1) begin : gen_bank
-      wire read_load = issue_any && issue_bank == gb;
+      wire read_load = issue[gb/2] && phase_block[3*(gb/2)] == (gb % 2 == 1);
       wire writeback_load = push && r_writeback && r_bank_select[gb];
       wire ingress_load = ingress_write_valid && ingress_write_bank == gb;
       wire update_load = rmw_valid[gb/2] && rmw_parity[gb/2] == (gb % 2 == 1);
@@ -419,7 +481,7 @@ module bank_mux (
 
       always @(posedge control_clk) begin
         port_we <= write_load;
-        port_addr <= ({8{read_load}} & issue_addr)
+        port_addr <= ({8{read_load}} & {phase_block[3*(gb/2)+1], phase_word[7*(gb/2) +: 7]})
                      | ({8{writeback_load}} & writeback_addr)
                      | ({8{ingress_load}} & ingress_write_addr)
                      | ({8{update_load}} & rmw_addr[8*(gb/2) +: 8]);

@@ -160,14 +160,13 @@ module fecd #(
   // scheduler
   wire [3:0]   pipe_idle;
   wire [3:0]   update_idle;
-  wire [1:0]   issue;
-  wire [1:0]   slot_valid;
-  wire [3:0]   slot_stream;
-  wire [5:0]   slot_bank;
-  wire [15:0]  slot_addr;
-  wire [5:0]   slot_block;
-  wire [13:0]  slot_word;
-  wire [7:0]   slot_flags;
+  wire [3:0]   issue;
+  wire [3:0]   phase_valid;
+  wire [3:0]   phase_parity;
+  wire [11:0]  phase_block;
+  wire [27:0]  phase_word;
+  wire [15:0]  phase_flags;
+  wire [3:0]   phase_urgent;
   wire         result_push;
   wire [1:0]   result_stream;
   wire [2:0]   result_block;
@@ -201,13 +200,12 @@ module fecd #(
     .pipe_idle          (pipe_idle),
     .update_idle        (update_idle),
     .issue              (issue),
-    .slot_valid         (slot_valid),
-    .slot_stream        (slot_stream),
-    .slot_bank          (slot_bank),
-    .slot_addr          (slot_addr),
-    .slot_block         (slot_block),
-    .slot_word          (slot_word),
-    .slot_flags         (slot_flags),
+    .phase_valid        (phase_valid),
+    .phase_parity       (phase_parity),
+    .phase_block        (phase_block),
+    .phase_word         (phase_word),
+    .phase_flags        (phase_flags),
+    .phase_urgent       (phase_urgent),
     .result_valid       (result_push),
     .result_stream      (result_stream),
     .result_flips       (result_flips),
@@ -280,13 +278,12 @@ module fecd #(
     .scan_en             (scan_en),
     .stall_next          (stall_next),
     .advance             (advance),
-    .slot_valid          (slot_valid),
-    .slot_stream         (slot_stream),
-    .slot_bank           (slot_bank),
-    .slot_addr           (slot_addr),
-    .slot_block          (slot_block),
-    .slot_word           (slot_word),
-    .slot_flags          (slot_flags),
+    .phase_valid         (phase_valid),
+    .phase_parity        (phase_parity),
+    .phase_block         (phase_block),
+    .phase_word          (phase_word),
+    .phase_flags         (phase_flags),
+    .phase_urgent        (phase_urgent),
     .issue               (issue),
     .queued              (queued),
     .hazard_mask         (hazard_mask),

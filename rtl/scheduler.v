@@ -18,14 +18,13 @@ module scheduler (
   input      [3:0]   pipe_idle,
   input      [3:0]   update_idle,
 
-  input      [1:0]   issue,
-  output     [1:0]   slot_valid,
-  output     [3:0]   slot_stream,
-  output     [5:0]   slot_bank,
-  output     [15:0]  slot_addr,
-  output     [5:0]   slot_block,
-  output     [13:0]  slot_word,
-  output     [7:0]   slot_flags,
+  input      [3:0]   issue,
+  output     [3:0]   phase_valid,
+  output     [3:0]   phase_parity,
+  output     [11:0]  phase_block,
+  output     [27:0]  phase_word,
+  output     [15:0]  phase_flags,
+  output     [3:0]   phase_urgent,
 
   input              result_valid,
   input      [1:0]   result_stream,
@@ -71,6 +70,13 @@ module scheduler (
     end
   endfunction
 
+  function [2:0] count_ones;
+    input [3:0] bits;
+    begin
+      count_ones = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
+    end
+  endfunction
+
   // window state
   reg  [2:0]  newest [0:3];
   reg  [4:0]  unretired [0:3];
@@ -96,15 +102,14 @@ module scheduler (
   reg  [3:0]  before_q [0:3];
   reg  [1:0]  rotation;
 
-  // issue slots
-  reg  [1:0]  slot_busy;
-  reg  [1:0]  slot_owner [0:1];
-  reg  [1:0]  slot_present [0:1];
-  reg  [1:0]  slot_second;
-  reg  [6:0]  slot_word_count [0:1];
-  reg  [2:0]  slot_first_block [0:1];
-  reg  [3:0]  slot_first_flags [0:1];
-  reg  [3:0]  slot_second_flags [0:1];
+  // running phases, at most one a stream
+  reg  [3:0]  running;
+  reg  [3:0]  run_parity;
+  reg  [3:0]  run_second_due;
+  reg  [6:0]  run_word [0:3];
+  reg  [2:0]  run_block [0:3];
+  reg  [3:0]  run_flags [0:3];
+  reg  [3:0]  run_next_flags [0:3];
 
   // window records
   reg  [41:0] record_entry [0:7];
@@ -114,7 +119,6 @@ module scheduler (
   reg         record_staged;
   reg  [41:0] record_stage;
 
-  reg  [3:0]  in_slot;
   reg  [3:0]  drained;
   reg  [3:0]  settled;
   reg  [3:0]  row0_here;
@@ -133,7 +137,6 @@ module scheduler (
   reg  [3:0]  rotation_win;
   reg  [1:0]  grant_stream;
   reg         grant_any;
-  reg         grant_slot;
   reg         grant_by_rotation;
   reg         grant_pending;
   reg         counted_valid;
@@ -141,7 +144,12 @@ module scheduler (
   reg  [3:0]  counted_flips;
   reg  [2:0]  counted_failures;
   reg  [1:0]  grant_owner;
-  reg         grant_target;
+  reg         grant_parity;
+  reg         grant_b;
+  reg  [4:0]  grant_window;
+  reg  [1:0]  grant_present;
+  reg  [3:0]  grant_first_flags;
+  reg  [3:0]  grant_second_flags;
   reg         grant_rotated;
   reg  [3:0]  timer_candidate;
   reg  [2:0]  distance;
@@ -189,13 +197,11 @@ module scheduler (
 
   integer     s;
   integer     j;
-  integer     g;
 
   // stream conditions
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
-      in_slot[s] = (slot_busy[0] && slot_owner[0] == s[1:0]) || (slot_busy[1] && slot_owner[1] == s[1:0]);
-      drained[s] = !in_slot[s] && pipe_idle[s] && update_idle[s];
+      drained[s] = !running[s] && pipe_idle[s] && update_idle[s];
       settled[s] = hold[s] == 2'd0 && !(timer_boundary && timer_stream == s[1:0])
                    && !(grant_pending && grant_owner == s[1:0])
                    && !((row0_boundary || row0_restart || row0_refill) && row_stream == s[1:0]);
@@ -438,8 +444,7 @@ module scheduler (
         rotation_win[candidate] = 1'b1;
       end
     end
-    grant_any = !grant_pending && (slot_busy != 2'b11) && want != 4'd0;
-    grant_slot = slot_busy[0];
+    grant_any = !grant_pending && want != 4'd0;
     grant_by_rotation = urgent_candidate == 4'd0;
     grant_fire = 4'd0;
     if (grant_any) begin
@@ -461,7 +466,7 @@ module scheduler (
     end
   end
 
-  // the grant is registered and the slot loads a cycle later
+  // the grant is registered and the phase loads a cycle later
   always @(posedge clk) begin
     if (reset) begin
       grant_pending <= 1'b0;
@@ -472,7 +477,6 @@ module scheduler (
 
   always @(posedge clk) begin
     grant_owner <= grant_stream;
-    grant_target <= grant_slot;
     grant_rotated <= grant_by_rotation;
   end
 
@@ -562,51 +566,52 @@ module scheduler (
   assign draining[3] = !active[3] && unretired[3] != 5'd0;
   assign enable_pending = ctrl_enable & ~active;
 
-  // issue slots
+  // set context of a new phase, ages phase_b and phase_b + 2, and the parity that fewer running phases use
+  always @(*) begin
+    grant_parity = count_ones(running & run_parity) < count_ones(running & ~run_parity);
+    grant_b = phases[grant_owner][0];
+    grant_window = unretired[grant_owner];
+    if (grant_b) begin
+      grant_present = {grant_window[4], grant_window[2]};
+      grant_first_flags = {grant_window[3], grant_window[1], 1'b1, 1'b0};
+      grant_second_flags = {1'b0, grant_window[3], 1'b1, 1'b0};
+    end else begin
+      grant_present = {grant_window[3], grant_window[1]};
+      grant_first_flags = {grant_window[2], grant_window[0], 1'b0, 1'b1};
+      grant_second_flags = {grant_window[4], grant_window[2], 1'b1, 1'b0};
+    end
+  end
+
+  // running phases
   always @(posedge clk) begin
     if (reset) begin
-      slot_busy <= 2'd0;
-      slot_second <= 2'd0;
-      for (g = 0; g < 2; g = g + 1) begin
-        slot_owner[g] <= 2'd0;
-        slot_present[g] <= 2'd0;
-        slot_word_count[g] <= 7'd0;
-      end
+      running <= 4'd0;
     end else begin
-      for (g = 0; g < 2; g = g + 1) begin
-        if (grant_pending && grant_target == g[0]) begin
-          slot_busy[g] <= 1'b1;
-          slot_owner[g] <= grant_owner;
-          slot_present[g] <= phases[grant_owner][0]
-                             ? {unretired[grant_owner][4], unretired[grant_owner][2]}
-                             : {unretired[grant_owner][3], unretired[grant_owner][1]};
-          slot_second[g] <= phases[grant_owner][0] ? !unretired[grant_owner][2] : !unretired[grant_owner][1];
-          slot_word_count[g] <= 7'd0;
-        end else if (issue[g]) begin
-          slot_word_count[g] <= slot_word_count[g] + 7'd1;
-          if (slot_word_count[g] == 7'd127) begin
-            if (!slot_second[g] && slot_present[g][1]) begin
-              slot_second[g] <= 1'b1;
-            end else begin
-              slot_busy[g] <= 1'b0;
-            end
-          end
+      for (s = 0; s < 4; s = s + 1) begin
+        if (grant_pending && grant_owner == s[1:0]) begin
+          running[s] <= 1'b1;
+        end else if (issue[s] && run_word[s] == 7'd127 && !run_second_due[s]) begin
+          running[s] <= 1'b0;
         end
       end
     end
   end
 
-  // set context, fixed for the whole phase: ages phase_b and phase_b + 2
   always @(posedge clk) begin
-    for (g = 0; g < 2; g = g + 1) begin
-      if (grant_pending && grant_target == g[0]) begin
-        slot_first_block[g] <= newest[grant_owner] + 3'd5 + {2'd0, phases[grant_owner][0]};
-        if (phases[grant_owner][0]) begin
-          slot_first_flags[g] <= {unretired[grant_owner][3], unretired[grant_owner][1], 1'b1, 1'b0};
-          slot_second_flags[g] <= {1'b0, unretired[grant_owner][3], 1'b1, 1'b0};
-        end else begin
-          slot_first_flags[g] <= {unretired[grant_owner][2], unretired[grant_owner][0], 1'b0, 1'b1};
-          slot_second_flags[g] <= {unretired[grant_owner][4], unretired[grant_owner][2], 1'b1, 1'b0};
+    for (s = 0; s < 4; s = s + 1) begin
+      if (grant_pending && grant_owner == s[1:0]) begin
+        run_parity[s] <= grant_parity;
+        run_second_due[s] <= grant_present == 2'b11;
+        run_word[s] <= 7'd0;
+        run_block[s] <= newest[s] + 3'd5 + {1'b0, !grant_present[0], grant_b};
+        run_flags[s] <= grant_present[0] ? grant_first_flags : grant_second_flags;
+        run_next_flags[s] <= grant_second_flags;
+      end else if (issue[s]) begin
+        run_word[s] <= run_word[s] + 7'd1;
+        if (run_word[s] == 7'd127) begin
+          run_second_due[s] <= 1'b0;
+          run_block[s] <= run_block[s] + 3'd2;
+          run_flags[s] <= run_next_flags[s];
         end
       end
     end
@@ -614,17 +619,16 @@ module scheduler (
 
   genvar gs;
   generate
-    for (gs = 0; gs < 2; gs = gs + 1) begin : gen_slot_out
-      wire [2:0] block = slot_second[gs] ? slot_first_block[gs] + 3'd2 : slot_first_block[gs];
-      assign slot_valid[gs] = slot_busy[gs];
-      assign slot_stream[2*gs +: 2] = slot_owner[gs];
-      assign slot_block[3*gs +: 3] = block;
-      assign slot_word[7*gs +: 7] = slot_word_count[gs];
-      assign slot_bank[3*gs +: 3] = {slot_owner[gs], block[0]};
-      assign slot_addr[8*gs +: 8] = {block[1], slot_word_count[gs]};
-      assign slot_flags[4*gs +: 4] = slot_second[gs] ? slot_second_flags[gs] : slot_first_flags[gs];
+    for (gs = 0; gs < 4; gs = gs + 1) begin : gen_phase_out
+      assign phase_block[3*gs +: 3] = run_block[gs];
+      assign phase_word[7*gs +: 7] = run_word[gs];
+      assign phase_flags[4*gs +: 4] = run_flags[gs];
     end
   endgenerate
+
+  assign phase_valid = running;
+  assign phase_parity = run_parity;
+  assign phase_urgent = urgent_q;
 
   // window record at a boundary of a window that held a block
   assign record_room = record_count + {3'd0, record_staged} + {3'd0, row0_boundary || row0_refill || timer_boundary} < 4'd8;
