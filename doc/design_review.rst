@@ -18,7 +18,7 @@ First review
    * - 1
      - The throughput budget counted no SRAM cycles for write-backs and read-modify-writes. After block 7 at BER 1e-3 one bank owed about 750 accesses in a 256-cycle phase, and four streams needed about 6,080 of 5,202 cycles.
      - high
-     - Slots alternate banks, so reads and own write-backs use the read bank and crossing updates the other. Two streams' phases run interleaved, so drains overlap.
+     - Slots alternate banks, so reads and own write-backs use the read bank and crossing updates the other. Several streams' phases run interleaved on two parities, so drains overlap.
      - ``test=workload`` (goals on stream rate, passes and missed retires); ``test=stress`` at 4.5e-3
    * - 2
      - A fixed 16-cycle hazard window fails in ordinary traffic: the last phase-A word's updates land after phase B has read the word, and its write-back erases them.
@@ -138,3 +138,33 @@ Second review
      - high
      - An enable stays pending until the stream holds no arrived block, and then takes effect at its next word 0.
      - ``test=config`` (re-enable while draining)
+
+Review of the phase parities
+----------------------------
+
+Two fixed issue slots were replaced by a parity that each phase takes at its grant, with up to four phases running at once, because a throttled first phase A left the cycles of its slot idle and four 50 Gb/s streams made 3 of 4 phases a window. The change was reviewed in the same way. Per-bank conflicts, rules 1 and 2, the hazard check, the choice of stream a cycle ahead and the window records were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 23
+     - The deadline rule assumed a phase of at most 640 cycles, but a phase that shares its parity takes up to about 1,170. Three streams, PASSES 3, PERIOD 6,000, first beats 300 cycles apart: a sixth phase granted at timer 5,263 issues its last word at 6,088, and the next first beat blocks the ingress for 109 cycles.
+     - high
+     - A phase is granted only if its timer plus 640 fits before PERIOD on a parity of its own, or plus 1,152 on a shared one.
+     - three-stream runs at PERIOD 6,000 and 5,760 (see the run records)
+   * - 24
+     - A tie in the parity choice went to parity 0, so two of three streams shared it while parity 1 idled, and admissible loads missed phases (4 of 24 windows at PERIOD 6,000, 16 of 24 at 5,760).
+     - high
+     - A tie goes to the parity whose running phases have fewer words left.
+     - the same runs
+   * - 25
+     - Issue-time urgency was not defined for a running phase, whose stream is no longer eligible.
+     - low
+     - The specification states the issue order.
+     - ``test=workload`` (no window missed)

@@ -101,9 +101,9 @@ A stream is draining when it is not active but still holds arrived blocks, and i
 Where requests meet
 -------------------
 
-==================================================  ==================================================================================
+==================================================  ========================================================================================================================================
 case                                                outcome
-==================================================  ==================================================================================
+==================================================  ========================================================================================================================================
 two flips of one bit                                both are sent, and the bit is inverted twice. This happens when a miscorrection is undone later
 updates to one syndrome word                        merged by XOR, so their order is free
 a register write at a window boundary               the configuration is sampled at the boundary, so a write takes effect either there or at the next boundary
@@ -111,10 +111,10 @@ a first beat for a stream that runs a phase         the beat waits with in_ready
 beats for an inactive stream                        taken, discarded and counted in DISCARDS
 a beat for stream s while stream t waits            the waiting first beat blocks the port until its stream is ready
 a block late by the timer's allowance or less       one boundary, made by the block
-a register access during a core reset               reg_ack stays low, and the access is made after the core reset ends against reset values
+a register access open during a core reset          reg_ack stays low, and the access is made after the core reset ends, against reset values. A write acknowledged before the reset is lost with the rest of the core state
 a register access when reg_rst_n falls              the access may or may not be made, and a write is made whole or not at all
 an access in the first cycle after a reset ends     taken normally, once the reset has passed its synchronizer
-==================================================  ==================================================================================
+==================================================  ========================================================================================================================================
 
 Resets
 ------

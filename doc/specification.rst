@@ -199,12 +199,12 @@ An eligible stream is urgent when its timer plus its remaining phases times PHAS
 Admission
 ~~~~~~~~~
 
-The host enables a set of streams only if it meets the admission rule:
+The host enables a set of streams only if it meets the admission rule, with p_s the bit error rate that stream s is designed for:
 
-* the sum over the enabled streams of 2 x PASSES x 640 / PERIOD is at most 2, because a full phase issues in every other cycle and the array issues one word a cycle;
-* each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 cycles, which leaves one phase for the ingress and the drain.
+* the sum over the enabled streams of 2 x PASSES x 256 / PERIOD is at most 0.8, because the array issues one word a cycle and a fifth of the cycles is kept for drains and for the parity that a phase is bound to;
+* each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 + E_s cycles, where E_s = max(0, 2 x 260,100 x p_s - 512) is the time by which the first phase A after an arrival outlasts 512 cycles when its update engine is the limit. This leaves one phase for the ingress and the drain.
 
-Four streams at 50 Gb/s with PASSES = 2 need 4 x 4 x 640 = 10,240 phase cycles of the 2 x 5,202 = 10,404 available, so they are admissible with 1.6% to spare. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
+Four streams at 50 Gb/s with PASSES = 2 and p = 3e-3 need 4 x 4 x 256 / 5,202 = 0.79 of the array, and each needs 5 x 640 + 1,049 = 4,249 of its 5,202 cycles, so they are admissible. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
 
 Throughput budget
 -----------------
