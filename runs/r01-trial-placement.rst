@@ -45,6 +45,11 @@ Of the 17 failing endpoints, 15 are ``u_scheduler.boundary_limit``, which adds P
 
 PERIOD changes only at a boundary, so the sum can be formed a cycle earlier, which takes the adder off the path. The decoder's stage 4 (the cubic table) misses by 64 ps in one of the four instances only, which points at placement rather than logic depth. A trial ``repair_timing`` on this placement reached +21.3 ps, so the rest is left to repair after the clock tree. The hold misses at FF are on the macros' write-data pins, which have 55 ps of hold time with the 10% derate, and are what the hold-buffer allowance is for.
 
+Floorplan check
+---------------
+
+``make check-floorplan`` passed every item on this placement (utilization, halos, pin sides, macro order and orientation, scan swap and chains, routing layers). On a copy of the placed DEF with bank 3 turned to R180 it failed on the macro orientation alone, with exit status 1, so the check is seen to fail on a bad input. The equivalence check proved the synthesized and the placed netlists equal to the RTL.
+
 Not checked
 -----------
 
