@@ -156,12 +156,12 @@ Two fixed issue slots were replaced by a parity that each phase takes at its gra
    * - 23
      - The deadline rule assumed a phase of at most 640 cycles, but a phase that shares its parity takes up to about 1,170. Three streams, PASSES 3, PERIOD 6,000, first beats 300 cycles apart: a sixth phase granted at timer 5,263 issues its last word at 6,088, and the next first beat blocks the ingress for 109 cycles.
      - high
-     - A phase is granted only if its timer plus 640 fits before PERIOD on a parity of its own, or plus 1,152 on a shared one.
+     - A phase is granted only if its timer plus 640 fits before PERIOD on a parity of its own, or plus 1,152 on a shared one. In the case above no phase then ran past its boundary, and the first-beat wait fell to the 8 cycles of the boundary handshake. Still open: a phase granted with 640 cycles of room can be joined on its parity later.
      - three-stream runs at PERIOD 6,000 and 5,760 (see the run records)
    * - 24
      - A tie in the parity choice went to parity 0, so two of three streams shared it while parity 1 idled, and admissible loads missed phases (4 of 24 windows at PERIOD 6,000, 16 of 24 at 5,760).
      - high
-     - A tie goes to the parity whose running phases have fewer words left.
+     - A tie goes to the parity whose running phase has fewer words left. At PERIOD 6,000 with first beats 20 cycles apart the missed windows fell from 18 to 9 of 48. Still open: at PERIOD 5,760, which meets the admission rule, 18 of 48 windows still miss, because three first phases throttled together leave too few cycles. The admission rule does not yet cover first phases that coincide.
      - the same runs
    * - 25
      - Issue-time urgency was not defined for a running phase, whose stream is no longer eligible.

@@ -94,7 +94,7 @@ These rules define the result:
 Pipeline
 --------
 
-The array issues at most one word in each cycle in which the pipeline advances. Each running phase takes a parity when it is granted, the one that fewer running phases use, and issues only in pipeline cycles of that parity. In each pipeline cycle the array issues one word from one such phase that has credit and no hazard, an urgent stream first and the others in turn from a pointer kept for each parity. Up to four phases run at once, one for each stream. A stream's read bank is therefore read in every other cycle at most, and the write-backs of its corrected words land in the cycles between.
+The array issues at most one word in each cycle in which the pipeline advances. Each running phase takes a parity when it is granted, the one that fewer running phases use, and issues only in pipeline cycles of that parity. In each pipeline cycle the array issues one word from one such phase that has credit and no hazard. Phases of urgent streams are considered first, and the others only when no urgent phase can issue. Among the candidates the turn passes in stream order from a pointer kept for each parity, which moves past the stream that issued. Urgency at issue uses the same slack as at grant, with the running phase counted as made. Up to four phases run at once, one for each stream. A stream's read bank is therefore read in every other cycle at most, and the write-backs of its corrected words land in the cycles between.
 
 The pipeline stages from issue to the outputs are:
 
@@ -192,7 +192,9 @@ Stream scheduler
 
 The scheduler grants at most one phase a cycle, and each stream runs at most one phase at a time, until it has issued its last word, while its updates drain on its own banks.
 
-A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer plus PHASE_CYCLES (640) is at most PERIOD. No phase is therefore granted that would still run at the stream's expected boundary. PHASE_CYCLES is the 512 cycles of a full phase plus 128 cycles for the pipeline and the update drain.
+A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before PERIOD. The room is PHASE_CYCLES (640, the 512 cycles of a full phase plus 128 for the pipeline and the update drain) when a parity holds no running phase of another stream, because the new phase takes that parity. It is SHARED_CYCLES (1,152, two full phases interleaved on one parity plus 128) when both parities hold one. A phase whose grant has not yet loaded counts as running. The rule bounds only the new phase: a phase granted with 640 cycles of room can later share its parity, and a held pipeline lengthens every phase.
+
+A new phase takes the parity that fewer running phases use. On a tie it takes the parity whose running phase has fewer words left to issue, and parity 0 when these are equal or no phase runs. It keeps the parity until it has issued its last word.
 
 An eligible stream is urgent when its timer plus its remaining phases times PHASE_CYCLES plus a margin of 640 cycles reaches PERIOD. The most urgent stream, the one with the least slack PERIOD - timer - remaining x 640, is served first, and ties go to the lower stream number. Otherwise the scheduler rotates over the eligible streams from a pointer that moves past a stream only when the rotation grants it a phase. This order follows the frame scheduling of The Scheduling Question (USB module 27), sections 2 and 11 to 14: urgent work first, round robin for the rest, a pointer that moves only on service, configuration only at a boundary, and admission as a precondition.
 

@@ -52,6 +52,7 @@ module scheduler (
   localparam [1:0]  ACTION_DISABLED  = 2'd1;
   localparam [1:0]  ACTION_DUPLICATE = 2'd2;
   localparam [17:0] PHASE_CYCLES     = 18'd640;
+  localparam [17:0] SHARED_CYCLES    = 18'd1152;
   localparam signed [18:0] MARGIN    = 19'sd640;
   localparam [15:0] PERIOD_RESET     = 16'd5202;
 
@@ -110,6 +111,19 @@ module scheduler (
   reg  [2:0]  run_block [0:3];
   reg  [3:0]  run_flags [0:3];
   reg  [3:0]  run_next_flags [0:3];
+
+  // parity of the next phase
+  reg         parity_choice;
+  reg         parity_choice_now;
+  reg  [2:0]  phases_zero;
+  reg  [2:0]  phases_one;
+  reg  [7:0]  words_zero;
+  reg  [7:0]  words_one;
+  reg  [3:0]  others;
+  reg         held_zero;
+  reg         held_one;
+  reg         fits_alone;
+  reg         fits_shared;
 
   // window records
   reg  [41:0] record_entry [0:7];
@@ -228,12 +242,19 @@ module scheduler (
   end
 
   // eligibility, emptiness, urgency and the boundary timer
+  // a phase that will share its parity with another running phase needs SHARED_CYCLES before the boundary,
+  // because the two interleave and each issues at half rate. The grant about to load counts as running.
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
+      others = running & ~(4'd1 << s);
+      held_zero = (others & ~run_parity) != 4'd0 || (grant_pending && grant_owner != s[1:0] && !grant_parity);
+      held_one = (others & run_parity) != 4'd0 || (grant_pending && grant_owner != s[1:0] && grant_parity);
+      fits_alone = {1'b0, timer[s]} + PHASE_CYCLES <= {2'd0, period_window[s]};
+      fits_shared = {1'b0, timer[s]} + SHARED_CYCLES <= {2'd0, period_window[s]};
       slack_now[s] = budget[s] - {2'd0, timer[s]};
       eligible_now[s] = unretired[s][4:1] != 4'd0
                         && phases[s] < {passes_window[s], 1'b0}
-                        && {1'b0, timer[s]} + PHASE_CYCLES <= {2'd0, period_window[s]};
+                        && (held_zero && held_one ? fits_shared : fits_alone);
       empty_now[s] = phases[s][0] ? !(unretired[s][2] || unretired[s][4]) : !(unretired[s][1] || unretired[s][3]);
       boundary_due_now[s] = unretired[s] != 5'd0 && timer[s] >= boundary_limit[s];
     end
@@ -566,9 +587,37 @@ module scheduler (
   assign draining[3] = !active[3] && unretired[3] != 5'd0;
   assign enable_pending = ctrl_enable & ~active;
 
-  // set context of a new phase, ages phase_b and phase_b + 2, and the parity that fewer running phases use
+  // parity choice, fewer running phases and then fewer words left to issue
+  // a stream that waits for a grant runs no phase, so a tie of counts that matters is one phase on each
+  // parity or none. The words left (less one) are therefore ORed per parity rather than added.
   always @(*) begin
-    grant_parity = count_ones(running & run_parity) < count_ones(running & ~run_parity);
+    phases_zero = count_ones(running & ~run_parity);
+    phases_one = count_ones(running & run_parity);
+    words_zero = 8'd0;
+    words_one = 8'd0;
+    for (s = 0; s < 4; s = s + 1) begin
+      if (running[s] && !run_parity[s]) begin
+        words_zero = words_zero | {run_second_due[s], ~run_word[s]};
+      end
+      if (running[s] && run_parity[s]) begin
+        words_one = words_one | {run_second_due[s], ~run_word[s]};
+      end
+    end
+    if (phases_zero != phases_one) begin
+      parity_choice_now = phases_one < phases_zero;
+    end else begin
+      parity_choice_now = words_one < words_zero;
+    end
+  end
+
+  // registered, grants are two cycles apart so the last grant is already running here
+  always @(posedge clk) begin
+    parity_choice <= parity_choice_now;
+  end
+
+  // set context of a new phase, ages phase_b and phase_b + 2
+  always @(*) begin
+    grant_parity = parity_choice;
     grant_b = phases[grant_owner][0];
     grant_window = unretired[grant_owner];
     if (grant_b) begin
