@@ -47,7 +47,8 @@
       "+test=cases",
       "+test=config +seed=5",
       "+test=ingress +seed=7",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=stalls +seed=13"
     ],
     "timescale": "1ns/1ps"
   },
