@@ -24,7 +24,7 @@ endef
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan early equivalence test model ci FORCE
+.PHONY: synth floorplan place picture check-floorplan early equivalence test mutants model ci FORCE
 FORCE:
 
 synth: $(B)/synth/$(TOP).v
@@ -117,10 +117,14 @@ equivalence: $(EQUIV_NETLIST) $(B)/synth/$(TOP).v
 	    $(VIEWER) -exit -no_splash scripts/equivalence_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	$(check_equivalence)
 
-# lock, design description, testbench on the RTL and mutants
+# lock, design description and testbench on the RTL; mutants join once every bench run passes,
+# because until then the mutant check spends a quarter of an hour finding that out
 SIGNOFF_OUT ?= build/signoff
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 # model checks of the update protocol, outside CI
 MURPHI_OUT := build/murphi
