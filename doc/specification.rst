@@ -180,7 +180,7 @@ A boundary that does not move the window retires nothing, but it makes a window 
 
 A block is present only after its beat 127 has been written. A beat whose word index or block number is not the one expected, or a first beat that arrives before the previous block was complete, aborts the block in progress, so that its set stays absent. The beat that aborts is discarded, and so is every further beat of the stream until its next first beat. Every beat that an active stream discards counts as one ingress error, so a duplicate block counts 128. A stream is not eligible for phases while a block arrives, and its timer does not make a boundary then.
 
-The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat for a running phase. It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
+The timer counts from the cycle in which the first beat that made the last boundary was taken, not from the end of its wait, and a timer boundary that was held back by a drain counts from the cycle it fell due. The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. A timer boundary that fell due before a first beat was taken is made first, and the beat's d is then counted from the new ``newest``. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat for a running phase. It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
@@ -251,7 +251,7 @@ rst_n        16 cycles of clk and 4 of reg_clk      synchronizer, pipeline clear
 reg_rst_n    4 cycles of reg_clk and 16 of clk      synchronizer and the request seen low by the core side
 ===========  =====================================  ======================================================================
 
-The register crossing is a four-phase handshake. The register side holds address, write flag and data in registers that are not reset, and raises its request only when the synchronized acknowledge is low. The core side performs the access on the synchronized rising request, loads a read-data register that is not reset, and raises its acknowledge. Because the held values never change while a request is open, and the read data never change while an acknowledge is high, a reset of either side cannot start a phantom access or change read data while they are sampled.
+The register crossing is a four-phase handshake. The register side holds address, write flag and data in registers that are not reset, and raises its request only when the synchronized acknowledge is low. The core side performs the access on the synchronized rising request, loads a read-data register that is not reset, and raises its acknowledge. The register side releases its request only after the acknowledge has stayed high for four ``reg_clk`` cycles. An acknowledge that falls while the request is still up means a core reset, and the core side repeats the access after its reset, so an access open at a core reset is made after it. A read acknowledged in this way can return data from before the reset. Because the held values never change while a request is open, and the read data never change while an acknowledge is high, a reset of either side cannot start a phantom access or change read data while they are sampled.
 
 Scan
 ----

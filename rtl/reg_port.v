@@ -17,13 +17,25 @@ module reg_port (
   input      [31:0] rdata_hold
 );
 
-  wire xack_sync;
+  wire       xack_sync;
+  reg  [2:0] ack_age;
 
   sync_2ff u_xack_sync (
     .clk      (reg_clk),
     .data_in  (xack),
     .data_out (xack_sync)
   );
+
+  // the request is held until the core's acknowledge has stayed high for four cycles after reg_ack rose.
+  // A core reset that began before the host saw reg_ack clears xack within that time, and the held request
+  // then makes the core side repeat the access once its reset ends.
+  always @(posedge reg_clk) begin
+    if (reg_reset || !xreq || !reg_ack || !xack_sync) begin
+      ack_age <= 3'd0;
+    end else if (ack_age != 3'd4) begin
+      ack_age <= ack_age + 3'd1;
+    end
+  end
 
   // request, acknowledge and release
   always @(posedge reg_clk) begin
@@ -37,7 +49,7 @@ module reg_port (
       if (xreq && !reg_ack && xack_sync) begin
         reg_ack <= 1'b1;
       end
-      if (xreq && reg_ack && !reg_req) begin
+      if (xreq && reg_ack && !reg_req && xack_sync && ack_age == 3'd4) begin
         xreq <= 1'b0;
       end
       if (!xreq && reg_ack && !xack_sync) begin

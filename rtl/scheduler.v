@@ -91,6 +91,8 @@ module scheduler (
   reg  [18:0] budget [0:3];
   reg  [16:0] boundary_limit [0:3];
   reg  [16:0] period_extended [0:3];
+  reg  [15:0] period_sampled [0:3];
+  reg  [16:0] period_allowance [0:3];
   reg  [18:0] budget_now [0:3];
   reg  [16:0] limit_now [0:3];
 
@@ -207,6 +209,12 @@ module scheduler (
   reg         row0_restart_now;
   reg         row0_refill_now;
   reg         row0_done_now;
+  reg         row0_overdue;
+  reg         row0_owed;
+  reg  [3:0]  due_seen;
+  reg  [1:0]  fire_history [0:3];
+  reg  [16:0] row0_waited;
+  reg         row0_overdue_now;
   reg  [1:0]  row0_action_now;
 
   integer     s;
@@ -238,6 +246,14 @@ module scheduler (
     for (s = 0; s < 4; s = s + 1) begin
       budget[s] <= budget_now[s];
       boundary_limit[s] <= limit_now[s];
+    end
+  end
+
+  // PERIOD and its allowance are formed a cycle ahead, so a boundary only selects them
+  always @(posedge clk) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      period_sampled[s] <= period[16*s +: 16];
+      period_allowance[s] <= {1'b0, period[16*s +: 16]} + {3'd0, period[16*s+2 +: 14]};
     end
   end
 
@@ -326,6 +342,7 @@ module scheduler (
     row0_boundary_now = 1'b0;
     row0_restart_now = 1'b0;
     row0_refill_now = 1'b0;
+    row0_overdue_now = 1'b0;
     distance = row0_seen_block - newest[row_stream];
     if (row0_seen && !row0_boundary && !row0_restart && !row0_refill && !row0_done) begin
       if (!row_active) begin
@@ -348,6 +365,11 @@ module scheduler (
         end else if (row_empty) begin
           row0_restart_now = 1'b1;
           row0_done_now = 1'b1;
+        end else if (row0_owed) begin
+          if (record_room) begin
+            row0_boundary_now = 1'b1;
+            row0_overdue_now = 1'b1;
+          end
         end else if (distance == 3'd0) begin
           if (row_unretired[4]) begin
             row0_done_now = 1'b1;
@@ -370,7 +392,9 @@ module scheduler (
       row0_boundary <= 1'b0;
       row0_restart <= 1'b0;
       row0_refill <= 1'b0;
+      row0_overdue <= 1'b0;
     end else begin
+      row0_overdue <= row0_overdue_now;
       row0_done <= row0_done_now;
       row0_boundary <= row0_boundary_now;
       row0_restart <= row0_restart_now;
@@ -378,11 +402,47 @@ module scheduler (
     end
   end
 
+  // a timer boundary that fell due before the beat came, but waited for a drain or for record room, is owed
+  // and made ahead of the beat's own boundaries. The registered compare is ignored from a boundary of the
+  // stream until two cycles after it, while it still shows the old window.
+  always @(posedge clk) begin
+    if (reset) begin
+      due_seen <= 4'd0;
+      for (s = 0; s < 4; s = s + 1) begin
+        fire_history[s] <= 2'd0;
+      end
+    end else begin
+      for (s = 0; s < 4; s = s + 1) begin
+        fire_history[s] <= {fire_history[s][0], boundary_fire[s] || restart_fire[s] || refill_fire[s]};
+        due_seen[s] <= boundary_due_q[s] && fire_history[s] == 2'd0
+                       && !(boundary_fire[s] || restart_fire[s] || refill_fire[s]);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset || row0_done || row0_overdue) begin
+      row0_owed <= 1'b0;
+    end else if (row0_request && !row0_seen) begin
+      row0_owed <= due_seen[row0_stream] && !(timer_boundary && timer_stream == row0_stream);
+    end
+  end
+
+  // the window of a first beat starts when the beat is taken, so its time waiting for a drain counts on the timer.
+  // In the same way a timer boundary held back by a drain or by record room keeps its overshoot.
+  always @(posedge clk) begin
+    if (reset || !row0_seen) begin
+      row0_waited <= 17'd0;
+    end else if (row0_waited != 17'h1ffff) begin
+      row0_waited <= row0_waited + 17'd1;
+    end
+  end
+
   // set once a boundary is made for the waiting beat, after which d = 0 with age 3 empty means the block is due, not late
   always @(posedge clk) begin
     if (reset || row0_done) begin
       row0_shifted <= 1'b0;
-    end else if (row0_boundary || row0_refill) begin
+    end else if ((row0_boundary && !row0_overdue) || row0_refill) begin
       row0_shifted <= 1'b1;
     end
   end
@@ -535,13 +595,17 @@ module scheduler (
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
         if (boundary_fire[s] || restart_fire[s] || refill_fire[s]) begin
-          timer[s] <= 17'd0;
+          if (timer_boundary && timer_stream == s[1:0]) begin
+            timer[s] <= timer[s] - boundary_limit[s] - 17'd2;
+          end else begin
+            timer[s] <= row0_waited - 17'd1;
+          end
           phases[s] <= 4'd0;
           corrections[s] <= 16'd0;
           uncorrected[s] <= 9'd0;
           passes_window[s] <= passes == 3'd0 ? 3'd1 : passes;
-          period_window[s] <= period[16*s +: 16];
-          period_extended[s] <= {1'b0, period[16*s +: 16]} + {3'd0, period[16*s+2 +: 14]};
+          period_window[s] <= period_sampled[s];
+          period_extended[s] <= period_allowance[s];
           hold[s] <= 2'd3;
           if (boundary_fire[s]) begin
             newest[s] <= newest[s] + 3'd1;
