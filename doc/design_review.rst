@@ -39,7 +39,7 @@ First review
      - Stopping issue when the flip FIFO or update queue is full overflows it, since about twelve words are in flight.
      - high
      - One enable holds every stage from issue to the result. The update queues are protected by issue credits.
-     - ``test=stress`` with long ``flip_ready`` stalls; Murphi pipeline model
+     - ``test=stress`` with long ``flip_ready`` stalls; ``test=stalls`` (one-cycle stalls swept around issue); Murphi pipeline model
    * - 6
      - A retire record could leave before the retiring block's flips.
      - high

@@ -284,4 +284,4 @@ The paths that set the floorplan are the SRAM read through the bank mux to the l
 Verification
 ------------
 
-The reference model (model/fecd_model.py) follows this specification bit for bit. Given the ingress beats and the phases made in each window, it gives the flips of every phase as a set, the window records and the counters. It writes the directed cases under tests/cases. The update protocol is model-checked with two Murphi models (model/murphi), one of its messages and one of its pipeline, which ``make model`` runs. The top-level testbench (tb/) checks the design against its own model of this specification, and the sign-off configuration runs it on the RTL and on the netlists.
+The reference model (model/fecd_model.py) follows this specification bit for bit. Given the ingress beats and the phases made in each window, it gives the flips of every phase as a set, the window records and the counters. It writes the directed cases under tests/cases. The update protocol is model-checked with two Murphi models (model/murphi), one of its messages and one of its pipeline, which ``make model`` runs. The top-level testbench (tb/) checks the design against its own model of this specification, and the sign-off configuration runs it on the RTL and on the netlists. The counterexamples of the Murphi models are covered there: the hazard case of the directed cases starts phase B right after phase A's last updates, the stall run opens one-cycle stalls around issue and while a phase's last flips fill the FIFO, and the stress run holds the flip link off for long stretches.
