@@ -25,6 +25,9 @@ if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS)} {
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# the decoder tables leave no slack at 941 ps before placement, so synthesis aims at a tighter setup
+set_clock_uncertainty -setup [expr {28 + $synth_setup_margin}] [get_clocks clk]
+
 synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
