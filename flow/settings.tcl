@@ -36,6 +36,9 @@ set slow_libs [corner_libs SS]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*}
 set synth_dont_use [concat $dont_use SDF*]
 
+# setup margin that synthesis adds to the clock's uncertainty, in ps
+set synth_setup_margin 60
+
 # threads for every tool of the flow
 set threads 6
 

@@ -92,6 +92,7 @@ module scheduler (
   reg  [16:0] boundary_limit [0:3];
   reg  [16:0] period_extended [0:3];
   reg  [15:0] period_sampled [0:3];
+  reg  [15:0] period_delayed [0:3];
   reg  [16:0] period_allowance [0:3];
   reg  [18:0] budget_now [0:3];
   reg  [16:0] limit_now [0:3];
@@ -249,11 +250,12 @@ module scheduler (
     end
   end
 
-  // PERIOD and its allowance are formed a cycle ahead, so a boundary only selects them
+  // PERIOD and its allowance are formed two cycles ahead, next to the timers, so a boundary only selects them
   always @(posedge clk) begin
     for (s = 0; s < 4; s = s + 1) begin
       period_sampled[s] <= period[16*s +: 16];
-      period_allowance[s] <= {1'b0, period[16*s +: 16]} + {3'd0, period[16*s+2 +: 14]};
+      period_delayed[s] <= period_sampled[s];
+      period_allowance[s] <= {1'b0, period_sampled[s]} + {3'd0, period_sampled[s][15:2]};
     end
   end
 
@@ -604,7 +606,7 @@ module scheduler (
           corrections[s] <= 16'd0;
           uncorrected[s] <= 9'd0;
           passes_window[s] <= passes == 3'd0 ? 3'd1 : passes;
-          period_window[s] <= period_sampled[s];
+          period_window[s] <= period_delayed[s];
           period_extended[s] <= period_allowance[s];
           hold[s] <= 2'd3;
           if (boundary_fire[s]) begin
