@@ -100,7 +100,7 @@ var
     next: Word;
   end;
 
--- window helpers
+-- window functions
 
 function SlotOf(age: WindowAge): Slot;
 begin

@@ -101,7 +101,7 @@ var
   parity: Parity;
   hazard: boolean;
 
--- window helpers
+-- window functions
 
 function SlotOf(s: Stream; age: WindowAge): Slot;
 begin
