@@ -143,7 +143,10 @@ $(MURPHI_OUT)/%: $(MURPHI_OUT)/%.m
 	cc -O2 -mcx16 -o $@ $@.c -lpthread
 
 model: $(addprefix $(MURPHI_OUT)/,$(MURPHI_MODELS))
-	for name in $(MURPHI_MODELS); do $(MURPHI_OUT)/$$name | tail -n 4 || exit 1; done
+	for name in $(MURPHI_MODELS); do \
+	    $(MURPHI_OUT)/$$name > $(MURPHI_OUT)/$$name.txt 2>&1 || { tail -n 30 $(MURPHI_OUT)/$$name.txt; exit 1; }; \
+	    grep -h 'No error found\|states,' $(MURPHI_OUT)/$$name.txt; \
+	done
 
 # what every landing must pass
 ci: test place check-floorplan early equivalence
