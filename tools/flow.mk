@@ -19,3 +19,6 @@ define check_equivalence
 	    tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(TIME) eqcheck --config job.yaml
 endef
+
+# four-state simulation: top, sources, library files whose modules are never tops, plusargs
+simulate = poppy sim --top $(1) $(addprefix -v ,$(3)) $(2) $(4)
