@@ -24,7 +24,7 @@ endef
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan early equivalence test mutants model ci FORCE
+.PHONY: synth floorplan place picture check-floorplan early equivalence test mutants bench-sim model ci FORCE
 FORCE:
 
 synth: $(B)/synth/$(TOP).v
@@ -125,6 +125,21 @@ test:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# the testbench's runs in the four-state simulator, beside sign-off's Verilator runs
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+KIT_SEQ_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_OUT := build/sim
+
+bench-sim:
+	mkdir -p $(SIM_OUT)
+	status=0; for run in $(BENCH_RUNS); do \
+	    log=$(SIM_OUT)/$$(echo $$run | tr -d '+=,').log; \
+	    timeout 600 $(call simulate,fecd_tb,-I tb $(BENCH_FILES) $(RTL_FILES) tb/fakeram_256x128.v,$(KIT_SEQ_MODELS),$$(echo $$run | tr , ' ') +period_ns=0.941) > $$log 2>&1; \
+	    result=$$(tail -n 1 $$log); echo "$$run: $$result"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
 
 # model checks of the update protocol, outside CI
 MURPHI_OUT := build/murphi
