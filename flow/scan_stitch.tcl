@@ -146,9 +146,9 @@ while {[llength $loads] > $scan_enable_fanout} {
     set next {}
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $order [expr {$group * [llength $order] / $groups}] [expr {($group + 1) * [llength $order] / $groups - 1}]]
-        set name "scan_en_tree_${level}_$group"
-        set buffer [odb::dbInst_create $block $enable_master $name]
-        set net [odb::dbNet_create $block $name]
+        # buffer and net get different names, because a netlist reader refuses a cell named like a wire
+        set buffer [odb::dbInst_create $block $enable_master "scan_en_buffer_${level}_$group"]
+        set net [odb::dbNet_create $block "scan_en_tree_${level}_$group"]
         set x 0
         set y 0
         foreach inst $members {
