@@ -178,20 +178,28 @@ module bch_decoder (
     .product (s1_fifth)
   );
 
+  wire [9:0] d = s1_cube ^ s3;
+
+  // d is registered once for each of its tables, so that no address bit drives all three.
+  // the copies carry keep, because synthesis would otherwise merge equal registers.
   reg [9:0] stage1_s1;
-  reg [9:0] stage1_d;
+  (* keep *) reg [9:0] stage1_d;
+  (* keep *) reg [9:0] stage1_scale_address;
+  (* keep *) reg [9:0] stage1_root_address;
   reg [9:0] stage1_e;
 
   always @(posedge clk) begin
     if (enable) begin
       stage1_s1 <= s1;
-      stage1_d <= s1_cube ^ s3;
+      stage1_d <= d;
+      stage1_scale_address <= d;
+      stage1_root_address <= d;
       stage1_e <= s1_fifth ^ s5;
     end
   end
 
   // stage 2: tables on d and e
-  wire [10:0] cube_root_entry = CUBE_ROOT_TABLE[stage1_d * 11 +: 11];
+  wire [10:0] cube_root_entry = CUBE_ROOT_TABLE[stage1_root_address * 11 +: 11];
 
   reg [9:0] stage2_s1;
   reg       stage2_d_zero;
@@ -210,7 +218,7 @@ module bch_decoder (
       stage2_e_zero <= stage1_e == 10'd0;
       stage2_key_d <= KEY_FROM_D_TABLE[stage1_d * 10 +: 10];
       stage2_key_e <= KEY_FROM_E_TABLE[stage1_e * 10 +: 10];
-      stage2_scale_d <= SCALE_FROM_D_TABLE[stage1_d * 10 +: 10];
+      stage2_scale_d <= SCALE_FROM_D_TABLE[stage1_scale_address * 10 +: 10];
       stage2_scale_e <= square_root(stage1_e);
       stage2_cube_root <= cube_root_entry[9:0];
       stage2_cube <= cube_root_entry[10];
