@@ -160,6 +160,7 @@ module fecd #(
   // scheduler
   wire [3:0]   pipe_idle;
   wire [3:0]   update_idle;
+  wire [15:0]  queued;
   wire [3:0]   issue;
   wire [3:0]   phase_valid;
   wire [3:0]   phase_parity;
@@ -199,6 +200,7 @@ module fecd #(
     .arrival_stream     (arrival_stream),
     .pipe_idle          (pipe_idle),
     .update_idle        (update_idle),
+    .queued             (queued),
     .issue              (issue),
     .phase_valid        (phase_valid),
     .phase_parity       (phase_parity),
@@ -259,7 +261,6 @@ module fecd #(
 
   // issue, lanes, result and write-back
   wire         stall_next;
-  wire [15:0]  queued;
   wire [15:0]  hazard_mask;
   wire [3:0]   rmw_valid;
   wire [3:0]   rmw_write;

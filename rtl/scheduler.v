@@ -17,6 +17,7 @@ module scheduler (
 
   input      [3:0]   pipe_idle,
   input      [3:0]   update_idle,
+  input      [15:0]  queued,
 
   input      [3:0]   issue,
   output     [3:0]   phase_valid,
@@ -52,6 +53,7 @@ module scheduler (
   localparam [1:0]  ACTION_DISABLED  = 2'd1;
   localparam [1:0]  ACTION_DUPLICATE = 2'd2;
   localparam [17:0] PHASE_CYCLES     = 18'd640;
+  localparam [17:0] ENGINE_CYCLES    = 18'd768;
   localparam [17:0] SHARED_CYCLES    = 18'd1152;
   localparam signed [18:0] MARGIN    = 19'sd640;
   localparam [15:0] PERIOD_RESET     = 16'd5202;
@@ -102,6 +104,7 @@ module scheduler (
   reg  [3:0]  empty_q;
   reg  [3:0]  boundary_due_q;
   reg  [3:0]  urgent_q;
+  reg  [3:0]  issue_urgent;
   reg  signed [18:0] slack_q [0:3];
   reg  [3:0]  before_q [0:3];
   reg  [1:0]  rotation;
@@ -114,6 +117,9 @@ module scheduler (
   reg  [2:0]  run_block [0:3];
   reg  [3:0]  run_flags [0:3];
   reg  [3:0]  run_next_flags [0:3];
+  reg  [3:0]  run_heavy;
+  reg  [3:0]  heavy_due;
+  reg  [3:0]  throttled;
 
   // parity of the next phase
   reg         parity_choice;
@@ -123,9 +129,15 @@ module scheduler (
   reg  [7:0]  words_zero;
   reg  [7:0]  words_one;
   reg  [3:0]  others;
+  reg  [3:0]  busy;
   reg         held_zero;
   reg         held_one;
+  reg         slowed_zero;
+  reg         slowed_one;
+  reg  [2:0]  engine_zero;
+  reg  [2:0]  engine_one;
   reg         fits_alone;
+  reg         fits_engine;
   reg         fits_shared;
 
   // window records
@@ -259,20 +271,36 @@ module scheduler (
     end
   end
 
+  // update queues at least half full, so the phase issues at its engine's rate
+  always @(posedge clk) begin
+    if (reset) begin
+      throttled <= 4'd0;
+    end else begin
+      for (s = 0; s < 4; s = s + 1) begin
+        throttled[s] <= queued[4*s+3] || queued[4*s+2];
+      end
+    end
+  end
+
   // eligibility, emptiness, urgency and the boundary timer
-  // a phase that will share its parity with another running phase needs SHARED_CYCLES before the boundary,
-  // because the two interleave and each issues at half rate. The grant about to load counts as running.
+  // the room a new phase needs depends on what holds the parity it will take. A phase held back by its update
+  // engine leaves most cycles of its parity free, so it counts apart from a phase that issues at full rate.
+  // The grant about to load counts as a full rate phase.
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
       others = running & ~(4'd1 << s);
-      held_zero = (others & ~run_parity) != 4'd0 || (grant_pending && grant_owner != s[1:0] && !grant_parity);
-      held_one = (others & run_parity) != 4'd0 || (grant_pending && grant_owner != s[1:0] && grant_parity);
+      busy = others & ~throttled;
+      held_zero = (busy & ~run_parity) != 4'd0 || (grant_pending && grant_owner != s[1:0] && !grant_parity);
+      held_one = (busy & run_parity) != 4'd0 || (grant_pending && grant_owner != s[1:0] && grant_parity);
+      slowed_zero = held_zero || (others & throttled & ~run_parity) != 4'd0;
+      slowed_one = held_one || (others & throttled & run_parity) != 4'd0;
       fits_alone = {1'b0, timer[s]} + PHASE_CYCLES <= {2'd0, period_window[s]};
+      fits_engine = {1'b0, timer[s]} + ENGINE_CYCLES <= {2'd0, period_window[s]};
       fits_shared = {1'b0, timer[s]} + SHARED_CYCLES <= {2'd0, period_window[s]};
       slack_now[s] = budget[s] - {2'd0, timer[s]};
       eligible_now[s] = unretired[s][4:1] != 4'd0
                         && phases[s] < {passes_window[s], 1'b0}
-                        && (held_zero && held_one ? fits_shared : fits_alone);
+                        && (held_zero && held_one ? fits_shared : slowed_zero && slowed_one ? fits_engine : fits_alone);
       empty_now[s] = phases[s][0] ? !(unretired[s][2] || unretired[s][4]) : !(unretired[s][1] || unretired[s][3]);
       boundary_due_now[s] = unretired[s] != 5'd0 && timer[s] >= boundary_limit[s];
     end
@@ -653,26 +681,31 @@ module scheduler (
   assign draining[3] = !active[3] && unretired[3] != 5'd0;
   assign enable_pending = ctrl_enable & ~active;
 
-  // parity choice, fewer running phases and then fewer words left to issue
+  // parity choice, fewer full rate phases, then fewer words left at full rate, then fewer throttled phases
   // a stream that waits for a grant runs no phase, so a tie of counts that matters is one phase on each
-  // parity or none. The words left (less one) are therefore ORed per parity rather than added.
+  // parity or none. The words left (less one) are therefore ORed per parity rather than added. A heavy
+  // phase A counts only the words of its first set, because its engine holds it back from the second on.
   always @(*) begin
-    phases_zero = count_ones(running & ~run_parity);
-    phases_one = count_ones(running & run_parity);
+    phases_zero = count_ones(running & ~throttled & ~run_parity);
+    phases_one = count_ones(running & ~throttled & run_parity);
+    engine_zero = count_ones(running & throttled & ~run_parity);
+    engine_one = count_ones(running & throttled & run_parity);
     words_zero = 8'd0;
     words_one = 8'd0;
     for (s = 0; s < 4; s = s + 1) begin
-      if (running[s] && !run_parity[s]) begin
-        words_zero = words_zero | {run_second_due[s], ~run_word[s]};
+      if (running[s] && !throttled[s] && !run_parity[s]) begin
+        words_zero = words_zero | {run_second_due[s] && !run_heavy[s], ~run_word[s]};
       end
-      if (running[s] && run_parity[s]) begin
-        words_one = words_one | {run_second_due[s], ~run_word[s]};
+      if (running[s] && !throttled[s] && run_parity[s]) begin
+        words_one = words_one | {run_second_due[s] && !run_heavy[s], ~run_word[s]};
       end
     end
     if (phases_zero != phases_one) begin
       parity_choice_now = phases_one < phases_zero;
-    end else begin
+    end else if (words_zero != words_one) begin
       parity_choice_now = words_one < words_zero;
+    end else begin
+      parity_choice_now = engine_one < engine_zero;
     end
   end
 
@@ -694,6 +727,24 @@ module scheduler (
       grant_present = {grant_window[3], grant_window[1]};
       grant_first_flags = {grant_window[2], grant_window[0], 1'b0, 1'b1};
       grant_second_flags = {grant_window[4], grant_window[2], 1'b1, 1'b0};
+    end
+  end
+
+  // a block that arrives makes the next phase A heavy, because it decodes the set of age 2 with its crossing
+  // set present for the first time
+  always @(posedge clk) begin
+    if (reset) begin
+      heavy_due <= 4'd0;
+    end else begin
+      for (s = 0; s < 4; s = s + 1) begin
+        if (boundary_fire[s] || restart_fire[s] || refill_fire[s]) begin
+          heavy_due[s] <= 1'b0;
+        end else if (arrival_done && arrival_stream == s[1:0]) begin
+          heavy_due[s] <= 1'b1;
+        end else if (grant_pending && grant_owner == s[1:0] && !grant_b) begin
+          heavy_due[s] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -721,6 +772,7 @@ module scheduler (
         run_block[s] <= newest[s] + 3'd5 + {1'b0, !grant_present[0], grant_b};
         run_flags[s] <= grant_present[0] ? grant_first_flags : grant_second_flags;
         run_next_flags[s] <= grant_second_flags;
+        run_heavy[s] <= heavy_due[s] && !grant_b && grant_window[3] && grant_window[4];
       end else if (issue[s]) begin
         run_word[s] <= run_word[s] + 7'd1;
         if (run_word[s] == 7'd127) begin
@@ -743,7 +795,17 @@ module scheduler (
 
   assign phase_valid = running;
   assign phase_parity = run_parity;
-  assign phase_urgent = urgent_q;
+  // a heavy phase goes first at issue, because its engine bound second set cannot be shortened, so every
+  // cycle lost in its first set, or by an engine left without words, lands on the stream's deadline
+  always @(posedge clk) begin
+    if (reset) begin
+      issue_urgent <= 4'd0;
+    end else begin
+      issue_urgent <= urgent_now | (running & run_heavy);
+    end
+  end
+
+  assign phase_urgent = issue_urgent;
 
   // window record at a boundary of a window that held a block
   assign record_room = record_count + {3'd0, record_staged} + {3'd0, row0_boundary || row0_refill || timer_boundary} < 4'd8;
