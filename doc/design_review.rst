@@ -159,10 +159,10 @@ Two fixed issue slots were replaced by a parity that each phase takes at its gra
      - A phase is granted only if its timer plus 640 fits before PERIOD on a parity of its own, or plus 1,152 on a shared one. In the case above no phase then ran past its boundary, and the first-beat wait fell to the 8 cycles of the boundary handshake. Still open: a phase granted with 640 cycles of room can be joined on its parity later.
      - three-stream runs at PERIOD 6,000 and 5,760 (see the run records)
    * - 24
-     - A tie in the parity choice went to parity 0, so two of three streams shared it while parity 1 idled, and admissible loads missed phases (4 of 24 windows at PERIOD 6,000, 16 of 24 at 5,760).
+     - A tie in the parity choice went to parity 0, so two of three streams shared it while parity 1 idled, and admissible loads missed phases (4 of 24 windows at PERIOD 6,000, 16 of 24 at 5,760). With ties settled by words left, four streams at PASSES 1 and PERIOD 2,970 still made 1 of 2 phases in ``test=config`` with every seed. In the window that failed first, a first phase A shared parity 1 with a full-rate phase B and issued 103 words in 512 cycles, while parity 0 held two phases throttled by their engines and left 118 of its 256 cycles idle. The phase A drained at timer 2,328, and its phase B then found both parities held and needed 1,152 cycles of room.
      - high
-     - A tie goes to the parity whose running phase has fewer words left. At PERIOD 6,000 with first beats 20 cycles apart the missed windows fell from 18 to 9 of 48. Still open: at PERIOD 5,760, which meets the admission rule, 18 of 48 windows still miss, because three first phases throttled together leave too few cycles. The admission rule does not yet cover first phases that coincide.
-     - the same runs
+     - A phase whose update queue holds four or more entries counts as throttled. The parity choice counts only full-rate phases, and of a heavy phase only its first set. A parity held only by throttled phases needs 768 cycles of room, and a heavy phase is urgent at issue. Three streams at PASSES 3 with first beats back to back still missed 7 of 51 windows at PERIOD 5,760 and 3 of 51 at 6,000, because after their coinciding first phases the other 15 phases need 89% and 84% of the array. The admission rule gained a condition for coinciding first phases, which rejects both and keeps the sustained workload.
+     - ``test=config`` seeds 1 to 12 (scarce array); trial runs with first beats back to back, in which four streams at PASSES 1 and 2,970 and at PASSES 2 and 5,202, and three at PASSES 3 and 6,400, missed no window
    * - 25
      - Issue-time urgency was not defined for a running phase, whose stream is no longer eligible.
      - low

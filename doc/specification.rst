@@ -192,11 +192,25 @@ Stream scheduler
 
 The scheduler grants at most one phase a cycle, and each stream runs at most one phase at a time, until it has issued its last word, while its updates drain on its own banks.
 
-A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before PERIOD. The room is PHASE_CYCLES (640, the 512 cycles of a full phase plus 128 for the pipeline and the update drain) when a parity holds no running phase of another stream, because the new phase takes that parity. It is SHARED_CYCLES (1,152, two full phases interleaved on one parity plus 128) when both parities hold one. A phase whose grant has not yet loaded counts as running. The rule bounds only the new phase: a phase granted with 640 cycles of room can later share its parity, and a held pipeline lengthens every phase.
+A running phase is throttled while its stream's update queue holds four or more entries, because it then issues only as fast as its update engine frees entries. Every other running phase, and a phase whose grant has not yet loaded, runs at full rate. The first phase A after a block arrives is heavy when the sets of ages 2 and 3 are present, since it decodes the set of age 2 with its crossing set present for the first time and makes nearly all the corrections of that block (see Throughput budget). A heavy phase issues its first set at full rate and is throttled through most of its second.
 
-A new phase takes the parity that fewer running phases use. On a tie it takes the parity whose running phase has fewer words left to issue, and parity 0 when these are equal or no phase runs. It keeps the parity until it has issued its last word.
+A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before PERIOD. The room depends on what the parities hold apart from the stream itself:
+
+=======================================================  =============  ======
+parities                                                 name           room
+=======================================================  =============  ======
+a parity holds no phase                                  PHASE_CYCLES   640
+every parity holds a phase, one of them only throttled   ENGINE_CYCLES  768
+both parities hold a full-rate phase                     SHARED_CYCLES  1,152
+=======================================================  =============  ======
+
+A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pipeline and the update drain. A throttled phase in the heavy set at 3e-3 carries about six corrections a word and issues about one word in ten cycles, so it takes at most one cycle in five of its parity, and a full phase beside it issues in 640 cycles. Two full phases interleaved on one parity take 1,024. The rule bounds only the new phase, because a phase granted with 640 cycles of room can later share its parity, a throttled phase can speed up, and a held pipeline lengthens every phase.
+
+A new phase takes the parity with fewer full-rate phases. On a tie it takes the parity whose full-rate phase has fewer words left to issue at full rate, counting only the first set of a heavy phase, then the parity with fewer throttled phases, and parity 0 when these are equal. It keeps the parity until it has issued its last word.
 
 An eligible stream is urgent when its timer plus its remaining phases times PHASE_CYCLES plus a margin of 640 cycles reaches PERIOD. The most urgent stream, the one with the least slack PERIOD - timer - remaining x 640, is served first, and ties go to the lower stream number. Otherwise the scheduler rotates over the eligible streams from a pointer that moves past a stream only when the rotation grants it a phase. This order follows the frame scheduling of The Scheduling Question (USB module 27), sections 2 and 11 to 14: urgent work first, round robin for the rest, a pointer that moves only on service, configuration only at a boundary, and admission as a precondition.
+
+A heavy phase is also urgent at issue for its whole run. Its second set cannot issue faster than its update engine, so every cycle that its first set waits, and every cycle in which its engine has no word to work on, delays the stream's later phases by as much.
 
 Admission
 ~~~~~~~~~
@@ -204,9 +218,20 @@ Admission
 The host enables a set of streams only if it meets the admission rule, with p_s the bit error rate that stream s is designed for:
 
 * the sum over the enabled streams of 2 x PASSES x 256 / PERIOD is at most 0.8, because the array issues one word a cycle and a fifth of the cycles is kept for drains and for the parity that a phase is bound to;
-* each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 + E_s cycles, where E_s = max(0, 2 x 260,100 x p_s - 512) is the time by which the first phase A after an arrival outlasts 512 cycles when its update engine is the limit. This leaves one phase for the ingress and the drain.
+* each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 + E_s cycles, where E_s = max(0, 2 x 260,100 x p_s - 512) is the time by which the first phase A after an arrival outlasts 512 cycles when its update engine is the limit. This leaves one phase for the ingress and the drain;
+* with n streams enabled, n x (2 x PASSES - 1) x 256 is at most 0.8 x (P_min + 128 x (n - 1)), where P_min is the least of PERIOD_s - 640 - E_s over the enabled streams.
 
-Four streams at 50 Gb/s with PASSES = 2 and p = 3e-3 need 4 x 4 x 256 / 5,202 = 0.79 of the array, and each needs 5 x 640 + 1,049 = 4,249 of its 5,202 cycles, so they are admissible. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
+The third condition covers first phases that coincide. Nothing keeps the boundaries of two streams apart, and first beats that meet at the ingress are spaced only by the 128 cycles of a block. The heavy phases then run together, each throttled by its own engine, and they leave most of the array idle while no stream can start its next phase. The other 2 x PASSES - 1 phases of every stream, 256 words each, must therefore be issued between the end of the first heavy phase and the last boundary, at the load limit of the first condition. The first heavy phase ends 640 + E_s after its boundary (128 cycles for the block, 512 + E_s for the phase), and the last boundary falls 128 x (n - 1) cycles after the first.
+
+==========================================  ==========  ==========  ===========  ============  ========
+streams at p = 3e-3                         array load  per stream  later words  0.8 x window  admitted
+==========================================  ==========  ==========  ===========  ============  ========
+four at PASSES 2, PERIOD 5,202              0.79        4,249       3,072        3,118         yes
+four at PASSES 1, PERIOD 2,970              0.69        2,969       1,024        1,332         yes
+three at PASSES 3, PERIOD 5,760             0.80        5,529       3,840        3,462         no
+==========================================  ==========  ==========  ===========  ============  ========
+
+The per stream column is the least PERIOD of the second condition, the later words are n x (2 x PASSES - 1) x 256, and the window is P_min + 128 x (n - 1) (3,897, 1,665 and 4,327 cycles). The first row is the sustained workload at 50 Gb/s, which stays admissible. With p = 3e-3 the shortest admissible PERIOD is 5,145 for four streams at PASSES 2 and 6,233 for three streams at PASSES 3. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
 
 Throughput budget
 -----------------
