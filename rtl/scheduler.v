@@ -98,6 +98,12 @@ module scheduler (
   reg  [16:0] period_allowance [0:3];
   reg  [18:0] budget_now [0:3];
   reg  [16:0] limit_now [0:3];
+  reg  [17:0] room_alone [0:3];
+  reg  [17:0] room_engine [0:3];
+  reg  [17:0] room_shared [0:3];
+  reg  [3:0]  fits_alone;
+  reg  [3:0]  fits_engine;
+  reg  [3:0]  fits_shared;
 
   // registered eligibility and urgency
   reg  [3:0]  eligible_q;
@@ -136,9 +142,6 @@ module scheduler (
   reg         slowed_one;
   reg  [2:0]  engine_zero;
   reg  [2:0]  engine_one;
-  reg         fits_alone;
-  reg         fits_engine;
-  reg         fits_shared;
 
   // window records
   reg  [41:0] record_entry [0:7];
@@ -262,6 +265,18 @@ module scheduler (
     end
   end
 
+  // last timer value at which a phase still fits, compared a cycle ahead against the timer before its increment
+  always @(posedge clk) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      room_alone[s] <= {2'd0, period_window[s]} - PHASE_CYCLES;
+      room_engine[s] <= {2'd0, period_window[s]} - ENGINE_CYCLES;
+      room_shared[s] <= {2'd0, period_window[s]} - SHARED_CYCLES;
+      fits_alone[s] <= !room_alone[s][17] && timer[s] < room_alone[s][16:0];
+      fits_engine[s] <= !room_engine[s][17] && timer[s] < room_engine[s][16:0];
+      fits_shared[s] <= !room_shared[s][17] && timer[s] < room_shared[s][16:0];
+    end
+  end
+
   // PERIOD and its allowance are formed two cycles ahead, next to the timers, so a boundary only selects them
   always @(posedge clk) begin
     for (s = 0; s < 4; s = s + 1) begin
@@ -294,13 +309,10 @@ module scheduler (
       held_one = (busy & run_parity) != 4'd0 || (grant_pending && grant_owner != s[1:0] && grant_parity);
       slowed_zero = held_zero || (others & throttled & ~run_parity) != 4'd0;
       slowed_one = held_one || (others & throttled & run_parity) != 4'd0;
-      fits_alone = {1'b0, timer[s]} + PHASE_CYCLES <= {2'd0, period_window[s]};
-      fits_engine = {1'b0, timer[s]} + ENGINE_CYCLES <= {2'd0, period_window[s]};
-      fits_shared = {1'b0, timer[s]} + SHARED_CYCLES <= {2'd0, period_window[s]};
       slack_now[s] = budget[s] - {2'd0, timer[s]};
       eligible_now[s] = unretired[s][4:1] != 4'd0
                         && phases[s] < {passes_window[s], 1'b0}
-                        && (held_zero && held_one ? fits_shared : slowed_zero && slowed_one ? fits_engine : fits_alone);
+                        && (held_zero && held_one ? fits_shared[s] : slowed_zero && slowed_one ? fits_engine[s] : fits_alone[s]);
       empty_now[s] = phases[s][0] ? !(unretired[s][2] || unretired[s][4]) : !(unretired[s][1] || unretired[s][3]);
       boundary_due_now[s] = unretired[s] != 5'd0 && timer[s] >= boundary_limit[s];
     end
