@@ -24,7 +24,7 @@ endef
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan early equivalence test mutants bench-sim model ci FORCE
+.PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim model ci FORCE
 FORCE:
 
 synth: $(B)/synth/$(TOP).v
@@ -125,6 +125,10 @@ test:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# lines and branches over every bench run, which also need every run to pass
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # the testbench's runs in the four-state simulator, beside sign-off's Verilator runs
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
