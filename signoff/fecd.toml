@@ -77,3 +77,8 @@ reason = "no writable register is wider than 16 bits"
 what = "constant_output"
 names = ["reg_rdata[17]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
 reason = "bits 16 to 31 are zero in every register but ID (0x46454344), and these are ID's zero bits there"
+
+[[coverage.exclude]]
+module = "scheduler"
+text = ["if (low[4] && count[15:4] == 12'hfff) begin"]
+reason = "a window makes at most 14 phases (PASSES has three bits) of at most 3,060 flips each, so its correction count stays below 42,841 and never nears the saturation at 65,535"
