@@ -48,7 +48,9 @@
       "+test=config +seed=5",
       "+test=ingress +seed=7",
       "+test=resets +seed=11",
-      "+test=stalls +seed=13"
+      "+test=stalls +seed=13",
+      "+test=boundaries +seed=17",
+      "+test=backlog +seed=19"
     ],
     "timescale": "1ns/1ps"
   },
