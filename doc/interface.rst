@@ -49,7 +49,7 @@ A beat is transferred in a cycle where ``in_valid`` and ``in_ready`` are both hi
 
 The generator sends the 128 beats of a block in word order (``in_row`` 0 to 127) with the same stream and block number, without beats of another stream between them. It sends a block only after the window buffer has received the whole block, and the block number is the generator's own count modulo 8. Lanes 2 and 3 of word 127 (rows 510 and 511) are ignored.
 
-``in_ready`` is low while a first beat waits for its stream's phase to finish, while the core is in reset, and for at most one cycle after each taken beat.
+``in_ready`` is low while a first beat waits for its stream's phase to finish or for room in the queue of eight window records, while the core is in reset, and for at most one cycle after each taken beat.
 
 Flip link
 ---------
@@ -70,7 +70,7 @@ The flips of one phase of one stream form a set, whose order on the link is free
 Retire status
 -------------
 
-``retire_valid`` is high for one cycle for each window record. A record is made at every boundary of a stream whose window held an arrived block, and leaves only after every flip sent for that stream before the boundary has been taken on the flip link. When ``retire_none`` is low, block ``retire_block`` of stream ``retire_stream`` has retired and the window buffer can release it. ``retire_missed`` is set when the window held a present set and made fewer than 2 x PASSES phases.
+``retire_valid`` is high for one cycle for each window record. A record is made at every boundary of a stream whose window held an arrived block, and leaves only after every flip that the block wrote into its flip FIFO before the boundary, for any stream, has been taken on the flip link. When ``retire_none`` is low, block ``retire_block`` of stream ``retire_stream`` has retired and the window buffer can release it. ``retire_missed`` is set when the window held a present set and made fewer than 2 x PASSES phases.
 
 Register port
 -------------

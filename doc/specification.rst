@@ -144,7 +144,7 @@ Flips of one phase and stream can leave in any order. All flips of one phase of 
 Window record
 -------------
 
-A stream makes a boundary when a block starts, or on its timer. At each boundary of a stream whose window held an arrived block, one window record is queued. It leaves on the ``retire_*`` outputs only after every flip that was written into the flip FIFO before the boundary has been accepted on the flip link, so no flip of a block follows its record.
+A stream makes a boundary when a block starts, or on its timer. At each boundary of a stream whose window held an arrived block, one window record is queued. It leaves on the ``retire_*`` outputs only after every flip that was written into the flip FIFO before the boundary has been accepted on the flip link, so no flip of a block follows its record. The queue holds eight records. A boundary is made only when the queue has room for its record, so while it is full a first beat waits with ``in_ready`` low and a timer boundary is delayed.
 
 ==================  ==========================================================================================
 field               value
