@@ -168,4 +168,4 @@ model: $(addprefix $(MURPHI_OUT)/,$(MURPHI_MODELS))
 	done
 
 # what every landing must pass
-ci: test place check-floorplan early equivalence
+ci: test coverage place check-floorplan early equivalence
