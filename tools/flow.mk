@@ -22,3 +22,11 @@ endef
 
 # four-state simulation: top, sources, library files whose modules are never tops, plusargs
 simulate = poppy sim --top $(1) $(addprefix -v ,$(3)) $(2) $(4)
+
+# four-state simulation of the file list $(2) with the top module $(1); the cell models run without
+# their specify blocks, so a netlist runs at zero delay
+SIMULATE = poppy sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(SIM_SEED) \
+    --top $(1) -f $(2)
+
+# options that start the design under test from random two-state values in place of X
+RANDOM_START = --two-state=random:$(SIM_SEED) --two-state-module $(TOP)
