@@ -8,6 +8,9 @@ set site asap7sc7p5t
 set vt_tags {R L SL}
 set vt_names {R RVT L LVT SL SLVT}
 set primary_vt [lindex $vt_tags 0]
+# shares of the standard cells on the final layout, from the line card's thermal budget
+set slvt_share_max 0.32
+set rvt_share_min 0.35
 
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [lmap tag $vt_tags { string cat $lef_dir/asap7sc7p5t_28_ ${tag} _1x_220121a.lef }]
@@ -39,12 +42,15 @@ set synth_dont_use [concat $dont_use SDF*]
 # setup margin that synthesis adds to the clock's uncertainty, in ps
 set synth_setup_margin 60
 
-# threads for every tool of the flow
+# threads for every tool of the flow, and for the own checks, which run beside other jobs
 set threads 6
+set check_threads 2
 
 # outline
 set die_aspect 2.0
 set target_utilization 0.54
+# cells, taps and macros over the core on the final layout, within this many points of the target
+set utilization_band 0.015
 set core_margin 1.08
 
 # area that the layout adds to the synthesized netlist
@@ -101,6 +107,9 @@ set pin_groups {
 # taps
 set tap_distance 25
 set tap_limit 30.0
+
+# fillers and decaps are both spacers in the LEF, told apart by name
+set decap_pattern {^DECAP}
 
 # supplies of every cell, also of cells added after the grid
 proc connect_supplies {} {
