@@ -25,6 +25,7 @@ endef
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim model ci FORCE
+.PHONY: scan-shift reset-sim utilization vt-mix leakage own-checks
 FORCE:
 
 synth: $(B)/synth/$(TOP).v
@@ -138,9 +139,10 @@ SIM_OUT := build/sim
 
 bench-sim:
 	mkdir -p $(SIM_OUT)
+	{ echo -v $(KIT_SEQ_MODELS); echo -I tb; printf '%s\n' $(BENCH_FILES) $(RTL_FILES) tb/fakeram_256x128.v; } > $(SIM_OUT)/files.f
 	status=0; for run in $(BENCH_RUNS); do \
 	    log=$(SIM_OUT)/$$(echo $$run | tr -d '+=,').log; \
-	    timeout 600 $(call simulate,fecd_tb,-I tb $(BENCH_FILES) $(RTL_FILES) tb/fakeram_256x128.v,$(KIT_SEQ_MODELS),$$(echo $$run | tr , ' ') +period_ns=0.941) > $$log 2>&1; \
+	    timeout 600 $(call SIMULATE,fecd_tb,$(SIM_OUT)/files.f) $$(echo $$run | tr , ' ') +period_ns=0.941 > $$log 2>&1; \
 	    result=$$(tail -n 1 $$log); echo "$$run: $$result"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
@@ -166,6 +168,96 @@ model: $(addprefix $(MURPHI_OUT)/,$(MURPHI_MODELS))
 	    $(MURPHI_OUT)/$$name > $(MURPHI_OUT)/$$name.txt 2>&1 || { tail -n 30 $(MURPHI_OUT)/$$name.txt; exit 1; }; \
 	    grep -h 'No error found\|states,' $(MURPHI_OUT)/$$name.txt; \
 	done
+
+# the own checks of a layout, by default the final one
+LAYOUT_DEF ?= $(B)/final/$(TOP).def
+OWN ?= build/own
+SIM_SEED ?= 1
+CHECK_TIMEOUT ?= 1800
+CHECK_THREADS := $(shell echo 'source $(SETTINGS); puts $$check_threads' | tclsh)
+VT_TAGS := $(shell echo 'source $(SETTINGS); puts $$vt_tags' | tclsh)
+CELL_MODELS := $(wildcard $(shell echo 'source $(SETTINGS); puts $$platform_dir' | tclsh)/verilog/stdcell/asap7sc7p5t_*.v)
+
+# FAULT=chain swaps the scan inputs of two neighbours on chain 0, and FAULT=reset takes the reset from
+# the flop behind flip_valid; the simulations then run on that copy of the netlist and must fail
+FAULT ?=
+NETLIST_DIR = $(OWN)/$(if $(FAULT),$(FAULT)-fault,layout)
+
+# the kit's models name the RVT cells only, so each flavour gets a renamed copy
+$(OWN)/cells/models.f: $(CELL_MODELS) $(SETTINGS)
+	test -n "$(CELL_MODELS)"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for tag in $(VT_TAGS); do \
+	    for model in $(CELL_MODELS); do \
+	        copy=$(abspath $(@D))/$$(basename $$model .v)_$$tag.v; \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$tag/g" $$model > $$copy; \
+	        echo $$copy >> $@; \
+	    done; \
+	done
+
+# gate-level netlist of the layout, with its chain table
+.PRECIOUS: $(OWN)/%/inputs.sha256
+$(OWN)/%/inputs.sha256: scripts/sim_netlist.tcl $(SETTINGS) $(LAYOUT_DEF) FORCE
+	$(call stamp,$(LAYOUT_DEF))
+
+$(OWN)/%/$(TOP).v: $(OWN)/%/inputs.sha256
+	env IN_DEF=$(LAYOUT_DEF) NETLIST=$@ CHAINS=$(@D)/chains.txt FAULT=$(patsubst %-fault,%,$(filter %-fault,$*)) \
+	    $(VIEWER) -exit -no_splash scripts/sim_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -n 20 $(@D)/netlist.log; exit 1; }
+	grep '^chain\|^fault' $(@D)/netlist.log
+
+# a simulation passes on exit 0 with its testbench's PASS line, and never on a time-out
+define simulate
+	timeout $(CHECK_TIMEOUT) $(1) > $(2) 2>&1; status=$$?; \
+	    grep -v warning $(2) | tail -n 12; \
+	    [ $$status -eq 0 ] && grep -qx '$(3) PASS' $(2)
+endef
+
+# scan shift through every chain at 10 ns
+SCAN_DIR = $(NETLIST_DIR)/scan-shift
+scan-shift: $(NETLIST_DIR)/$(TOP).v $(OWN)/cells/models.f
+	mkdir -p $(SCAN_DIR)
+	{ cat $(OWN)/cells/models.f; echo tb/fakeram_256x128.v; echo $<; echo tb/scan_shift_tb.sv; } > $(SCAN_DIR)/files.f
+	$(call simulate,$(call SIMULATE,scan_shift_tb,$(SCAN_DIR)/files.f) +chains=$(NETLIST_DIR)/chains.txt,$(SCAN_DIR)/sim.log,SCAN)
+
+# resets at their minimum lengths, on the netlist and the RTL, from X and from random values;
+# RESET_ARGS passes plusargs such as +core_reset_clk=N
+RESET_DIR = $(NETLIST_DIR)/reset
+RESET_ARGS ?=
+reset-sim: $(NETLIST_DIR)/$(TOP).v $(OWN)/cells/models.f
+	mkdir -p $(RESET_DIR)
+	{ cat $(OWN)/cells/models.f; echo tb/fakeram_256x128.v; echo $<; echo tb/reset_tb.sv; } > $(RESET_DIR)/netlist.f
+	{ cat $(OWN)/cells/models.f; echo tb/fakeram_256x128.v; printf '%s\n' $(RTL_FILES); echo tb/reset_tb.sv; } \
+	    > $(RESET_DIR)/rtl.f
+	failed=; \
+	for design in netlist rtl; do \
+	    for start in x random; do \
+	        options=; \
+	        if [ $$start = random ]; then options='$(RANDOM_START)'; fi; \
+	        echo "$$design, start $$start"; \
+	        $(call simulate,$(call SIMULATE,reset_tb,$(RESET_DIR)/$$design.f) $$options $(RESET_ARGS),$(RESET_DIR)/$$design-$$start.log,RESET) \
+	            || failed="$$failed $$design-$$start"; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# utilization, Vt mix and TT leakage of the layout
+utilization: $(LAYOUT_DEF)
+	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/utilization.tcl
+
+vt-mix: $(LAYOUT_DEF)
+	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/vt_mix.tcl
+
+# the Liberty files warn by the thousand, so only the figures are shown
+leakage: $(LAYOUT_DEF)
+	mkdir -p $(OWN)/leakage
+	env IN_DEF=$< SDC=$(SDC) REPORT=$(OWN)/leakage/power.json \
+	    timeout $(CHECK_TIMEOUT) $(VIEWER) -exit -no_splash scripts/leakage.tcl > $(OWN)/leakage/leakage.log 2>&1 \
+	    || { grep -v WARNING $(OWN)/leakage/leakage.log | tail -n 20; exit 1; }
+	sed -n '/^TT leakage/,/^instances add up/p' $(OWN)/leakage/leakage.log
+
+own-checks: scan-shift reset-sim utilization vt-mix leakage
 
 # what every landing must pass
 ci: test coverage place check-floorplan early equivalence
