@@ -20,9 +20,6 @@ define check_equivalence
 	cd $$(realpath $(EQUIV_DIR)) && $(TIME) eqcheck --config job.yaml
 endef
 
-# four-state simulation: top, sources, library files whose modules are never tops, plusargs
-simulate = poppy sim --top $(1) $(addprefix -v ,$(3)) $(2) $(4)
-
 # four-state simulation of the file list $(2) with the top module $(1); the cell models run without
 # their specify blocks, so a netlist runs at zero delay
 SIMULATE = poppy sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(SIM_SEED) \
