@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. WNS and TNS are setup at SS in mode func, hold is the worst of SS and FF, and area is the standard-cell area without macros.
+Each run that decided something has a record beside this table. WNS and TNS are setup at SS in mode func, hold is the worst of SS and FF, and area is the synthesized area, in which the eight macros take 11,236 um^2.
 
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
 run    stage reached               commit        WNS (ps)  TNS (ps)  hold      overflow  DRC        area (um^2)  record
