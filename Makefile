@@ -6,6 +6,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 VIEWER ?= openroad
 TIMING_REPORTS := func_SS shift_SS func_FF
+CLOCKED_REPORTS := func_SS shift_SS func_FF shift_FF func_TT
 PICTURE_OUT ?= runs/$(TOP)-placed.png
 EQUIV_STAGE ?= place
 
@@ -26,11 +27,13 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim model ci FORCE
 .PHONY: scan-shift reset-sim utilization vt-mix leakage own-checks
+.PHONY: cts route final picture-final
 FORCE:
 
 synth: $(B)/synth/$(TOP).v
 floorplan: $(B)/scan/$(TOP).def
 place: $(B)/place/$(TOP).def $(foreach report,$(TIMING_REPORTS),$(B)/place/timing_$(report).txt)
+cts: $(B)/cts/$(TOP).def $(foreach report,$(CLOCKED_REPORTS),$(B)/cts/timing_$(report).txt)
 picture: $(PICTURE_OUT)
 
 # synthesis
@@ -87,6 +90,23 @@ $(B)/report/inputs.sha256: flow/report_placed.tcl $(SETTINGS) $(SDC) $(B)/place/
 $(B)/place/timing_%.txt: $(B)/report/inputs.sha256
 	env IN_DEF=$(B)/place/$(TOP).def SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    REPORT=$@ $(LAYOUT) -log $(B)/report/$*.log flow/report_placed.tcl | grep 'setup wns'
+
+# clock tree, setup and hold repair
+$(B)/cts/inputs.sha256: flow/cts.tcl $(SETTINGS) $(SDC) $(B)/place/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/cts/$(TOP).def: $(B)/cts/inputs.sha256
+	env IN_DEF=$(B)/place/$(TOP).def OUT_DEF=$@ SDC=$(SDC) \
+	    $(TIME) $(LAYOUT) -log $(@D)/cts.log flow/cts.tcl > /dev/null
+	grep -h ': setup wns' $(@D)/cts.log
+
+# timing behind the tree, a session for each mode and corner
+$(B)/cts-report/inputs.sha256: flow/report_timing.tcl $(SETTINGS) $(SDC) $(B)/cts/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/cts/timing_%.txt: $(B)/cts-report/inputs.sha256
+	env IN_DEF=$(B)/cts/$(TOP).def SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    REPORT=$@ $(LAYOUT) -log $(B)/cts-report/$*.log flow/report_timing.tcl | grep 'setup wns'
 
 # picture of the placed layout
 # the viewer leaves out cells under a few pixels, so the layout is drawn large and then shrunk

@@ -158,6 +158,20 @@ set place_seed 1
 # the flow times func clocks with scan_en left free, so that repair sees the shift paths too
 set flow_mode flow
 
+# clock tree
+# the tree is built for the slow corner and hold is repaired at both; the macros' typical view serves each
+set timing_corners {SS FF}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
+set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt]
+set clock_max_skew 25
+set clock_max_slew 70
+set macro_clock_pin clk
+set macro_clock_buffer BUFx4_ASAP7_75t_$primary_vt
+set clock_gate_pattern {^ICGx1_}
+set clock_gate_cell ICGx3_ASAP7_75t_$primary_vt
+set hold_margin 10
+
 # picture
 set picture_width 1200
 
