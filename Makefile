@@ -5,9 +5,11 @@ SETTINGS := flow/settings.tcl
 RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 VIEWER ?= openroad
+PYTHON_EXE ?= python3
 TIMING_REPORTS := func_SS shift_SS func_FF
 CLOCKED_REPORTS := func_SS shift_SS func_FF shift_FF func_TT
 PICTURE_OUT ?= runs/$(TOP)-placed.png
+ROUTED_PICTURE_OUT ?= runs/$(TOP)-routed.png
 EQUIV_STAGE ?= place
 
 include tools/flow.mk
@@ -34,7 +36,10 @@ synth: $(B)/synth/$(TOP).v
 floorplan: $(B)/scan/$(TOP).def
 place: $(B)/place/$(TOP).def $(foreach report,$(TIMING_REPORTS),$(B)/place/timing_$(report).txt)
 cts: $(B)/cts/$(TOP).def $(foreach report,$(CLOCKED_REPORTS),$(B)/cts/timing_$(report).txt)
+route: $(B)/final/$(TOP).def
+final: route $(B)/final/$(TOP).gds $(foreach report,$(CLOCKED_REPORTS),$(B)/final/timing_$(report).txt)
 picture: $(PICTURE_OUT)
+picture-final: $(ROUTED_PICTURE_OUT)
 
 # synthesis
 $(B)/synth/inputs.sha256: $(RTL_FILES) $(SDC) $(SETTINGS) tools/synth.tcl FORCE
@@ -100,13 +105,42 @@ $(B)/cts/$(TOP).def: $(B)/cts/inputs.sha256
 	    $(TIME) $(LAYOUT) -log $(@D)/cts.log flow/cts.tcl > /dev/null
 	grep -h ': setup wns' $(@D)/cts.log
 
-# timing behind the tree, a session for each mode and corner
+# timing behind the tree, a session for each mode and corner; routed timing reads the extracted SPEF
 $(B)/cts-report/inputs.sha256: flow/report_timing.tcl $(SETTINGS) $(SDC) $(B)/cts/$(TOP).def FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(B)/cts/timing_%.txt: $(B)/cts-report/inputs.sha256
 	env IN_DEF=$(B)/cts/$(TOP).def SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    REPORT=$@ $(LAYOUT) -log $(B)/cts-report/$*.log flow/report_timing.tcl | grep 'setup wns'
+
+# global and detailed routing, fill; the routed DEF and its SPEF go to final/
+$(B)/route/inputs.sha256: flow/route.tcl $(SETTINGS) $(SDC) $(B)/cts/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/final/$(TOP).def: $(B)/route/inputs.sha256
+	mkdir -p $(@D)
+	env IN_DEF=$(B)/cts/$(TOP).def OUT_DEF=$@ SPEF=$(@D)/$(TOP).spef SDC=$(SDC) REPORTS=$(B)/route \
+	    /usr/bin/time -f '%e s wall, %M kB peak' -o $(B)/route/time.txt \
+	    $(LAYOUT) -log $(B)/route/route.log flow/route.tcl > /dev/null
+	grep -h '^routed:\|: setup wns' $(B)/route/route.log
+
+$(B)/final-report/inputs.sha256: flow/report_timing.tcl $(SETTINGS) $(SDC) $(B)/final/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/final/timing_%.txt: $(B)/final-report/inputs.sha256
+	env IN_DEF=$(B)/final/$(TOP).def SPEF=$(B)/final/$(TOP).spef SDC=$(SDC) \
+	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    REPORT=$@ $(LAYOUT) -log $(B)/final-report/$*.log flow/report_timing.tcl | grep 'setup wns'
+
+# the routed DEF streamed with the cells' layouts
+$(B)/gds/inputs.sha256: flow/gds.py $(B)/final/$(TOP).def FORCE
+	$(call stamp,$(shell klayout -v))
+
+$(B)/final/$(TOP).gds: $(B)/gds/inputs.sha256
+	env TOP=$(TOP) IN_DEF=$(B)/final/$(TOP).def OUT_GDS=$@ \
+	    /usr/bin/time -f '%e s wall, %M kB peak' -o $(B)/gds/time.txt \
+	    $(PYTHON_EXE) flow/gds.py > $(B)/gds/gds.log 2>&1 || { tail -n 20 $(B)/gds/gds.log; exit 1; }
+	tail -n 3 $(B)/gds/gds.log
 
 # picture of the placed layout
 # the viewer leaves out cells under a few pixels, so the layout is drawn large and then shrunk
@@ -118,6 +152,16 @@ $(PICTURE_OUT): $(B)/picture/inputs.sha256
 	env IN_DEF=$(B)/place/$(TOP).def PICTURE=$(B)/picture/$(TOP).png QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER) -exit -no_splash flow/picture.tcl > $(B)/picture/picture.log 2>&1
 	convert $(B)/picture/$(TOP).png -resize 800x -colors 64 $@
+
+# picture of the routed layout, drawn the same way
+$(B)/picture-final/inputs.sha256: flow/picture.tcl $(SETTINGS) $(B)/final/$(TOP).def FORCE
+	$(call stamp,$(VIEWER))
+
+$(ROUTED_PICTURE_OUT): $(B)/picture-final/inputs.sha256
+	mkdir -p $(dir $@)
+	env IN_DEF=$(B)/final/$(TOP).def PICTURE=$(B)/picture-final/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -exit -no_splash flow/picture.tcl > $(B)/picture-final/picture.log 2>&1
+	convert $(B)/picture-final/$(TOP).png -resize 800x -colors 64 $@
 
 # floorplan and scan targets, held against the placed design
 check-floorplan: $(B)/place/$(TOP).def

@@ -6,12 +6,7 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $macro_lef
-define_corners {*}$timing_corners
-foreach corner $timing_corners {
-    foreach lib [corner_libs $corner] {
-        read_liberty -corner $corner $lib
-    }
-}
+read_corners
 read_def $::env(IN_DEF)
 
 set SIGNOFF_MODE $flow_mode
@@ -60,12 +55,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # port budgets against the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-# scan_en is held at 0 in func and shifts at 10 ns, so its setup against the core clock never binds;
-# the clock gates see their clock some 300 ps early, and those paths would steer setup repair
-set_false_path -setup -from [get_ports scan_en]
+read_clocked_constraints $::env(SDC)
 estimate_parasitics -placement
 
 repair_timing -setup

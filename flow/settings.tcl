@@ -140,6 +140,17 @@ set m8_m9_cut_pitch 0.114
 set signal_layers M2-M7
 set clock_layers M2-M7
 set top_signal_layer M7
+set bottom_signal_layer M2
+# M2 and M3 carry the cells' pin access, so global routing leaves them 30% short; the same cut above M3
+# left overflow at the foot of the macro row, between the second and third pair
+set layer_adjustments {M2-M3 0.3}
+# fill of every flavour, since the filler follows each row's implant
+set fill_cells {}
+foreach tag $vt_tags {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$tag
+    }
+}
 
 # scan chains, by number and clock
 set scan_flop_pattern {^SDF[HL]x[0-9]_ASAP7_75t_}
@@ -161,6 +172,27 @@ set flow_mode flow
 # clock tree
 # the tree is built for the slow corner and hold is repaired at both; the macros' typical view serves each
 set timing_corners {SS FF}
+
+proc read_corners {} {
+    define_corners {*}$::timing_corners
+    foreach corner $::timing_corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# constraints behind the tree, as repair sees them
+# scan_en is held at 0 in func and shifts at 10 ns, so its setup against the core clock never binds;
+# the clock gates see their clock some 200 ps early, and those paths would steer setup repair
+proc read_clocked_constraints {sdc} {
+    set ::clock_tree_built 1
+    set ::SIGNOFF_MODE $::flow_mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
 set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt]
