@@ -19,6 +19,10 @@ set_dont_touch [get_nets {scan_en scan_en_tree_*}]
 
 set block [ord::get_db_block]
 
+# port buffers
+# synthesis leaves some ports on logic directly, and every port that switches needs a buffer of its own
+buffer_ports
+
 # macro clocks
 # the tree builder gives macros a tree of their own, clocked well ahead of the flops, and hold repair
 # then pays for the difference at every macro input; behind a buffer of its own each macro clock pin is

@@ -141,9 +141,9 @@ set signal_layers M2-M7
 set clock_layers M2-M7
 set top_signal_layer M7
 set bottom_signal_layer M2
-# M2 and M3 carry the cells' pin access, so global routing leaves them 30% short; the same cut above M3
-# left overflow at the foot of the macro row, between the second and third pair
-set layer_adjustments {M2-M3 0.3}
+# M2 and M3 carry the cells' pin access, so global routing leaves them a quarter short; the same cut above
+# M3, or 30% on M2 and M3, left overflow at the foot of the macro row between the second and third pair
+set layer_adjustments {M2-M3 0.25}
 # fill of every flavour, since the filler follows each row's implant
 set fill_cells {}
 foreach tag $vt_tags {
@@ -201,7 +201,9 @@ set clock_max_slew 70
 set macro_clock_pin clk
 set macro_clock_buffer BUFx4_ASAP7_75t_$primary_vt
 set clock_gate_pattern {^ICGx1_}
-set clock_gate_cell ICGx3_ASAP7_75t_$primary_vt
+# flip_ready reaches a gate's enable with about 60 ps to spare at SS, and the SLVT gate needs about
+# 20 ps less setup there than the RVT one
+set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 10
 
 # picture
