@@ -26,8 +26,8 @@ layouts = cell_gds + ([macro_gds] if os.path.exists(macro_gds) else [])
 print("macro layout", macro_gds if os.path.exists(macro_gds) else "missing, left as an empty cell")
 
 # the platform's layer map, with the LEF paths given in full
-# (the technology file names its LEF relative to the DEF's folder, and a DEF read from elsewhere
-# then loses its vias with only a warning)
+# the technology file names its LEF relative to the DEF's folder, and a DEF read from elsewhere then
+# loses the LEF's vias with only a warning
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -147,7 +147,7 @@ for name, count in masters.items():
     if placed[name] != count:
         failures.append(f"{name}: {placed[name]} placed in the GDS, {count} in the DEF")
     cell = layout.cell(name)
-    if cell is not None and cell.bbox().empty() and not empty_allowed.match(name):
+    if (cell is None or cell.bbox().empty()) and not empty_allowed.match(name):
         failures.append(f"{name} has no layout")
 
 if failures:

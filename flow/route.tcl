@@ -16,6 +16,13 @@ set_dont_touch [get_nets {scan_en scan_en_tree_*}]
 
 set reports $::env(REPORTS)
 
+# the router writes its congestion report only where demand exceeds capacity
+proc check_overflow {file} {
+    if {[file exists $file]} {
+        error "global routing left overflow, see $file"
+    }
+}
+
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -23,12 +30,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 file delete $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
-# the router writes the report only where demand exceeds capacity
-proc check_overflow {file} {
-    if {[file exists $file]} {
-        error "global routing left overflow, see $file"
-    }
-}
 check_overflow $reports/congestion.rpt
 
 # repair on the global routes
@@ -50,7 +51,8 @@ foreach corner $timing_corners {
 repair_antennas
 check_antennas -report_file $reports/antenna_global.rpt
 
-# fill ahead of detailed routing, so that the router sees the decaps' rails
+# fill
+# decap cells added after detailed routing can break spacing to the wires, so fill goes in first
 filler_placement $fill_cells
 check_placement
 connect_supplies
