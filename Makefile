@@ -29,7 +29,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim model ci FORCE
 .PHONY: scan-shift reset-sim utilization vt-mix leakage own-checks
-.PHONY: cts route final picture-final
+.PHONY: cts route final picture-final signoff
 FORCE:
 
 synth: $(B)/synth/$(TOP).v
@@ -322,6 +322,14 @@ leakage: $(LAYOUT_DEF)
 	sed -n '/^TT leakage/,/^instances add up/p' $(OWN)/leakage/leakage.log
 
 own-checks: scan-shift reset-sim utilization vt-mix leakage
+
+# the whole sign-off of the final layout, then the own checks of what it does not measure;
+# both always run, and either failing fails the target
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks LAYOUT_DEF=$(B)/final/$(TOP).def || status=1; \
+	exit $$status
 
 # what every landing must pass
 ci: test coverage place check-floorplan early equivalence

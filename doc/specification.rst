@@ -286,9 +286,16 @@ Every flop is a scan flop in the layout. Chains 0 to 6 hold ``clk`` flops and ch
 Floorplan
 ---------
 
-The core is a 2:1 rectangle at 54% utilization, counted as cells, taps and macros over the core on the final layout. The eight macros (16.72 x 84 um each) stand in one row along the north edge, unrotated, banks 0 to 7 from west to east. Their pins are all on one edge, so the even bank of each stream is mirrored to face east and the odd bank faces west, across a pin channel of about 13 um where the stream's write muxes, read mux stage and hold buffers sit. The band below the row holds the decoders in its middle, the update path and issue logic near the macros' feet, the ingress at the west end, the flip FIFO and the flip port registers at the east end, and the register block and retire logic at the south edge by their pins. Signals route on M1 to M7, and the power grid ends in M8 and M9 straps, which are the block's supply pins.
+The core is a 2:1 rectangle at 54% utilization, counted as cells, taps and macros over the core on the final layout. The eight macros (16.72 x 84 um each) stand in one row along the north edge, unrotated, banks 0 to 7 from west to east. Their pins are all on one edge, so the even bank of each stream is mirrored to face east and the odd bank faces west, across a pin channel of about 13 um where the stream's write muxes, read mux stage and hold buffers sit. The band below the row holds the decoders in its middle, the update path and issue logic near the macros' feet, the ingress at the west end, the flip FIFO and the flip port registers at the east end, and the register block and retire logic at the south edge by their pins. Signals route on M2 to M7 (M1 carries only the cells' own shapes and rails), and the power grid ends in M8 and M9 straps, which are the block's supply pins.
 
 The outline figures from the first synthesis and placement are kept in the run records.
+
+Clock trees
+-----------
+
+Each clock has one tree of RVT BUFx12 and BUFx8, built for the slow corner with at most 25 ps of skew and 70 ps of slew, and estimated on M5, whose resistance per micron is under half the platform's default. The tree builder would give the eight macros a tree of their own, clocked well ahead of the flops, and every macro input would then need hold buffers for the difference. Each macro clock pin therefore gets a BUFx4 of its own before the tree is built, so that it is a branch of the register tree balanced against the flops. Clock gates are SLVT ICGx3, because the skid register's gate takes ``flip_ready`` on its enable within the 301 ps that the port leaves, and the gate's clock arrives ahead of the flops.
+
+After the tree the constraints are read again with the tree built, so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS, and hold at SS and FF with a margin of 10 ps, once after the tree and again on the global routes. Setup from ``scan_en`` is not repaired against the core clock, because ``scan_en`` is held low in func and shifts at 10 ns.
 
 Timing
 ------
