@@ -7,124 +7,7 @@ module bch_decoder (
   output wire [29:0] positions
 );
 
-  // elaboration-time field arithmetic
-  function [9:0] times_alpha(input [9:0] value);
-    begin
-      times_alpha = {value[8:0], 1'b0} ^ (value[9] ? 10'h009 : 10'h000);
-    end
-  endfunction
-
-  function [9:0] field_product(input [9:0] left, input [9:0] right);
-    integer bit_index;
-    reg [9:0] shifted;
-    begin
-      field_product = 10'd0;
-      shifted = left;
-      for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
-        if (right[bit_index])
-          field_product = field_product ^ shifted;
-        shifted = times_alpha(shifted);
-      end
-    end
-  endfunction
-
-  function [9:0] alpha_power(input integer exponent);
-    integer step;
-    begin
-      alpha_power = 10'd1;
-      for (step = 0; step < exponent; step = step + 1)
-        alpha_power = times_alpha(alpha_power);
-    end
-  endfunction
-
-  // table[alpha^i] = alpha^(exponent * i), table[0] = 0
-  function [10239:0] build_power_table(input integer exponent);
-    integer i;
-    reg [9:0] element;
-    reg [9:0] image;
-    reg [9:0] image_step;
-    begin
-      build_power_table = 0;
-      element = 10'd1;
-      image = 10'd1;
-      image_step = alpha_power(exponent);
-      for (i = 0; i < 1023; i = i + 1) begin
-        build_power_table[element * 10 +: 10] = image;
-        element = times_alpha(element);
-        image = field_product(image, image_step);
-      end
-    end
-  endfunction
-
-  // entry {cube, root}
-  function [11263:0] build_cube_root_table(input integer unused);
-    integer i;
-    reg [9:0] root;
-    reg [9:0] cube;
-    reg [9:0] cube_step;
-    begin
-      build_cube_root_table = 0;
-      root = 10'd1;
-      cube = 10'd1;
-      cube_step = alpha_power(3);
-      for (i = 0; i < 1023; i = i + 1) begin
-        build_cube_root_table[cube * 11 +: 11] = {1'b1, root};
-        root = times_alpha(root);
-        cube = field_product(cube, cube_step);
-      end
-    end
-  endfunction
-
-  // entry {three roots, second root, first root} of z^3 + z + k
-  function [21503:0] build_cubic_table(input integer unused);
-    integer z;
-    reg [9:0] root;
-    reg [9:0] key;
-    reg [1:0] found;
-    reg [2047:0] counts;
-    begin
-      build_cubic_table = 0;
-      counts = 0;
-      for (z = 0; z < 1024; z = z + 1) begin
-        root = z[9:0];
-        key = field_product(field_product(root, root), root) ^ root;
-        found = counts[key * 2 +: 2];
-        if (found == 2'd0)
-          build_cubic_table[key * 21 +: 10] = root;
-        else if (found == 2'd1)
-          build_cubic_table[key * 21 + 10 +: 10] = root;
-        else
-          build_cubic_table[key * 21 + 20] = 1'b1;
-        counts[key * 2 +: 2] = found + 2'd1;
-      end
-    end
-  endfunction
-
-  // entry {shortened position, log}, zero maps to 0
-  function [11263:0] build_log_table(input integer unused);
-    integer i;
-    reg [9:0] element;
-    reg [9:0] exponent;
-    begin
-      build_log_table = 0;
-      element = 10'd1;
-      for (i = 0; i < 1023; i = i + 1) begin
-        exponent = i[9:0];
-        build_log_table[element * 11 +: 11] = {i >= 1020, exponent};
-        element = times_alpha(element);
-      end
-    end
-  endfunction
-
-  // the tables give k = d^(5/2) e^(-3/2) and s = e^(1/2) d^(-1/2), where
-  // e = s1^5 + s5 = p d, so each takes one product after the table stage
-  localparam [10239:0] KEY_FROM_D_TABLE = build_power_table(514);
-  localparam [10239:0] KEY_FROM_E_TABLE = build_power_table(510);
-  localparam [10239:0] SCALE_FROM_D_TABLE = build_power_table(511);
-  localparam [11263:0] CUBE_ROOT_TABLE = build_cube_root_table(0);
-  localparam [21503:0] CUBIC_TABLE = build_cubic_table(0);
-  localparam [11263:0] LOG_TABLE = build_log_table(0);
-  localparam [9:0] CUBE_ROOT_OF_ONE = alpha_power(341);
+  localparam [9:0] CUBE_ROOT_OF_ONE = 10'h0ed;  // w = alpha^341
 
   // linear maps
   function [9:0] square(input [9:0] a);
@@ -199,7 +82,32 @@ module bch_decoder (
   end
 
   // stage 2: tables on d and e
-  wire [10:0] cube_root_entry = CUBE_ROOT_TABLE[stage1_root_address * 11 +: 11];
+  // the tables give k = d^(5/2) e^(-3/2) and s = e^(1/2) d^(-1/2), where
+  // e = s1^5 + s5 = p d, so each takes one product after the table stage
+  wire [9:0]  key_d_entry;
+  wire [9:0]  key_e_entry;
+  wire [9:0]  scale_d_entry;
+  wire [10:0] cube_root_entry;
+
+  bch_key_from_d_table key_d_lookup (
+    .address (stage1_d),
+    .value   (key_d_entry)
+  );
+
+  bch_key_from_e_table key_e_lookup (
+    .address (stage1_e),
+    .value   (key_e_entry)
+  );
+
+  bch_scale_from_d_table scale_d_lookup (
+    .address (stage1_scale_address),
+    .value   (scale_d_entry)
+  );
+
+  bch_cube_root_table cube_root_lookup (
+    .address (stage1_root_address),
+    .value   (cube_root_entry)
+  );
 
   reg [9:0] stage2_s1;
   reg       stage2_d_zero;
@@ -216,9 +124,9 @@ module bch_decoder (
       stage2_s1 <= stage1_s1;
       stage2_d_zero <= stage1_d == 10'd0;
       stage2_e_zero <= stage1_e == 10'd0;
-      stage2_key_d <= KEY_FROM_D_TABLE[stage1_d * 10 +: 10];
-      stage2_key_e <= KEY_FROM_E_TABLE[stage1_e * 10 +: 10];
-      stage2_scale_d <= SCALE_FROM_D_TABLE[stage1_scale_address * 10 +: 10];
+      stage2_key_d <= key_d_entry;
+      stage2_key_e <= key_e_entry;
+      stage2_scale_d <= scale_d_entry;
       stage2_scale_e <= square_root(stage1_e);
       stage2_cube_root <= cube_root_entry[9:0];
       stage2_cube <= cube_root_entry[10];
@@ -261,7 +169,12 @@ module bch_decoder (
   end
 
   // stage 4: roots of z^3 + z + k
-  wire [20:0] cubic_entry = CUBIC_TABLE[stage3_key * 21 +: 21];
+  wire [20:0] cubic_entry;
+
+  bch_cubic_table cubic_lookup (
+    .address (stage3_key),
+    .value   (cubic_entry)
+  );
 
   reg [9:0] stage4_s1;
   reg       stage4_single;
@@ -324,9 +237,24 @@ module bch_decoder (
   end
 
   // stage 6: logs
-  wire [10:0] log1 = LOG_TABLE[stage5_locator1 * 11 +: 11];
-  wire [10:0] log2 = LOG_TABLE[stage5_locator2 * 11 +: 11];
-  wire [10:0] log3 = LOG_TABLE[stage5_locator3 * 11 +: 11];
+  wire [10:0] log1;
+  wire [10:0] log2;
+  wire [10:0] log3;
+
+  bch_log_table log1_lookup (
+    .address (stage5_locator1),
+    .value   (log1)
+  );
+
+  bch_log_table log2_lookup (
+    .address (stage5_locator2),
+    .value   (log2)
+  );
+
+  bch_log_table log3_lookup (
+    .address (stage5_locator3),
+    .value   (log3)
+  );
 
   reg       stage6_single;
   reg       stage6_valid;
