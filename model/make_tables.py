@@ -73,6 +73,13 @@ def log_table():
     return table
 
 
+# update path table, addressed by a word of the column
+
+def word_delta_table():
+    return [power(20 * word) << 2 * BITS | power(12 * word) << BITS | power(4 * word)
+            for word in range(128)]
+
+
 # name, address bits, value bits, entries, what a value holds
 TABLES = [
     ("bch_key_from_d_table", 10, 10, power_table(514), "alpha^(514 i) at alpha^i"),
@@ -82,6 +89,8 @@ TABLES = [
     ("bch_cubic_table", 10, 21, cubic_table(),
      "{three roots, second root, first root} of z^3 + z + k at k"),
     ("bch_log_table", 10, 11, log_table(), "{shortened position, i} at alpha^i"),
+    ("update_word_delta_table", 7, 30, word_delta_table(),
+     "{alpha^20w, alpha^12w, alpha^4w} at word w"),
 ]
 
 

@@ -47,29 +47,6 @@ module update_path (
     end
   endfunction
 
-  // [alpha^20w, alpha^12w, alpha^4w] for the first row 4w of every word w
-  function [128*LANE-1:0] word_delta_table;
-    input integer unused;
-    integer w;
-    integer n;
-    reg [9:0] power1;
-    reg [9:0] power3;
-    reg [9:0] power5;
-    begin
-      power1 = 10'h001;
-      power3 = 10'h001;
-      power5 = 10'h001;
-      for (w = 0; w < 128; w = w + 1) begin
-        word_delta_table[LANE*w +: LANE] = {power5, power3, power1};
-        for (n = 0; n < 4; n = n + 1) begin
-          power1 = times_alpha(power1);
-          power3 = times_alpha(times_alpha(times_alpha(power3)));
-          power5 = times_alpha(times_alpha(times_alpha(times_alpha(times_alpha(power5)))));
-        end
-      end
-    end
-  endfunction
-
   // columns c * alpha^i of the matrix that multiplies by c = alpha^exponent
   function [99:0] multiply_matrix;
     input integer exponent;
@@ -116,8 +93,6 @@ module update_path (
     end
   endfunction
 
-  localparam [128*LANE-1:0] WORD_DELTA = word_delta_table(0);
-
   // a column position of row r has exponent 510 + r: scale by alpha^510, alpha^1530, alpha^2550
   localparam [99:0] SCALE_S1 = multiply_matrix(510);
   localparam [99:0] SCALE_S3 = multiply_matrix(1530 % 1023);
@@ -151,7 +126,16 @@ module update_path (
     table_index <= {lookup_word[7*{1'b1, table_turn} +: 7], lookup_word[7*{1'b0, table_turn} +: 7]};
   end
 
-  assign table_data = {WORD_DELTA[LANE*table_index[13:7] +: LANE], WORD_DELTA[LANE*table_index[6:0] +: LANE]};
+  // [alpha^20w, alpha^12w, alpha^4w] for the first row 4w of every word w
+  update_word_delta_table u_delta_high (
+    .address (table_index[13:7]),
+    .value   (table_data[2*LANE-1:LANE])
+  );
+
+  update_word_delta_table u_delta_low (
+    .address (table_index[6:0]),
+    .value   (table_data[LANE-1:0])
+  );
 
   genvar gs;
   genvar ge;
