@@ -58,7 +58,7 @@ stage  work
 7      case decision and the result slots
 =====  ==============================================================================
 
-The decoder's tables and the delta table of the update path are case statements, one module each (rtl/*_table.v), written by model/make_tables.py from the field polynomial x^10 + x^3 + 1, so no table is typed in by hand. Every one of the 2^30 syndromes was compared in simulation with a Berlekamp-Massey decoder followed by a search over all 1,023 exponents, and the results agreed.
+The decoder's tables and the delta table of the update path are arrays of constants, one module each (rtl/*_table.v), written by model/make_tables.py from the field polynomial x^10 + x^3 + 1, so no table is typed in by hand. Every one of the 2^30 syndromes was compared in simulation with a Berlekamp-Massey decoder followed by a search over all 1,023 exponents, and the results agreed.
 
 Window and memory map
 ---------------------
