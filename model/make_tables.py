@@ -4,15 +4,15 @@ import os
 
 # GF(2^10), x^10 + x^3 + 1, polynomial basis
 BITS = 10
+POLYNOMIAL = 0x409
 ORDER = 1023
-REDUCTION = 0x009
 LENGTH = 1020
 
 
 def times_alpha(value):
     value <<= 1
     if value >> BITS:
-        value = (value ^ REDUCTION) & ORDER
+        value ^= POLYNOMIAL
     return value
 
 
