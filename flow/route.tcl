@@ -39,6 +39,9 @@ global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+foreach {layer adjustment} $incremental_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 check_overflow $reports/congestion.rpt
 estimate_parasitics -global_routing

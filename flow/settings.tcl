@@ -144,6 +144,9 @@ set bottom_signal_layer M2
 # M2 and M3 carry the cells' pin access, so global routing leaves them a quarter short; the same cut above
 # M3, or 30% on M2 and M3, left overflow at the foot of the macro row between the second and third pair
 set layer_adjustments {M2-M3 0.25}
+# the reroute after repair moves only the nets of new and moved cells, whose hot edges still had free
+# tracks under the full capacity, so it keeps a smaller reserve
+set incremental_layer_adjustments {M2-M3 0.15}
 # fill of every flavour, since the filler follows each row's implant
 set fill_cells {}
 foreach tag $vt_tags {
