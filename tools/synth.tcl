@@ -18,10 +18,9 @@ read_lef $macro_lef
 
 # design
 set_design_rules -same_polarity
-if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS)} {
-    set_register_policy keep
-    set_keep_registers
-}
+# registers are neither merged nor dropped, so that the netlist matches the RTL register by register
+set_register_policy keep
+set_keep_registers
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
