@@ -188,8 +188,10 @@ SIGNOFF_OUT ?= build/signoff
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
+# each mutant repeats every run, so the check takes most of the cores
+MUTANT_JOBS ?= 12
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_JOBS) --out $(SIGNOFF_OUT)/mutants
 
 # lines and branches over every bench run, which also need every run to pass
 coverage:
@@ -332,4 +334,4 @@ signoff: final
 	exit $$status
 
 # what every landing must pass
-ci: test coverage place check-floorplan early equivalence
+ci: test coverage mutants place check-floorplan early equivalence
