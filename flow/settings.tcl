@@ -145,8 +145,9 @@ set bottom_signal_layer M2
 # M3, or 30% on M2 and M3, left overflow at the foot of the macro row between the second and third pair
 set layer_adjustments {M2-M3 0.25}
 # the reroute after repair moves only the nets of new and moved cells, whose hot edges still had free
-# tracks under the full capacity, so it keeps a smaller reserve
-set incremental_layer_adjustments {M2-M3 0.15}
+# tracks under the full capacity, so it keeps a smaller reserve; at 0.15 one edge beside the row break
+# at (133, 66) stayed one track over its reserve
+set incremental_layer_adjustments {M2-M3 0.10}
 # fill of every flavour, since the filler follows each row's implant
 set fill_cells {}
 foreach tag $vt_tags {

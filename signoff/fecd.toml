@@ -1,5 +1,7 @@
 include = "signoff/fecd.limits.toml"
 design = "design.json"
+# the RTL check reads and proves 80,000 cells flat, which takes longer than the default time-outs
+patience = 3
 
 [files]
 synth = "build/flow/synth/fecd.v"
