@@ -133,16 +133,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-# scan_en tree, by location: each buffer drives up to scan_enable_fanout neighbours
+# scan_en tree, by location: each buffer drives its nearest neighbours
 set root [[$block findBTerm scan_en] getNet]
 set loads [lmap iterm [$root getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 set level 0
-set enable_master [$db findMaster $scan_enable_buffer]
-while {[llength $loads] > $scan_enable_fanout} {
+while 1 {
+    # above the leaves a group spans many flop groups, so its net is long and takes a stronger buffer
+    # with fewer loads
+    if {$level == 0} {
+        set enable_master [$db findMaster $scan_enable_buffer]
+        set fanout $scan_enable_fanout
+    } else {
+        set enable_master [$db findMaster $scan_enable_trunk_buffer]
+        set fanout $scan_enable_trunk_fanout
+    }
+    if {[llength $loads] <= $fanout} break
     set keyed [lmap iterm $loads { list [$iterm getInst] $iterm }]
     set order [serpentine [lmap pair $keyed { lindex $pair 0 }] $band_height]
     set by_inst [dict create {*}[concat {*}$keyed]]
-    set groups [expr {([llength $order] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+    set groups [expr {([llength $order] + $fanout - 1) / $fanout}]
     set next {}
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $order [expr {$group * [llength $order] / $groups}] [expr {($group + 1) * [llength $order] / $groups - 1}]]

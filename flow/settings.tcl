@@ -164,6 +164,9 @@ set stitch_band 10.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+# the last trunk nets of BUFx4 with 24 loads reached 447 ps of slew at the leaf buffers, over the 320 ps limit
+set scan_enable_trunk_buffer BUFx8_ASAP7_75t_R
+set scan_enable_trunk_fanout 12
 # a tree rebuilt by repair is held only to this
 set scan_enable_limit 64
 

@@ -75,11 +75,6 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register is wider than 16 bits"
 
-[[allow]]
-what = "constant_output"
-names = ["reg_rdata[17]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
-reason = "bits 16 to 31 are zero in every register but ID (0x46454344), and these are ID's zero bits there"
-
 [[coverage.exclude]]
 module = "scheduler"
 text = ["if (low[4] && count[15:4] == 12'hfff) begin"]
