@@ -168,3 +168,8 @@ Two fixed issue slots were replaced by a parity that each phase takes at its gra
      - low
      - The specification states the issue order.
      - ``test=workload`` (no window missed)
+   * - 26
+     - Four sources that offer their first beats in the same cycle, at PASSES 1 and PERIOD 2,969 (admissible, the per-stream period binds), missed a phase in 38 of 78 windows over ten rounds of a trial bench. The ingress serves the four first beats one after another, so the last waits behind three blocks and their boundary drains for longer than the 742 cycles that its timer allows, which makes timer boundaries and late blocks. The same traffic passed with sources 128 cycles apart, at PERIOD 3,100, at PASSES 2 and 5,145, and at PASSES 3 and 7,705.
+     - medium
+     - Open. Neither the wait of a first beat behind other streams' first beats nor the order in which the ingress serves them is bounded, and the admission rule does not cover it. The sustained workload and the runs do not meet the case.
+     - none yet; the trial is described under the testbench's items not checked
