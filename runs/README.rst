@@ -10,4 +10,6 @@ r01    global placement            f9c95c3       -85.5     -493      -15.5     n
 r02    global placement            77c2150       -41.6     -71.8     -11.3     not run   not run    21,542       r02-placement-after-fixes.rst
 r03    global placement            548b5f5       -53.4     -492      -13.4     not run   not run    21,739       r03-placement-after-review-fixes.rst
 r04    global placement            a0fb38e       -2.6      -4.7      -13.8     not run   not run    21,599       r04-decoder-timing.rst
+r05    routed, whole sign-off      c489059       +25.0     0         +7.4      0         0          21,845       r05-first-routed-signoff.rst
+r06    routed, SIGNOFF PASS        4a68a68       +29.7     0         +7.1      0         0          21,845       r06-signoff-pass.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
