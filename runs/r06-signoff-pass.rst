@@ -29,4 +29,11 @@ The own checks (``make own-checks``) passed on the same DEF: every chain shifted
 
 The flow added 524 clock buffers, about 8,000 hold buffers (most at the macros' inputs and on the register paths that the FF corner makes short), and 343 port buffers. It takes about 10 minutes on six threads from synthesis to GDS.
 
+Before the tree, the placed netlist of this commit reads -107.3 ps of setup at SS (``make place`` in a clean checkout)::
+
+    u_scheduler.period_allowance[3][15]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  880.2  987.5 -107.3 (VIOLATED)
+    gen_decoder[2].u_decoder.stage2_scale_d[6]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  865.9  937.1  -71.2 (VIOLATED)
+
+This misses the placement bar of -47 ps. The PERIOD allowance adder and the decoder's stage 2 tables are the paths that moved most with placement in r04, and the placement stage repairs no timing, so the repair after the tree closes them. The RTL is frozen, so the miss is left as it is.
+
 What sign-off does not see: review finding 26 (four first beats offered in one cycle at the shortest period), the lane buffer for ``DECODERS`` above 4, and the SRAM's own layout. Four mutant survivors change only timing or order and are listed in the testbench's notes.
