@@ -36,4 +36,10 @@ Before the tree, the placed netlist of this commit reads -107.3 ps of setup at S
 
 This misses the placement bar of -47 ps. The PERIOD allowance adder and the decoder's stage 2 tables are the paths that moved most with placement in r04, and the placement stage repairs no timing, so the repair after the tree closes them. The RTL is frozen, so the miss is left as it is.
 
+``make signoff`` from a clean checkout of commit 19504c4 rebuilt a byte-identical final DEF and repeated the verdict, with the record check now comparing against runs/signoff.csv::
+
+    SIGNOFF PASS fecd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and every own check passed after it (make exit status 0), in about 60 minutes from the checkout.
+
 What sign-off does not see: review finding 26 (four first beats offered in one cycle at the shortest period), the lane buffer for ``DECODERS`` above 4, and the SRAM's own layout. Four mutant survivors change only timing or order and are listed in the testbench's notes.
