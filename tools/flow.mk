@@ -25,5 +25,8 @@ endef
 SIMULATE = poppy sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(SIM_SEED) \
     --top $(1) -f $(2)
 
+# a parameter of the simulated top
+SIM_PARAMETER = -G$(1)=$(2)
+
 # options that start the design under test from random two-state values in place of X
 RANDOM_START = --two-state=random:$(SIM_SEED) --two-state-module $(TOP)
