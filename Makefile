@@ -27,7 +27,7 @@ endef
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim model ci FORCE
+.PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders model ci FORCE
 .PHONY: scan-shift reset-sim utilization vt-mix leakage own-checks
 .PHONY: cts route final picture-final signoff
 FORCE:
@@ -212,6 +212,28 @@ bench-sim:
 	    result=$$(tail -n 1 $$log); echo "$$run: $$result"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# the testbench at the other accepted decoder counts, in the four-state simulator
+DECODER_COUNTS ?= 5 6
+DECODER_RUNS := +test=workload +test=stress,+seed=3 +test=cases +test=stalls,+seed=13 +test=boundaries,+seed=17 \
+    +test=backlog,+seed=19 +test=array
+
+# sign-off allows no parameter override in the testbench, so the override goes into a copy of it
+DECODER_BENCH := $(SIM_OUT)/decoders/fecd_tb.sv
+
+bench-decoders:
+	mkdir -p $(SIM_OUT)/decoders
+	sed 's/^  fecd dut (/  fecd #(.DECODERS(DECODERS)) dut (/' tb/fecd_tb.sv > $(DECODER_BENCH)
+	grep -q 'fecd #(.DECODERS(DECODERS)) dut' $(DECODER_BENCH)
+	{ echo -v $(KIT_SEQ_MODELS); echo -I tb; printf '%s\n' $(filter-out tb/fecd_tb.sv,$(BENCH_FILES)) $(DECODER_BENCH) \
+	    $(RTL_FILES) tb/fakeram_256x128.v; } > $(SIM_OUT)/decoders/files.f
+	status=0; for count in $(DECODER_COUNTS); do for run in $(DECODER_RUNS); do \
+	    log=$(SIM_OUT)/decoders/$$count$$(echo $$run | tr -d '+=,').log; \
+	    timeout 900 $(call SIMULATE,fecd_tb,$(SIM_OUT)/decoders/files.f) $(call SIM_PARAMETER,DECODERS,$$count) \
+	        $$(echo $$run | tr , ' ') +period_ns=0.941 > $$log 2>&1; \
+	    result=$$(tail -n 1 $$log); echo "DECODERS=$$count $$run: $$result"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; done; exit $$status
 
 # model checks of the update protocol, outside CI
 MURPHI_OUT := build/murphi

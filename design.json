@@ -50,7 +50,8 @@
       "+test=resets +seed=11",
       "+test=stalls +seed=13",
       "+test=boundaries +seed=17",
-      "+test=backlog +seed=19"
+      "+test=backlog +seed=19",
+      "+test=array"
     ],
     "timescale": "1ns/1ps"
   },
