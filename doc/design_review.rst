@@ -54,7 +54,7 @@ First review
      - ``DECODERS`` of 5 or 6 gets no data from a four-lane word.
      - medium
      - Above 4, issue would read a word of each running stream into a lane buffer. The count stays at 4 (see the run records), and the lane buffer is not built.
-     - first synthesis cell count
+     - first synthesis cell count; ``test=array`` holds the words issued to one a cycle at 4 decoders, and in ``make bench-decoders`` it fails at 5 and 6 because no lane buffer feeds the extra decoders (open)
    * - 9
      - The locked size limit allows up to 150,000 cells against a planned 50,000.
      - medium
