@@ -41,4 +41,10 @@ The same RTL was taken through the tree, routing and extraction with the flow of
     u_flip_fifo.u_skid_gate.u_icg/ENA (ICGx3_ASAP7_75t_SL) 1108.6 1092.3   16.3 (MET)
     gen_decoder[1].u_decoder.stage2_scale_d[8]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1284.4 1238.7   45.7 (MET)
 
+A whole sign-off of this layout was started and stopped once its timing checks had run. Its slack check failed at the same endpoint, 1 of 31,258, by 5.1 ps::
+
+    fail setup/func/SS: -0.005112 ns (at least 0), flip_ready to u_flip_fifo.u_port_gate.u_icg/ENA; 1 of 31258 endpoints miss
+
+Its lock, size, design, placement, structure, grid, crossings, equiv, macros, bench, electrical, parasitics and corners checks passed. DRC, LVS, power and the checks after them were not run.
+
 That path is not one that the change touched. It moved with the new placement, and in r06 it had 33.8 ps by the flow's own report. Hold was met (+16.2 ps at SS, +5.9 ps at FF). No ECO round could be run on this layout, so the RTL stays at the version signed off in r06, and the placement bar stays missed there. This RTL, with an ECO stage for the clock gate's enable, is the next step toward meeting both.
