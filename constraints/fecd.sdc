@@ -41,7 +41,11 @@ set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # port electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the timing models are written with without_driving_cell set, because the model would otherwise
+# count the driver's delay into every arc, and the top adds its own driver
+if {!([info exists ::without_driving_cell] && $::without_driving_cell)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
