@@ -29,7 +29,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders model ci FORCE
 .PHONY: scan-shift reset-sim utilization vt-mix leakage own-checks
-.PHONY: cts route final picture-final signoff
+.PHONY: cts route final picture-final signoff views views-check
 FORCE:
 
 synth: $(B)/synth/$(TOP).v
@@ -162,6 +162,93 @@ $(ROUTED_PICTURE_OUT): $(B)/picture-final/inputs.sha256
 	env IN_DEF=$(B)/final/$(TOP).def PICTURE=$(B)/picture-final/$(TOP).png QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER) -exit -no_splash flow/picture.tcl > $(B)/picture-final/picture.log 2>&1
 	convert $(B)/picture-final/$(TOP).png -resize 800x -colors 64 $@
+
+# hand-off views of the routed block
+VIEWS_DIR := $(B)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .spef .lef .v _supplies.v $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib))
+FINAL_REPORTS := $(foreach report,$(CLOCKED_REPORTS),$(B)/final/timing_$(report).txt)
+
+views: $(VIEW_FILES)
+
+# the route stage writes the SPEF beside the DEF, and each routed report writes it again
+$(B)/final/$(TOP).spef: $(B)/final/$(TOP).def
+
+$(B)/views-copy/inputs.sha256: $(B)/final/$(TOP).gds $(B)/final/$(TOP).spef FORCE | $(FINAL_REPORTS)
+	$(call stamp,copy)
+
+$(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).spef &: $(B)/views-copy/inputs.sha256
+	mkdir -p $(VIEWS_DIR)
+	cp $(B)/final/$(TOP).gds $(B)/final/$(TOP).spef $(VIEWS_DIR)/
+
+$(B)/views-layout/inputs.sha256: flow/views_layout.tcl $(SETTINGS) $(B)/final/$(TOP).def FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supplies.v &: $(B)/views-layout/inputs.sha256
+	mkdir -p $(VIEWS_DIR)
+	env TOP=$(TOP) IN_DEF=$(B)/final/$(TOP).def VIEWS=$(VIEWS_DIR) \
+	    $(LAYOUT) -log $(B)/views-layout/layout.log flow/views_layout.tcl > /dev/null
+
+# constraints of each mode as sign-off reads them, at the slow corner
+$(B)/views-sdc/inputs.sha256: flow/views_sdc.tcl $(SETTINGS) $(SDC) $(B)/final/$(TOP).def $(B)/final/$(TOP).spef FORCE \
+    | $(FINAL_REPORTS)
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(B)/views-sdc/inputs.sha256
+	mkdir -p $(VIEWS_DIR)
+	env IN_DEF=$(B)/final/$(TOP).def SPEF=$(B)/final/$(TOP).spef SDC=$(SDC) MODE=$* CORNER=SS OUT_SDC=$@ \
+	    $(LAYOUT) -log $(B)/views-sdc/$*.log flow/views_sdc.tcl > /dev/null
+
+# a timing model for each corner, each in a session of its own, because a session with several
+# corners loaded gives the fast model the slow clock to output
+$(B)/views-model/inputs.sha256: flow/views_model.tcl $(SETTINGS) $(SDC) $(B)/final/$(TOP).def $(B)/final/$(TOP).spef FORCE \
+    | $(FINAL_REPORTS)
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(B)/views-model/inputs.sha256
+	mkdir -p $(VIEWS_DIR)
+	env TOP=$(TOP) IN_DEF=$(B)/final/$(TOP).def SPEF=$(B)/final/$(TOP).spef SDC=$(SDC) CORNER=$* OUT_LIB=$@ \
+	    $(LAYOUT) -log $(B)/views-model/$*.log flow/views_model.tcl > /dev/null
+
+# the views read back: ports, pin edges, supplies and clocks, then each model's setup and hold at
+# COMPARE_PORTS against flat timing of the routed netlist; FAULT=pin drops a pin from a copy of the
+# abstract, and the check must then fail
+VIEW_CHECK = $(OWN)/views
+CHECKED_VIEWS = $(if $(filter pin,$(FAULT)),$(VIEW_CHECK)/pin-fault,$(VIEWS_DIR))
+COMPARE_PORTS ?= flip_ready flip_valid
+FAULT_PIN ?= scan_out[7]
+VIEW_TOLERANCE ?= 10
+VIEW_CLOCKS := $(shell python3 -c 'import json; print(" ".join("%s %g" % (c["port"], c["period_ns"] * 1000) for c in json.load(open("design.json"))["clocks"]))')
+
+views-check: $(VIEW_FILES)
+	rm -rf $(VIEW_CHECK)
+	mkdir -p $(VIEW_CHECK)
+	yosys -q -p 'read_verilog -sv $(RTL_FILES); hierarchy -top $(TOP); tee -q -o $(VIEW_CHECK)/ports.txt portlist $(TOP)' \
+	    > $(VIEW_CHECK)/ports.log 2>&1 || { tail -n 20 $(VIEW_CHECK)/ports.log; exit 1; }
+	if [ "$(FAULT)" = pin ]; then \
+	    mkdir -p $(CHECKED_VIEWS); \
+	    for file in $(VIEW_FILES); do ln -s $(abspath $(VIEWS_DIR))/$$(basename $$file) $(CHECKED_VIEWS)/; done; \
+	    rm $(CHECKED_VIEWS)/$(TOP).lef; \
+	    awk '$$1 == "PIN" && $$2 == "$(FAULT_PIN)" { skip = 1 } !skip { print } skip && $$1 == "END" && $$2 == "$(FAULT_PIN)" { skip = 0 }' \
+	        $(VIEWS_DIR)/$(TOP).lef > $(CHECKED_VIEWS)/$(TOP).lef; \
+	    echo "fault: $(FAULT_PIN) taken out of $(CHECKED_VIEWS)/$(TOP).lef"; \
+	fi
+	status=0; \
+	env TOP=$(TOP) VIEWS=$(CHECKED_VIEWS) PORTS=$(VIEW_CHECK)/ports.txt CLOCKS="$(VIEW_CLOCKS)" CORNERS="$(VIEW_CORNERS)" \
+	    $(VIEWER) -exit -no_splash scripts/check_views.tcl > $(VIEW_CHECK)/views.log 2>&1 || status=1; \
+	grep '^ok\|^FAIL\|^views' $(VIEW_CHECK)/views.log; \
+	for corner in $(VIEW_CORNERS); do \
+	    for side in flat model; do \
+	        env TOP=$(TOP) VIEWS=$(CHECKED_VIEWS) SDC=$(SDC) CORNER=$$corner SIDE=$$side PORTS=$(VIEW_CHECK)/ports.txt \
+	            CLOCKS="$(VIEW_CLOCKS)" COMPARE_PORTS="$(COMPARE_PORTS)" TOLERANCE=$(VIEW_TOLERANCE) \
+	            FIGURES=$(VIEW_CHECK)/flat_$$corner.txt WRAPPER=$(VIEW_CHECK)/wrapper.v \
+	            $(VIEWER) -exit -no_splash scripts/view_timing.tcl > $(VIEW_CHECK)/$${side}_$$corner.log 2>&1 \
+	            || { status=1; grep -v WARNING $(VIEW_CHECK)/$${side}_$$corner.log | tail -n 5; break; }; \
+	    done; \
+	    grep -s "^$$corner " $(VIEW_CHECK)/model_$$corner.log; \
+	done; \
+	exit $$status
 
 # floorplan and scan targets, held against the placed design
 check-floorplan: $(B)/place/$(TOP).def
