@@ -1,0 +1,166 @@
+Tympanum-FECD integration
+=========================
+
+Tympanum-FECD (top module ``fecd``) is delivered as one flat, routed ASAP7 block with eight fakeram_256x128 SRAM macros. It has two clocks, ``clk`` at 941 ps and ``reg_clk`` at 4 ns, and two constraint modes, func and shift. The ports and registers are defined in the interface specification, and the clocking, resets, scan and floorplan in the Tympanum-FECD specification. This document gives what a chip top needs in order to place, route and time the block.
+
+Views
+-----
+
+``make views`` writes the views into ``build/flow/views/`` from the routed layout that ``make final`` leaves in ``build/flow/final/``. Each step is redone when the content of its inputs changes, and each layout session runs on the flow's pinned thread count.
+
+==================  ==============================================================================
+file                contents
+==================  ==============================================================================
+fecd.gds            the merged GDS of the routed block, as streamed by the final stage
+fecd.lef            abstract of the block (class BLOCK), with its signal and supply pins and the obstructions of M1 to M9
+fecd.v              routed netlist, without supply connections
+fecd_supplies.v     routed netlist with the VDD and VSS connections of every cell, for LVS of the top
+fecd.spef           parasitics extracted from the routed layout (one RC corner, as the kit has one set)
+fecd_func.sdc       constraints of func mode, as sign-off reads them
+fecd_shift.sdc      constraints of shift mode, as sign-off reads them
+fecd_SS.lib         timing model at SS (0.63 V, 100 C)
+fecd_TT.lib         timing model at TT
+fecd_FF.lib         timing model at FF
+==================  ==============================================================================
+
+The two SDC files are written after the block's constraints have been read with the mode set, the clocks propagated and the routed parasitics loaded. The port budgets count from the mean clock arrival at the block's registers, so each ``set_input_delay`` and ``set_output_delay`` names a register clock pin as its reference pin. They serve block-level timing with fecd.v and fecd.spef, not the top's own constraints.
+
+Each timing model is written in a session of its own, with only its corner's Liberty files loaded and the routed parasitics read, because a session with several corners loaded gives the fast model the slow clock to output. The models are written in func mode from the block's constraints without ``set_driving_cell``, because the model would otherwise count the driving cell's delay into every arc. The constraints file takes the variable ``without_driving_cell`` for this, and without it reads exactly as before. The models have no shift-mode arcs, since ``scan_en`` is held low in func mode.
+
+The model's check arcs (setup, hold) already contain the block's 5% on-chip variation derate, and its delay arcs (clock to output) contain none. The top must therefore derate the block instance's delay arcs as it derates its own cells, by 5% early and late. The clock tree of each clock is in the model as its minimum and maximum clock tree path, and the arcs count from the clock pin only when clocks are propagated. Clock uncertainty is left to the top. The model writer drops path exceptions that have ``-through`` or ``-to``. In the block's constraints these are the bounds between ``clk`` and ``reg_clk``, which lie inside the block and have no port arc.
+
+``make views-check`` reads the views back and fails on any miss:
+
+* every bit of the RTL top's ports is a pin of the LEF and of each model, with the same direction, and neither has other signal pins;
+* every signal pin of the LEF lies on the edge that the floorplan names for it, and VDD and VSS are pins on M8 and M9;
+* ``clk`` and ``reg_clk`` are the only clock pins of each model;
+* at each corner, the model's setup and hold at ``flip_ready`` and its latest and earliest clock to output at ``flip_valid`` are compared with flat timing of fecd.v with fecd.spef, under the same constraints, and a difference over 10 ps fails.
+
+``COMPARE_PORTS`` names another input and output, and ``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``, which must fail. On the present layout the models agree with the flat timing within 0.6 ps:
+
+======  ================  ===============  ====================  ====================
+corner  setup at          hold at          clock to flip_valid,  clock to flip_valid,
+        flip_ready (ps)   flip_ready (ps)  latest (ps)           earliest (ps)
+======  ================  ===============  ====================  ====================
+SS      -155.2            232.3            559.0                 483.2
+TT      -108.8            162.8            394.1                 343.4
+FF      -76.8             122.9            300.7                 261.9
+======  ================  ===============  ====================  ====================
+
+These figures are taken with an ideal clock edge at the ``clk`` pin, a sharp input edge and 5 fF on the output. The hold figures are large because the input registers are clocked behind the block's tree (see Clocks).
+
+Outline and pins
+----------------
+
+The block is 308.88 x 154.44 um, with the eight macros in one row along the north edge. Signal pins are 0.024 x 0.084 um shapes on the edges below, and the north edge has none.
+
+=====  ======  ====  ===============================================  ===============================
+edge   layer   pins  ports                                            extent along the edge
+=====  ======  ====  ===============================================  ===============================
+west   M4      142   ``in_*``                                         y = 2.1 to 66.4 um
+east   M4      98    ``flip_*``                                       y = 16.9 to 49.9 um
+south  M5      133   ``reg_*``, ``retire_*``, ``scan_*``, ``clk``,    x = 0.8 to 308.1 um
+                     ``rst_n``, ``reg_clk``, ``reg_rst_n``
+=====  ======  ====  ===============================================  ===============================
+
+The block routes its signals on M2 to M7 and its supplies up to M9, and the abstract obstructs M1 to M9 where the block has shapes, so the top should not route signals across the block. The abstract carries no antenna figures, so the top's antenna check does not see the gate area behind the block's pins, and long top-level nets to the block's inputs need a diode or a layer change at the pin.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r06 (1.39%, 9.8 mV) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
+
+Clocks
+------
+
+==========  ======  ========================================================================
+clock       period  tree
+==========  ======  ========================================================================
+clk         941 ps  RVT BUFx12 and BUFx8, SLVT ICGx3 clock gates, a BUFx4 on each macro's clock pin
+reg_clk     4 ns    RVT BUFx12 and BUFx8
+==========  ======  ========================================================================
+
+Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. The macro clock pins are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The run record "r06: whole sign-off passes" gives these figures of the tree at sign-off:
+
+=====================================  ===========
+figure (r06)                           value
+=====================================  ===========
+clock latency, SS                      406 ps
+clock skew                             43.7 ps
+skew at the port registers             8.3 ps (limit 30 ps)
+clock-pin slew at TT                   51.0 ps (limit 60 ps)
+clock buffers added by the flow        524
+=====================================  ===========
+
+The models give the insertion delay from each clock pin, at a sharp clock edge:
+
+======  ======================  ======================
+corner  clk, min to max (ps)    reg_clk, min to max (ps)
+======  ======================  ======================
+SS      361 to 420              92 to 96
+TT      257 to 298              65 to 68
+FF      197 to 230              49 to 52
+======  ======================  ======================
+
+The top must treat ``clk`` and ``reg_clk`` of the block as sinks with this insertion delay, so that the block's registers are clocked together with the top's registers that talk to it. Without that, the block's inputs need a hold time of about the insertion delay, as the hold figures under Views show.
+
+Port budgets
+------------
+
+The budgets are fractions of the clock period, counted from the mean clock arrival at the block's registers, as the Tympanum-FECD specification derives them in its section Timing. Every ``-min`` delay is 0. Outside the block the top must meet the share given here, and inside the block the remainder is met at every corner.
+
+=======================================  ========  ========  ================  =================
+ports                                    clock     func      shift (10 ns)     outside, func
+=======================================  ========  ========  ================  =================
+``in_*`` in and ``in_ready`` out         clk       45%       50%               423.5 ps
+``flip_ready`` in, ``flip_*`` out        clk       65%       50%               611.7 ps
+``retire_*`` out                         clk       40%       50%               376.4 ps
+``reg_*`` in and out                     reg_clk   50%       50%               2,000 ps
+``scan_in``, ``scan_out`` 0 to 6         clk       50%       50%               470.5 ps
+``scan_in[7]``, ``scan_out[7]``          reg_clk   50%       50%               2,000 ps
+``scan_en``                              clk       50%       50%               470.5 ps
+=======================================  ========  ========  ================  =================
+
+The block's constraints assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output, with 28 ps of setup and 8 ps of hold uncertainty. ``flip_ready`` has the tightest path of the block, since it drives the load enables of the flip port's registers through their clock gates in the 301 ps that its budget leaves. It should come straight from a flop placed near the block's east edge.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each is taken through a two-flop synchronizer in its own domain and then used synchronously, so it needs no timing relation to either clock. The block bounds the path from each reset port to its synchronizer by 941 ps. The resets must be held low for at least these lengths:
+
+===========  =======================================
+reset        minimum low time
+===========  =======================================
+rst_n        16 cycles of clk and 4 of reg_clk
+reg_rst_n    4 cycles of reg_clk and 16 of clk
+===========  =======================================
+
+A reset of one domain alone leaves the other working. The interface specification, section Resets, gives the port behaviour during a reset.
+
+Scan
+----
+
+Every flop is a scan flop, stitched into eight chains by location. Chains 0 to 6 hold 2,117 or 2,118 ``clk`` flops each, and chain 7 holds the 64 ``reg_clk`` flops. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. ``scan_en`` high selects the scan inputs and opens every clock gate through its test enable. The chains are shifted in shift mode, with both clocks at 10 ns and ``scan_en`` held high, and the block's shift constraints hold ``scan_en`` at 1 by case analysis. In func mode ``scan_en`` must be held low, and the models have no arcs from it. ``scan_en`` is timed from ``clk`` in the block and reaches the ``reg_clk`` flops under the crossing bound of one ``clk`` period, so the top must settle it well before the first shift edge. ASAP7's scan flop has only an inverted output, so a chain's output can be inverted, and a test program must take each chain's length and polarity from the chain table of the layout, which ``make scan-shift`` writes.
+
+SRAM macros
+-----------
+
+The platform contains no layout of fakeram_256x128, only its LEF abstract and a typical-only Liberty view. The block's GDS therefore holds the eight macros as empty cells, and DRC and LVS of the block treat them as black boxes. Before tape-out the top must merge the real macro layout in place of the empty cell and run DRC and LVS with it. The block's timing at SS and FF uses the macro's typical view with a 10% derate on its delays and checks, so the timing figures and the models at those corners are estimates on the macro paths. Power and IR drop rest on an assumed 5 mW a macro.
+
+Hold at the top
+---------------
+
+At FF, the block's own worst hold slack was +7.1 ps in r06 (+17.0 ps at SS and +13.7 ps at TT), after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
+
+* balance the block's clock pins against its own registers with the insertion delays of the models, at each corner;
+* repair hold at FF on every path into and out of the block with at least the block's own margin of 10 ps;
+* time the paths across the block's edge with the models and derate their delay arcs as its own cells, or time the block flat with fecd.v and fecd.spef, which is the more exact of the two.
+
+What was not checked
+--------------------
+
+* The models were compared with flat timing only at ``flip_ready`` and ``flip_valid``, in func mode, at a sharp input edge and 5 fF of load. Other ports, slews and loads were not compared.
+* The SDC views were not run through sign-off, and no top has yet been timed with them.
+* The abstract was read back and its pins checked, but no top has been placed and routed with it, and its lack of antenna figures is not covered.
+* fecd_supplies.v has not been through LVS, because the macro's layout is missing.
+* The macro's own layout, and its timing at SS and FF.
