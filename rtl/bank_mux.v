@@ -1,4 +1,7 @@
-module bank_mux (
+module bank_mux #(
+  parameter DECODERS = 4,
+  parameter WORDS = 1
+) (
   input               clk,
   input               pipe_clk,
   input               reset,
@@ -35,31 +38,34 @@ module bank_mux (
   output      [63:0]   ram_addr,
   output      [1023:0] ram_wd,
 
-  output      [119:0] lane_syndrome,
-  input       [7:0]   decoder_count,
-  input       [3:0]   decoder_failure,
-  input       [119:0] decoder_positions,
+  output      [120*WORDS-1:0] lane_syndrome,
+  input       [8*WORDS-1:0]   decoder_count,
+  input       [4*WORDS-1:0]   decoder_failure,
+  input       [120*WORDS-1:0] decoder_positions,
 
   output      [3:0]   pipe_idle,
 
-  output              result_push,
-  output      [1:0]   result_stream,
-  output      [2:0]   result_block,
-  output      [6:0]   result_word,
-  output      [7:0]   result_flip_count,
-  output      [11:0]  result_half,
-  output      [107:0] result_value,
-  output      [11:0]  result_update,
-  output      [3:0]   result_targets,
-  output              result_any_flip,
-  output              result_any_update,
-  output      [3:0]   result_flips,
-  output      [2:0]   result_failures
+  output      [WORDS-1:0]     result_push,
+  output      [2*WORDS-1:0]   result_stream,
+  output      [3*WORDS-1:0]   result_block,
+  output      [7*WORDS-1:0]   result_word,
+  output      [8*WORDS-1:0]   result_flip_count,
+  output      [12*WORDS-1:0]  result_half,
+  output      [108*WORDS-1:0] result_value,
+  output      [12*WORDS-1:0]  result_update,
+  output      [4*WORDS-1:0]   result_targets,
+  output      [WORDS-1:0]     result_any_flip,
+  output      [WORDS-1:0]     result_any_update,
+  output      [4*WORDS-1:0]   result_flips,
+  output      [3*WORDS-1:0]   result_failures
 );
 
   localparam LANE = 30;
   localparam META = 17;
-  localparam STAGES = 10;
+  // the lane buffer adds a register in front of the decoders and one to realign their results
+  localparam STAGES = WORDS == 1 ? 10 : 12;
+  localparam FRAME = WORDS == 1 ? 1 : 4 / (DECODERS - 4);
+  localparam [1:0] LAST = FRAME - 1;
 
   // pipeline control
   reg          stall_q;
@@ -77,7 +83,7 @@ module bank_mux (
   reg  [7:0]        read_select;
   reg  [4*LANE-1:0] capture;
   reg  [4*LANE-1:0] lane_register;
-  reg  [4*LANE-1:0] data_stage [1:7];
+  reg  [4*LANE-1:0] data_stage [1:STAGES-3];
 
   // result stage
   reg          r_valid;
@@ -116,25 +122,19 @@ module bank_mux (
   wire [7:0]   writeback_addr;
   wire [127:0] writeback_word;
 
-  reg  [7:0]   result_flip_count_d;
-  reg  [11:0]  result_half_d;
-  reg  [107:0] result_value_d;
-  reg  [11:0]  result_update_d;
-  reg  [3:0]   result_targets_d;
-  reg  [3:0]   result_flips_d;
-  reg  [2:0]   result_failures_d;
-  reg          result_writeback_d;
-  reg  [4*LANE-1:0] result_data_d;
-  reg  [1:0]   lane_count;
-  reg  [9:0]   position;
-  reg          lane_masked;
-  reg          lane_corrected;
-  reg          lane_accepted;
-  reg          any_row;
-  reg          any_column;
-  reg  [2:0]   position_valid;
-  reg  [2:0]   position_row;
-  reg  [9:0]   position_offset;
+  wire [7:0]   result_flip_count_d;
+  wire [11:0]  result_half_d;
+  wire [107:0] result_value_d;
+  wire [11:0]  result_update_d;
+  wire [3:0]   result_targets_d;
+  wire [3:0]   result_flips_d;
+  wire [2:0]   result_failures_d;
+  wire         result_writeback_d;
+  wire [4*LANE-1:0] result_data_d;
+  wire [3:0]   pushed;
+  wire [7:0]   writeback_bank;
+  wire [63:0]  writeback_bank_addr;
+  wire [1023:0] writeback_bank_word;
   reg  [3:0]   ready;
   reg  [3:0]   ready_urgent;
   reg  [3:0]   contender;
@@ -144,10 +144,13 @@ module bank_mux (
   reg  [3:0]   choice;
   reg  [1:0]   choice_stream;
 
+  // second word of a cycle, driven only with more than four decoders
+  reg  [3:0]   second_pick;
+  reg  [1:0]   second_pick_stream;
+  reg  [7:0]   second_bank_targets;
+
   integer      s;
   integer      k;
-  integer      l;
-  integer      i;
 
   // stall, one cycle ahead of every stage
   always @(posedge clk) begin
@@ -174,7 +177,7 @@ module bank_mux (
 
   assign parity_next = advance ? !parity : parity;
 
-  // hazard: banks that the stream's queued updates and its words from stage 9 on may still write. A bank check
+  // hazard: banks that the stream's queued updates and its words from stage STAGES - 1 on may still write. A bank check
   // is as strict as a word check here, because a phase updates only its crossing bank and the queue empties
   // before the banks swap roles. It is registered two cycles ahead of the issue, so an undecoded word counts
   // with the whole crossing bank of its set.
@@ -194,13 +197,25 @@ module bank_mux (
     end
   end
 
-  always @(posedge clk) begin
-    if (reset) begin
-      bank_targets <= 8'd0;
-    end else begin
-      bank_targets <= bank_targets_next;
+  generate
+    if (WORDS == 1) begin : gen_single_targets
+      always @(posedge clk) begin
+        if (reset) begin
+          bank_targets <= 8'd0;
+        end else begin
+          bank_targets <= bank_targets_next;
+        end
+      end
+    end else begin : gen_pair_targets
+      always @(posedge clk) begin
+        if (reset) begin
+          bank_targets <= 8'd0;
+        end else begin
+          bank_targets <= bank_targets_next | second_bank_targets;
+        end
+      end
     end
-  end
+  endgenerate
 
   // issue choice
   // the word of the next pipeline cycle is chosen a cycle ahead, so the macro ports see only the registered
@@ -244,20 +259,37 @@ module bank_mux (
   end
 
   assign issue_any = advance && pick != 4'd0;
-  assign issue = advance ? pick : 4'd0;
   assign issue_stream = pick_stream;
   assign issue_block = phase_block[3*pick_stream +: 3];
   assign issue_word = phase_word[7*pick_stream +: 7];
   assign issue_flags = phase_flags[4*pick_stream +: 4];
 
-  always @(posedge clk) begin
-    if (reset) begin
-      pointer[0] <= 2'd0;
-      pointer[1] <= 2'd0;
-    end else if (issue_any) begin
-      pointer[parity] <= pick_stream + 2'd1;
+  generate
+    if (WORDS == 1) begin : gen_single_issue
+      assign issue = advance ? pick : 4'd0;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          pointer[0] <= 2'd0;
+          pointer[1] <= 2'd0;
+        end else if (issue_any) begin
+          pointer[parity] <= pick_stream + 2'd1;
+        end
+      end
+    end else begin : gen_pair_issue
+      assign issue = advance ? pick | second_pick : 4'd0;
+
+      // the pointer moves past the last stream that issued
+      always @(posedge clk) begin
+        if (reset) begin
+          pointer[0] <= 2'd0;
+          pointer[1] <= 2'd0;
+        end else if (issue_any) begin
+          pointer[parity] <= (second_pick != 4'd0 ? second_pick_stream : pick_stream) + 2'd1;
+        end
+      end
     end
-  end
+  endgenerate
 
   // words in flight, from issue to the result push
   assign push = advance && r_valid;
@@ -269,7 +301,7 @@ module bank_mux (
       end
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
-        inflight[s] <= inflight[s] + {3'd0, issue[s]} - {3'd0, push && r_stream == s[1:0]};
+        inflight[s] <= inflight[s] + {3'd0, issue[s]} - {3'd0, pushed[s]};
       end
     end
   end
@@ -328,65 +360,31 @@ module bank_mux (
   always @(posedge pipe_clk) begin
     lane_register <= fresh ? read_word : capture;
     data_stage[1] <= lane_register;
-    for (k = 2; k <= 7; k = k + 1) begin
+    for (k = 2; k <= STAGES - 3; k = k + 1) begin
       data_stage[k] <= data_stage[k-1];
     end
   end
 
-  assign lane_syndrome = lane_register;
   assign last_meta = {meta_context[STAGES], meta_valid[STAGES]};
-  assign last_data = data_stage[7];
+  assign last_data = data_stage[STAGES-3];
 
   // result: discard rule, flips, crossing updates and the write-back word
-  always @(*) begin
-    result_flip_count_d = 8'd0;
-    result_half_d = 12'd0;
-    result_value_d = 108'd0;
-    result_update_d = 12'd0;
-    result_targets_d = 4'd0;
-    result_flips_d = 4'd0;
-    result_failures_d = 3'd0;
-    result_writeback_d = 1'b0;
-    result_data_d = last_data;
-    for (l = 0; l < 4; l = l + 1) begin
-      lane_count = decoder_count[2*l +: 2];
-      lane_masked = last_meta[12:6] == 7'd127 && l >= 2;
-      any_row = 1'b0;
-      any_column = 1'b0;
-      for (i = 0; i < 3; i = i + 1) begin
-        position = decoder_positions[30*l + 10*i +: 10];
-        position_valid[i] = lane_count > i[1:0];
-        position_row[i] = position >= 10'd510;
-        any_row = any_row || (position_valid[i] && position_row[i]);
-        any_column = any_column || (position_valid[i] && !position_row[i]);
-      end
-      lane_corrected = !lane_masked && !decoder_failure[l] && lane_count != 2'd0;
-      lane_accepted = lane_corrected && !(any_row && !last_meta[16]) && !(any_column && !last_meta[15]);
-      if (lane_accepted) begin
-        result_flip_count_d[2*l +: 2] = lane_count;
-        result_flips_d = result_flips_d + {2'd0, lane_count};
-        result_writeback_d = 1'b1;
-        result_data_d[LANE*l +: LANE] = {LANE{1'b0}};
-      end
-      if (!lane_masked && decoder_failure[l] && last_meta[13]) begin
-        result_failures_d = result_failures_d + 3'd1;
-      end
-      for (i = 0; i < 3; i = i + 1) begin
-        position = decoder_positions[30*l + 10*i +: 10];
-        position_offset = position - 10'd510;
-        result_half_d[3*l + i] = position_row[i];
-        result_value_d[9*(3*l + i) +: 9] = position_row[i] ? position_offset[8:0] : position[8:0];
-        result_update_d[3*l + i] = lane_accepted && position_valid[i] && (position_row[i] || last_meta[14]);
-        if (result_update_d[3*l + i]) begin
-          if (position_row[i]) begin
-            result_targets_d[last_meta[4:3] + 2'd1] = 1'b1;
-          end else begin
-            result_targets_d[last_meta[4:3] + 2'd3] = 1'b1;
-          end
-        end
-      end
-    end
-  end
+  result_rule u_result_rule (
+    .meta              (last_meta),
+    .data              (last_data),
+    .decoder_count     (decoder_count[7:0]),
+    .decoder_failure   (decoder_failure[3:0]),
+    .decoder_positions (decoder_positions[119:0]),
+    .flip_count        (result_flip_count_d),
+    .half              (result_half_d),
+    .value             (result_value_d),
+    .update            (result_update_d),
+    .targets           (result_targets_d),
+    .flips             (result_flips_d),
+    .failures          (result_failures_d),
+    .writeback         (result_writeback_d),
+    .writeback_data    (result_data_d)
+  );
 
   always @(posedge pipe_clk) begin
     if (reset) begin
@@ -414,21 +412,7 @@ module bank_mux (
     r_data <= result_data_d;
   end
 
-  assign result_push = push;
-  assign result_stream = r_stream;
-  assign result_block = r_block;
-  assign result_word = r_word;
-  assign result_flip_count = r_flip_count;
-  assign result_half = r_half;
-  assign result_value = r_value;
-  assign result_update = r_update;
-  assign result_targets = r_targets;
-  assign result_any_flip = r_flip_count != 8'd0;
-  assign result_any_update = r_update != 12'd0;
-  assign result_flips = r_flips;
-  assign result_failures = r_failures;
-
-  // write-back lands on the other parity from the reads, eleven pipeline cycles after issue
+  // write-back lands on the other parity from the reads, STAGES + 1 pipeline cycles after issue (odd)
   assign writeback_addr = {r_block[1], r_word};
   assign writeback_word = {2'b00, r_data[4*LANE-1:3*LANE], 2'b00, r_data[3*LANE-1:2*LANE],
                            2'b00, r_data[2*LANE-1:LANE], 2'b00, r_data[LANE-1:0]};
@@ -437,7 +421,7 @@ module bank_mux (
   generate
     for (gb = 0; gb < 8; gb = gb + 1) begin : gen_bank
       wire read_load = issue[gb/2] && phase_block[3*(gb/2)] == (gb % 2 == 1);
-      wire writeback_load = push && r_writeback && r_bank_select[gb];
+      wire writeback_load = writeback_bank[gb];
       wire ingress_load = ingress_write_valid && ingress_write_bank == gb;
       wire update_load = rmw_valid[gb/2] && rmw_parity[gb/2] == (gb % 2 == 1);
       wire update_write = update_load && rmw_write[gb/2];
@@ -482,13 +466,13 @@ module bank_mux (
       always @(posedge control_clk) begin
         port_we <= write_load;
         port_addr <= ({8{read_load}} & {phase_block[3*(gb/2)+1], phase_word[7*(gb/2) +: 7]})
-                     | ({8{writeback_load}} & writeback_addr)
+                     | ({8{writeback_load}} & writeback_bank_addr[8*gb +: 8])
                      | ({8{ingress_load}} & ingress_write_addr)
                      | ({8{update_load}} & rmw_addr[8*(gb/2) +: 8]);
       end
 
       always @(posedge data_clk) begin
-        port_wd <= ({128{writeback_load}} & writeback_word)
+        port_wd <= ({128{writeback_load}} & writeback_bank_word[128*gb +: 128])
                    | ({128{ingress_load}} & ingress_write_data)
                    | ({128{update_write}} & rmw_data[128*(gb/2) +: 128]);
       end
@@ -499,6 +483,269 @@ module bank_mux (
       assign ram_we[gb] = port_we;
       assign ram_addr[8*gb +: 8] = port_addr;
       assign ram_wd[128*gb +: 128] = port_wd;
+    end
+  endgenerate
+
+  // one word a cycle with four decoders
+  generate
+    if (WORDS == 1) begin : gen_single
+      assign lane_syndrome = lane_register;
+      assign result_push = push;
+      assign result_stream = r_stream;
+      assign result_block = r_block;
+      assign result_word = r_word;
+      assign result_flip_count = r_flip_count;
+      assign result_half = r_half;
+      assign result_value = r_value;
+      assign result_update = r_update;
+      assign result_targets = r_targets;
+      assign result_any_flip = r_flip_count != 8'd0;
+      assign result_any_update = r_update != 12'd0;
+      assign result_flips = r_flips;
+      assign result_failures = r_failures;
+
+      for (gb = 0; gb < 4; gb = gb + 1) begin : gen_pushed
+        assign pushed[gb] = push && r_stream == gb;
+      end
+
+      for (gb = 0; gb < 8; gb = gb + 1) begin : gen_writeback
+        assign writeback_bank[gb] = push && r_writeback && r_bank_select[gb];
+        assign writeback_bank_addr[8*gb +: 8] = writeback_addr;
+        assign writeback_bank_word[128*gb +: 128] = writeback_word;
+      end
+    end else begin : gen_pair
+      reg  [1:0]        frame;
+      wire              pair_next;
+      reg  [3:0]        ahead [0:3];
+      reg  [3:0]        second_choice;
+      integer           m;
+      integer           n;
+
+      reg  [STAGES:1]   second_meta_valid;
+      reg  [META-1:1]   second_meta_context [1:STAGES];
+      reg  [7:0]        second_read_select;
+      reg  [4*LANE-1:0] second_capture;
+      reg  [4*LANE-1:0] second_lane_register;
+      reg  [4*LANE-1:0] second_data_stage [1:STAGES-3];
+      wire [4*LANE-1:0] second_read_word;
+      wire              second_issue;
+      wire [1:0]        second_issue_stream;
+      wire [META-1:0]   second_last_meta;
+
+      wire [7:0]        second_flip_count_d;
+      wire [11:0]       second_half_d;
+      wire [107:0]      second_value_d;
+      wire [11:0]       second_update_d;
+      wire [3:0]        second_targets_d;
+      wire [3:0]        second_flips_d;
+      wire [2:0]        second_failures_d;
+      wire              second_writeback_d;
+      wire [4*LANE-1:0] second_data_d;
+
+      reg               second_r_valid;
+      reg  [1:0]        second_r_stream;
+      reg  [2:0]        second_r_block;
+      reg  [6:0]        second_r_word;
+      reg  [7:0]        second_r_flip_count;
+      reg  [11:0]       second_r_half;
+      reg  [107:0]      second_r_value;
+      reg  [11:0]       second_r_update;
+      reg  [3:0]        second_r_targets;
+      reg  [3:0]        second_r_flips;
+      reg  [2:0]        second_r_failures;
+      reg               second_r_writeback;
+      reg  [7:0]        second_r_bank_select;
+      reg  [4*LANE-1:0] second_r_data;
+      reg  [3:0]        second_targets [0:3];
+      wire              second_push;
+      wire [7:0]        second_writeback_addr;
+      wire [127:0]      second_writeback_word;
+
+      // frame position, counted in pipeline cycles and reset with the parity
+      always @(posedge pipe_clk) begin
+        if (reset) begin
+          frame <= 2'd0;
+        end else if (frame == LAST) begin
+          frame <= 2'd0;
+        end else begin
+          frame <= frame + 2'd1;
+        end
+      end
+
+      // position 0 issues two words
+      assign pair_next = advance ? frame == LAST : frame == 2'd0;
+
+      // the second word is the contender that exactly one other precedes, urgent phases first, then in
+      // round-robin order from the same pointer, so it is found beside the first and not after it
+      always @(*) begin
+        for (m = 0; m < 4; m = m + 1) begin
+          for (n = 0; n < 4; n = n + 1) begin
+            ahead[m][n] = n != m && ready[n]
+                          && ((ready_urgent[n] && !ready_urgent[m])
+                              || (ready_urgent[n] == ready_urgent[m] && n[1:0] - start < m[1:0] - start));
+          end
+          second_choice[m] = pair_next && ready[m] && ahead[m] != 4'd0 && (ahead[m] & (ahead[m] - 4'd1)) == 4'd0;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          second_pick <= 4'd0;
+        end else begin
+          second_pick <= second_choice;
+        end
+      end
+
+      always @(posedge clk) begin
+        second_pick_stream <= {second_choice[3] || second_choice[2], second_choice[3] || second_choice[1]};
+      end
+
+      assign second_issue = advance && second_pick != 4'd0;
+      assign second_issue_stream = second_pick_stream;
+
+      // context pipeline
+      always @(posedge pipe_clk) begin
+        if (reset) begin
+          second_meta_valid <= {STAGES{1'b0}};
+        end else begin
+          second_meta_valid <= {second_meta_valid[STAGES-1:1], second_issue};
+        end
+      end
+
+      always @(posedge pipe_clk) begin
+        second_meta_context[1] <= {phase_flags[4*second_issue_stream +: 4], phase_word[7*second_issue_stream +: 7],
+                                   phase_block[3*second_issue_stream +: 3], second_issue_stream};
+        for (m = 2; m <= STAGES; m = m + 1) begin
+          second_meta_context[m] <= second_meta_context[m-1];
+        end
+      end
+
+      always @(posedge pipe_clk) begin
+        for (m = 0; m < 8; m = m + 1) begin
+          second_read_select[m] <= second_meta_valid[1]
+                                   && {second_meta_context[1][2:1], second_meta_context[1][3]} == m[2:0];
+        end
+      end
+
+      // read bank select
+      for (gl = 0; gl < 4; gl = gl + 1) begin : gen_read_lane
+        wire [LANE-1:0] bank_lane [0:7];
+        for (gb = 0; gb < 8; gb = gb + 1) begin : gen_read_bank
+          assign bank_lane[gb] = second_read_select[gb] ? ram_rd[128*gb + 32*gl +: LANE] : {LANE{1'b0}};
+        end
+        assign second_read_word[LANE*gl +: LANE] = bank_lane[0] | bank_lane[1] | bank_lane[2] | bank_lane[3]
+                                                  | bank_lane[4] | bank_lane[5] | bank_lane[6] | bank_lane[7];
+      end
+
+      always @(posedge capture_clk) begin
+        second_capture <= second_read_word;
+      end
+
+      // word register and data delay
+      always @(posedge pipe_clk) begin
+        second_lane_register <= fresh ? second_read_word : second_capture;
+        second_data_stage[1] <= second_lane_register;
+        for (m = 2; m <= STAGES - 3; m = m + 1) begin
+          second_data_stage[m] <= second_data_stage[m-1];
+        end
+      end
+
+      assign lane_syndrome = {second_lane_register, lane_register};
+      assign second_last_meta = {second_meta_context[STAGES], second_meta_valid[STAGES]};
+
+      // hazard of the second word's stream
+      always @(*) begin
+        for (m = 0; m < 4; m = m + 1) begin
+          second_targets[m] = 4'd0;
+          if (second_r_valid && second_r_stream == m[1:0]) begin
+            second_targets[m] = second_r_targets;
+          end
+          for (n = STAGES - 1; n <= STAGES; n = n + 1) begin
+            if (second_meta_valid[n] && second_meta_context[n][2:1] == m[1:0]) begin
+              second_targets[m] = second_targets[m] | (second_meta_context[n][3] ? 4'b0101 : 4'b1010);
+            end
+          end
+          second_bank_targets[2*m] = second_targets[m][0] || second_targets[m][2];
+          second_bank_targets[2*m+1] = second_targets[m][1] || second_targets[m][3];
+        end
+      end
+
+      // result
+      result_rule u_second_result_rule (
+        .meta              (second_last_meta),
+        .data              (second_data_stage[STAGES-3]),
+        .decoder_count     (decoder_count[15:8]),
+        .decoder_failure   (decoder_failure[7:4]),
+        .decoder_positions (decoder_positions[239:120]),
+        .flip_count        (second_flip_count_d),
+        .half              (second_half_d),
+        .value             (second_value_d),
+        .update            (second_update_d),
+        .targets           (second_targets_d),
+        .flips             (second_flips_d),
+        .failures          (second_failures_d),
+        .writeback         (second_writeback_d),
+        .writeback_data    (second_data_d)
+      );
+
+      always @(posedge pipe_clk) begin
+        if (reset) begin
+          second_r_valid <= 1'b0;
+        end else begin
+          second_r_valid <= second_last_meta[0];
+        end
+      end
+
+      always @(posedge pipe_clk) begin
+        second_r_stream <= second_last_meta[2:1];
+        second_r_block <= second_last_meta[5:3];
+        second_r_word <= second_last_meta[12:6];
+        second_r_flip_count <= second_flip_count_d;
+        second_r_half <= second_half_d;
+        second_r_value <= second_value_d;
+        second_r_update <= second_update_d;
+        second_r_targets <= second_targets_d;
+        second_r_flips <= second_flips_d;
+        second_r_failures <= second_failures_d;
+        second_r_writeback <= second_writeback_d;
+        for (m = 0; m < 8; m = m + 1) begin
+          second_r_bank_select[m] <= {second_last_meta[2:1], second_last_meta[3]} == m[2:0];
+        end
+        second_r_data <= second_data_d;
+      end
+
+      assign second_push = advance && second_r_valid;
+      assign second_writeback_addr = {second_r_block[1], second_r_word};
+      assign second_writeback_word = {2'b00, second_r_data[4*LANE-1:3*LANE], 2'b00, second_r_data[3*LANE-1:2*LANE],
+                                      2'b00, second_r_data[2*LANE-1:LANE], 2'b00, second_r_data[LANE-1:0]};
+
+      // slot 0 first, the two words always of different streams
+      assign result_push = {second_push, push};
+      assign result_stream = {second_r_stream, r_stream};
+      assign result_block = {second_r_block, r_block};
+      assign result_word = {second_r_word, r_word};
+      assign result_flip_count = {second_r_flip_count, r_flip_count};
+      assign result_half = {second_r_half, r_half};
+      assign result_value = {second_r_value, r_value};
+      assign result_update = {second_r_update, r_update};
+      assign result_targets = {second_r_targets, r_targets};
+      assign result_any_flip = {second_r_flip_count != 8'd0, r_flip_count != 8'd0};
+      assign result_any_update = {second_r_update != 12'd0, r_update != 12'd0};
+      assign result_flips = {second_r_flips, r_flips};
+      assign result_failures = {second_r_failures, r_failures};
+
+      for (gb = 0; gb < 4; gb = gb + 1) begin : gen_pushed
+        assign pushed[gb] = (push && r_stream == gb) || (second_push && second_r_stream == gb);
+      end
+
+      for (gb = 0; gb < 8; gb = gb + 1) begin : gen_writeback
+        wire first_load = push && r_writeback && r_bank_select[gb];
+        wire second_load = second_push && second_r_writeback && second_r_bank_select[gb];
+
+        assign writeback_bank[gb] = first_load || second_load;
+        assign writeback_bank_addr[8*gb +: 8] = second_load ? second_writeback_addr : writeback_addr;
+        assign writeback_bank_word[128*gb +: 128] = second_load ? second_writeback_word : writeback_word;
+      end
     end
   endgenerate
 

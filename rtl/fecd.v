@@ -39,6 +39,16 @@ module fecd #(
   output [7:0]   scan_out
 );
 
+  // more than four decoders take a second word at some issue positions
+  localparam WORDS = DECODERS > 4 ? 2 : 1;
+
+  // only four to six decoders have a lane schedule
+  generate
+    if (DECODERS < 4 || DECODERS > 6) begin : gen_decoders_out_of_range
+      fecd_decoders_must_be_4_to_6 u_stop ();
+    end
+  endgenerate
+
   // resets
   wire rst_n_sync;
   wire reg_rst_n_sync;
@@ -168,23 +178,25 @@ module fecd #(
   wire [27:0]  phase_word;
   wire [15:0]  phase_flags;
   wire [3:0]   phase_urgent;
-  wire         result_push;
-  wire [1:0]   result_stream;
-  wire [2:0]   result_block;
-  wire [6:0]   result_word;
-  wire [7:0]   result_flip_count;
-  wire [11:0]  result_half;
-  wire [107:0] result_value;
-  wire [11:0]  result_update;
-  wire [3:0]   result_targets;
-  wire         result_any_flip;
-  wire         result_any_update;
-  wire [3:0]   result_flips;
-  wire [2:0]   result_failures;
+  wire [WORDS-1:0]     result_push;
+  wire [2*WORDS-1:0]   result_stream;
+  wire [3*WORDS-1:0]   result_block;
+  wire [7*WORDS-1:0]   result_word;
+  wire [8*WORDS-1:0]   result_flip_count;
+  wire [12*WORDS-1:0]  result_half;
+  wire [108*WORDS-1:0] result_value;
+  wire [12*WORDS-1:0]  result_update;
+  wire [4*WORDS-1:0]   result_targets;
+  wire [WORDS-1:0]     result_any_flip;
+  wire [WORDS-1:0]     result_any_update;
+  wire [4*WORDS-1:0]   result_flips;
+  wire [3*WORDS-1:0]   result_failures;
   wire [5:0]   flip_write_count;
   wire [5:0]   flip_done_count;
 
-  scheduler u_scheduler (
+  scheduler #(
+    .WORDS (WORDS)
+  ) u_scheduler (
     .clk                (clk),
     .reset              (reset),
     .ctrl_enable        (ctrl_enable),
@@ -267,12 +279,15 @@ module fecd #(
   wire [3:0]   rmw_parity;
   wire [31:0]  rmw_addr;
   wire [511:0] rmw_data;
-  wire [119:0] lane_syndrome;
-  wire [7:0]   decoder_count;
-  wire [3:0]   decoder_failure;
-  wire [119:0] decoder_positions;
+  wire [120*WORDS-1:0] lane_syndrome;
+  wire [8*WORDS-1:0]   decoder_count;
+  wire [4*WORDS-1:0]   decoder_failure;
+  wire [120*WORDS-1:0] decoder_positions;
 
-  bank_mux u_bank_mux (
+  bank_mux #(
+    .DECODERS (DECODERS),
+    .WORDS    (WORDS)
+  ) u_bank_mux (
     .clk                 (clk),
     .pipe_clk            (pipe_clk),
     .reset               (reset),
@@ -322,27 +337,62 @@ module fecd #(
     .result_failures     (result_failures)
   );
 
-  // component decoders, decoder d on lane d
+  // component decoders: decoder d on lane d, or fed by the lane buffer
   genvar gd;
   generate
-    for (gd = 0; gd < DECODERS; gd = gd + 1) begin : gen_decoder
-      bch_decoder u_decoder (
-        .clk         (pipe_clk),
-        .enable      (1'b1),
-        .syndrome    (lane_syndrome[30*gd +: 30]),
-        .error_count (decoder_count[2*gd +: 2]),
-        .failure     (decoder_failure[gd]),
-        .positions   (decoder_positions[30*gd +: 30])
+    if (WORDS == 1) begin : gen_lanes
+      for (gd = 0; gd < DECODERS; gd = gd + 1) begin : gen_decoder
+        bch_decoder u_decoder (
+          .clk         (pipe_clk),
+          .enable      (1'b1),
+          .syndrome    (lane_syndrome[30*gd +: 30]),
+          .error_count (decoder_count[2*gd +: 2]),
+          .failure     (decoder_failure[gd]),
+          .positions   (decoder_positions[30*gd +: 30])
+        );
+      end
+    end else begin : gen_lane_buffer
+      wire [30*DECODERS-1:0] syndrome;
+      wire [2*DECODERS-1:0]  count;
+      wire [DECODERS-1:0]    failure;
+      wire [30*DECODERS-1:0] positions;
+
+      lane_buffer #(
+        .DECODERS (DECODERS)
+      ) u_lane_buffer (
+        .pipe_clk          (pipe_clk),
+        .reset             (reset),
+        .lane_word         (lane_syndrome),
+        .decoder_syndrome  (syndrome),
+        .decoder_count     (count),
+        .decoder_failure   (failure),
+        .decoder_positions (positions),
+        .word_count        (decoder_count),
+        .word_failure      (decoder_failure),
+        .word_positions    (decoder_positions)
       );
+
+      for (gd = 0; gd < DECODERS; gd = gd + 1) begin : gen_decoder
+        bch_decoder u_decoder (
+          .clk         (pipe_clk),
+          .enable      (1'b1),
+          .syndrome    (syndrome[30*gd +: 30]),
+          .error_count (count[2*gd +: 2]),
+          .failure     (failure[gd]),
+          .positions   (positions[30*gd +: 30])
+        );
+      end
     end
   endgenerate
 
   // crossing updates
-  update_path u_update_path (
+  update_path #(
+    .WORDS (WORDS)
+  ) u_update_path (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .push         (result_push && result_any_update),
+    .push         (result_push & result_any_update),
     .push_stream  (result_stream),
     .push_block   (result_block),
     .push_word    (result_word),
@@ -362,11 +412,13 @@ module fecd #(
   );
 
   // flip link
-  flip_fifo u_flip_fifo (
+  flip_fifo #(
+    .WORDS (WORDS)
+  ) u_flip_fifo (
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
-    .push            (result_push && result_any_flip),
+    .push            (result_push & result_any_flip),
     .push_stream     (result_stream),
     .push_block      (result_block),
     .push_word       (result_word),

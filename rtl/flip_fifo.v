@@ -1,15 +1,17 @@
-module flip_fifo (
+module flip_fifo #(
+  parameter WORDS = 1
+) (
   input              clk,
   input              reset,
   input              scan_en,
 
-  input              push,
-  input      [1:0]   push_stream,
-  input      [2:0]   push_block,
-  input      [6:0]   push_word,
-  input      [7:0]   push_flip_count,
-  input      [11:0]  push_half,
-  input      [107:0] push_value,
+  input      [WORDS-1:0]     push,
+  input      [2*WORDS-1:0]   push_stream,
+  input      [3*WORDS-1:0]   push_block,
+  input      [7*WORDS-1:0]   push_word,
+  input      [8*WORDS-1:0]   push_flip_count,
+  input      [12*WORDS-1:0]  push_half,
+  input      [108*WORDS-1:0] push_value,
   output             stall_next,
 
   output reg         flip_valid,
@@ -47,9 +49,10 @@ module flip_fifo (
   reg  [1:0]       head_beats;
   wire [5:0]       read_seq_next;
   wire [1:0]       next_beats;
-  wire [1:0]       push_flip_most;
-  wire [1:0]       push_flip_rest;
   wire [1:0]       push_total;
+  wire [DEPTH-1:0] entry_load;
+  wire [DEPTH-1:0] entry_second;
+  wire [WIDTH-1:0] second_entry;
   wire             beat_push;
   wire             pop;
   wire             port_load;
@@ -66,10 +69,28 @@ module flip_fifo (
   reg  [8:0]       flip_value;
   integer          l;
 
-  assign push_flip_most = push_flip_count[1:0] > push_flip_count[3:2] ? push_flip_count[1:0] : push_flip_count[3:2];
-  assign push_flip_rest = push_flip_count[5:4] > push_flip_count[7:6] ? push_flip_count[5:4] : push_flip_count[7:6];
-  assign push_total = push_flip_most > push_flip_rest ? push_flip_most : push_flip_rest;
-  assign push_entry = {push_total, push_value, push_half, push_flip_count, push_word, push_block, push_stream};
+  // an entry with its number of beats, the most flips of any lane
+  function [WIDTH-1:0] flip_entry;
+    input [1:0]   stream;
+    input [2:0]   block;
+    input [6:0]   word;
+    input [7:0]   flip_count;
+    input [11:0]  half;
+    input [107:0] value;
+    reg   [1:0]   most;
+    reg   [1:0]   rest;
+    reg   [1:0]   total;
+    begin
+      most = flip_count[1:0] > flip_count[3:2] ? flip_count[1:0] : flip_count[3:2];
+      rest = flip_count[5:4] > flip_count[7:6] ? flip_count[5:4] : flip_count[7:6];
+      total = most > rest ? most : rest;
+      flip_entry = {total, value, half, flip_count, word, block, stream};
+    end
+  endfunction
+
+  assign push_entry = flip_entry(push_stream[1:0], push_block[2:0], push_word[6:0], push_flip_count[7:0],
+                                 push_half[11:0], push_value[107:0]);
+  assign push_total = push_entry[141:140];
 
   // entry storage, one clock gate per entry
   genvar ge;
@@ -80,37 +101,107 @@ module flip_fifo (
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (push && write_seq[3:0] == ge),
+        .enable      (entry_load[ge]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
-      always @(posedge entry_clk) begin
-        entry <= push_entry;
+      if (WORDS == 1) begin : gen_single
+        always @(posedge entry_clk) begin
+          entry <= push_entry;
+        end
+      end else begin : gen_pair
+        always @(posedge entry_clk) begin
+          entry <= entry_second[ge] ? second_entry : push_entry;
+        end
       end
 
       assign entries[WIDTH*ge +: WIDTH] = entry;
     end
   endgenerate
 
-  // full after this edge, which the pipeline registers as its stall
-  assign stall_next = !pop && (occupancy == DEPTH || (occupancy == DEPTH - 1 && push));
+  generate
+    if (WORDS == 1) begin : gen_single_push
+      assign second_entry = push_entry;
 
-  always @(posedge clk) begin
-    if (reset) begin
-      occupancy <= 5'd0;
-    end else begin
-      occupancy <= occupancy + {4'd0, push} - {4'd0, pop};
-    end
-  end
+      for (ge = 0; ge < DEPTH; ge = ge + 1) begin : gen_load
+        assign entry_load[ge] = push && write_seq[3:0] == ge;
+        assign entry_second[ge] = 1'b0;
+      end
 
-  always @(posedge clk) begin
-    if (reset) begin
-      write_seq <= 6'd0;
-    end else if (push) begin
-      write_seq <= write_seq + 6'd1;
+      // full after this edge, which the pipeline registers as its stall
+      assign stall_next = !pop && (occupancy == DEPTH || (occupancy == DEPTH - 1 && push));
+
+      always @(posedge clk) begin
+        if (reset) begin
+          occupancy <= 5'd0;
+        end else begin
+          occupancy <= occupancy + {4'd0, push} - {4'd0, pop};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          write_seq <= 6'd0;
+        end else if (push) begin
+          write_seq <= write_seq + 6'd1;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (push && write_seq[3:0] == read_seq_next[3:0]) begin
+          head_beats <= push_total;
+        end else begin
+          head_beats <= next_beats;
+        end
+      end
+    end else begin : gen_pair_push
+      wire [5:0] second_seq = write_seq + {5'd0, push[0]};
+      wire       push_any = push[0] || push[1];
+      wire       push_both = push[0] && push[1];
+
+      // slot 0 is written first, so its flips leave first
+      assign second_entry = flip_entry(push_stream[3:2], push_block[5:3], push_word[13:7], push_flip_count[15:8],
+                                       push_half[23:12], push_value[215:108]);
+
+      for (ge = 0; ge < DEPTH; ge = ge + 1) begin : gen_load
+        assign entry_second[ge] = push[1] && second_seq[3:0] == ge;
+        assign entry_load[ge] = (push[0] && write_seq[3:0] == ge) || entry_second[ge];
+      end
+
+      // no room for two words after this edge, which the pipeline registers as its stall
+      assign stall_next = pop ? occupancy == DEPTH || (push_any && occupancy >= DEPTH - 1)
+                                || (push_both && occupancy >= DEPTH - 2)
+                              : occupancy >= DEPTH - 1 || (push_any && occupancy >= DEPTH - 2)
+                                || (push_both && occupancy >= DEPTH - 3);
+
+      always @(posedge clk) begin
+        if (reset) begin
+          occupancy <= 5'd0;
+        end else begin
+          occupancy <= occupancy + {4'd0, push[0]} + {4'd0, push[1]} - {4'd0, pop};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          write_seq <= 6'd0;
+        end else begin
+          write_seq <= write_seq + {5'd0, push[0]} + {5'd0, push[1]};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (push[1] && second_seq[3:0] == read_seq_next[3:0]) begin
+          head_beats <= second_entry[141:140];
+        end else if (push[0] && write_seq[3:0] == read_seq_next[3:0]) begin
+          head_beats <= push_total;
+        end else begin
+          head_beats <= next_beats;
+        end
+      end
     end
-  end
+  endgenerate
 
   // beats of the head entry: beat i carries position i of every lane, lane l in flip slot l
   assign head = entries[WIDTH*read_seq[3:0] +: WIDTH];
@@ -157,14 +248,6 @@ module flip_fifo (
   // beats of the head entry, kept in a register so the pop does not wait for the head mux
   assign read_seq_next = pop ? read_seq + 6'd1 : read_seq;
   assign next_beats = entries[WIDTH*read_seq_next[3:0] + 140 +: 2];
-
-  always @(posedge clk) begin
-    if (push && write_seq[3:0] == read_seq_next[3:0]) begin
-      head_beats <= push_total;
-    end else begin
-      head_beats <= next_beats;
-    end
-  end
 
   always @(posedge clk) begin
     if (reset) begin

@@ -1,4 +1,6 @@
-module scheduler (
+module scheduler #(
+  parameter WORDS = 1
+) (
   input              clk,
   input              reset,
 
@@ -27,10 +29,10 @@ module scheduler (
   output     [15:0]  phase_flags,
   output     [3:0]   phase_urgent,
 
-  input              result_valid,
-  input      [1:0]   result_stream,
-  input      [3:0]   result_flips,
-  input      [2:0]   result_failures,
+  input      [WORDS-1:0]   result_valid,
+  input      [2*WORDS-1:0] result_stream,
+  input      [4*WORDS-1:0] result_flips,
+  input      [3*WORDS-1:0] result_failures,
 
   input      [5:0]   flip_write_count,
   input      [5:0]   flip_done_count,
@@ -171,10 +173,13 @@ module scheduler (
   reg         grant_any;
   reg         grant_by_rotation;
   reg         grant_pending;
-  reg         counted_valid;
-  reg  [1:0]  counted_stream;
-  reg  [3:0]  counted_flips;
-  reg  [2:0]  counted_failures;
+  reg  [WORDS-1:0]   counted_valid;
+  reg  [2*WORDS-1:0] counted_stream;
+  reg  [4*WORDS-1:0] counted_flips;
+  reg  [3*WORDS-1:0] counted_failures;
+  reg  [3:0]  stream_counted;
+  reg  [3:0]  stream_flips [0:3];
+  reg  [2:0]  stream_failures [0:3];
   reg  [1:0]  grant_owner;
   reg         grant_parity;
   reg         grant_b;
@@ -606,7 +611,7 @@ module scheduler (
   // results are counted a cycle late, still ahead of any boundary, which is applied a cycle after its decision
   always @(posedge clk) begin
     if (reset) begin
-      counted_valid <= 1'b0;
+      counted_valid <= {WORDS{1'b0}};
     end else begin
       counted_valid <= result_valid;
     end
@@ -617,6 +622,35 @@ module scheduler (
     counted_flips <= result_flips;
     counted_failures <= result_failures;
   end
+
+  // two results of a cycle are always of different streams
+  generate
+    if (WORDS == 1) begin : gen_single_count
+      always @(*) begin
+        for (s = 0; s < 4; s = s + 1) begin
+          stream_counted[s] = counted_valid && counted_stream == s[1:0];
+          stream_flips[s] = counted_flips;
+          stream_failures[s] = counted_failures;
+        end
+      end
+    end else begin : gen_pair_count
+      integer m;
+
+      always @(*) begin
+        for (m = 0; m < 4; m = m + 1) begin
+          stream_counted[m] = (counted_valid[0] && counted_stream[1:0] == m[1:0])
+                              || (counted_valid[1] && counted_stream[3:2] == m[1:0]);
+          if (counted_valid[1] && counted_stream[3:2] == m[1:0]) begin
+            stream_flips[m] = counted_flips[7:4];
+            stream_failures[m] = counted_failures[5:3];
+          end else begin
+            stream_flips[m] = counted_flips[3:0];
+            stream_failures[m] = counted_failures[2:0];
+          end
+        end
+      end
+    end
+  endgenerate
 
   // per stream window state
   always @(posedge clk) begin
@@ -678,9 +712,9 @@ module scheduler (
             unretired[s][4] <= 1'b1;
             hold[s] <= 2'd3;
           end
-          if (counted_valid && counted_stream == s[1:0]) begin
-            corrections[s] <= add_flips(corrections[s], counted_flips);
-            uncorrected[s] <= uncorrected[s] + {6'd0, counted_failures};
+          if (stream_counted[s]) begin
+            corrections[s] <= add_flips(corrections[s], stream_flips[s]);
+            uncorrected[s] <= uncorrected[s] + {6'd0, stream_failures[s]};
           end
         end
       end

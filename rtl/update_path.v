@@ -1,16 +1,18 @@
-module update_path (
+module update_path #(
+  parameter WORDS = 1
+) (
   input               clk,
   input               reset,
   input               scan_en,
 
-  input               push,
-  input       [1:0]   push_stream,
-  input       [2:0]   push_block,
-  input       [6:0]   push_word,
-  input       [11:0]  push_half,
-  input       [107:0] push_value,
-  input       [11:0]  push_update,
-  input       [3:0]   push_targets,
+  input       [WORDS-1:0]     push,
+  input       [2*WORDS-1:0]   push_stream,
+  input       [3*WORDS-1:0]   push_block,
+  input       [7*WORDS-1:0]   push_word,
+  input       [12*WORDS-1:0]  push_half,
+  input       [108*WORDS-1:0] push_value,
+  input       [12*WORDS-1:0]  push_update,
+  input       [4*WORDS-1:0]   push_targets,
 
   input       [1023:0] ram_rd,
   output      [3:0]   rmw_valid,
@@ -143,7 +145,8 @@ module update_path (
   genvar gw;
   generate
     for (gs = 0; gs < 4; gs = gs + 1) begin : gen_stream
-      wire                   stream_push = push && push_stream == gs;
+      wire                   stream_push;
+      wire [WIDTH-1:0]       stream_entry;
       wire [DEPTH*WIDTH-1:0] entries;
       wire [WIDTH-1:0]       head;
       wire [1:0]             head_block;
@@ -206,6 +209,21 @@ module update_path (
       integer                j;
       integer                e;
 
+      // the two words of a cycle are always of different streams, so a queue takes one of them at most
+      if (WORDS == 1) begin : gen_single
+        assign stream_push = push && push_stream == gs;
+        assign stream_entry = {push_targets, push_update, push_value, push_half, push_word, push_block[1:0]};
+      end else begin : gen_pair
+        wire first_push = push[0] && push_stream[1:0] == gs;
+        wire second_push = push[1] && push_stream[3:2] == gs;
+
+        assign stream_push = first_push || second_push;
+        assign stream_entry = second_push ? {push_targets[7:4], push_update[23:12], push_value[215:108],
+                                             push_half[23:12], push_word[13:7], push_block[4:3]}
+                                          : {push_targets[3:0], push_update[11:0], push_value[107:0],
+                                             push_half[11:0], push_word[6:0], push_block[1:0]};
+      end
+
       // queue of word entries, one clock gate per entry
       for (ge = 0; ge < DEPTH; ge = ge + 1) begin : gen_entry
         wire            entry_clk;
@@ -219,7 +237,7 @@ module update_path (
         );
 
         always @(posedge entry_clk) begin
-          entry <= {push_targets, push_update, push_value, push_half, push_word, push_block[1:0]};
+          entry <= stream_entry;
         end
 
         assign entries[WIDTH*ge +: WIDTH] = entry;
@@ -440,7 +458,7 @@ module update_path (
         if (reset) begin
           queue_targets <= 4'd0;
         end else begin
-          queue_targets <= entry_targets | (stream_push ? push_targets : 4'd0);
+          queue_targets <= entry_targets | (stream_push ? stream_entry[144:141] : 4'd0);
         end
       end
 
