@@ -337,51 +337,47 @@ module fecd #(
     .result_failures     (result_failures)
   );
 
-  // component decoders: decoder d on lane d, or fed by the lane buffer
-  genvar gd;
+  // decoder array: decoder d on lane d, or fed by the lane buffer
+  wire [30*DECODERS-1:0] array_syndrome;
+  wire [2*DECODERS-1:0]  array_count;
+  wire [DECODERS-1:0]    array_failure;
+  wire [30*DECODERS-1:0] array_positions;
+
   generate
     if (WORDS == 1) begin : gen_lanes
-      for (gd = 0; gd < DECODERS; gd = gd + 1) begin : gen_decoder
-        bch_decoder u_decoder (
-          .clk         (pipe_clk),
-          .enable      (1'b1),
-          .syndrome    (lane_syndrome[30*gd +: 30]),
-          .error_count (decoder_count[2*gd +: 2]),
-          .failure     (decoder_failure[gd]),
-          .positions   (decoder_positions[30*gd +: 30])
-        );
-      end
+      assign array_syndrome = lane_syndrome;
+      assign decoder_count = array_count;
+      assign decoder_failure = array_failure;
+      assign decoder_positions = array_positions;
     end else begin : gen_lane_buffer
-      wire [30*DECODERS-1:0] syndrome;
-      wire [2*DECODERS-1:0]  count;
-      wire [DECODERS-1:0]    failure;
-      wire [30*DECODERS-1:0] positions;
-
       lane_buffer #(
         .DECODERS (DECODERS)
       ) u_lane_buffer (
         .pipe_clk          (pipe_clk),
         .reset             (reset),
         .lane_word         (lane_syndrome),
-        .decoder_syndrome  (syndrome),
-        .decoder_count     (count),
-        .decoder_failure   (failure),
-        .decoder_positions (positions),
+        .decoder_syndrome  (array_syndrome),
+        .decoder_count     (array_count),
+        .decoder_failure   (array_failure),
+        .decoder_positions (array_positions),
         .word_count        (decoder_count),
         .word_failure      (decoder_failure),
         .word_positions    (decoder_positions)
       );
+    end
+  endgenerate
 
-      for (gd = 0; gd < DECODERS; gd = gd + 1) begin : gen_decoder
-        bch_decoder u_decoder (
-          .clk         (pipe_clk),
-          .enable      (1'b1),
-          .syndrome    (syndrome[30*gd +: 30]),
-          .error_count (count[2*gd +: 2]),
-          .failure     (failure[gd]),
-          .positions   (positions[30*gd +: 30])
-        );
-      end
+  genvar gd;
+  generate
+    for (gd = 0; gd < DECODERS; gd = gd + 1) begin : gen_decoder
+      bch_decoder u_decoder (
+        .clk         (pipe_clk),
+        .enable      (1'b1),
+        .syndrome    (array_syndrome[30*gd +: 30]),
+        .error_count (array_count[2*gd +: 2]),
+        .failure     (array_failure[gd]),
+        .positions   (array_positions[30*gd +: 30])
+      );
     end
   endgenerate
 
