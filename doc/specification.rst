@@ -1,7 +1,7 @@
 Tympanum-FECD specification
 ===========================
 
-Tympanum-FECD (top module ``fecd``) is the multi-stream staircase FEC decoder of a flexible-rate muxponder. One instance serves one 200G line port and decodes up to four client streams through one shared array of four component decoders. It sits between the line-side syndrome generator, which sends the syndromes of every received codeword, and the window buffer, which holds the received bits and applies the bit flips that the block sends back. The block is closed as one flat ASAP7 block at 1.0625 GHz with eight 256x128 single-port SRAM macros.
+Tympanum-FECD (top module ``fecd``) is the multi-stream staircase FEC decoder of a flexible-rate muxponder. One instance serves one 200G line port and decodes up to four client streams through one shared array of component decoders, four in the closed block and up to six by the top parameter ``DECODERS``. It sits between the line-side syndrome generator, which sends the syndromes of every received codeword, and the window buffer, which holds the received bits and applies the bit flips that the block sends back. The block is closed as one flat ASAP7 block at 1.0625 GHz with eight 256x128 single-port SRAM macros.
 
 The ports and registers are specified in the interface specification. This document gives the code, the window and its passes, the micro-architecture that the results depend on, the clocking and resets, the floorplan and the budgets.
 
@@ -72,7 +72,7 @@ The SRAM has no write mask, so every write is a whole word.
 Passes and phases
 -----------------
 
-A pass over a window has two phases. Phase A decodes the present sets of ages 0 and 2, phase B those of ages 1 and 3, the older set first. Both sets of a phase lie in one bank, the read bank of the phase, and every crossing codeword of the phase lies in the other bank, the crossing bank. A phase reads its sets one word (four codewords) at a time, in age order and word order, and decoder d takes lane d. A phase with no present set issues nothing and counts as made at once, but a stream whose window holds no present set makes no phase at all. After each boundary the phases alternate A, B, A, B, and a stream makes at most 2 x PASSES phases in a window.
+A pass over a window has two phases. Phase A decodes the present sets of ages 0 and 2, phase B those of ages 1 and 3, the older set first. Both sets of a phase lie in one bank, the read bank of the phase, and every crossing codeword of the phase lies in the other bank, the crossing bank. A phase reads its sets one word (four codewords) at a time, in age order and word order. A phase with no present set issues nothing and counts as made at once, but a stream whose window holds no present set makes no phase at all. After each boundary the phases alternate A, B, A, B, and a stream makes at most 2 x PASSES phases in a window.
 
 These rules define the result:
 
@@ -94,7 +94,7 @@ These rules define the result:
 Pipeline
 --------
 
-The array issues at most one word in each cycle in which the pipeline advances. Each running phase takes a parity when it is granted, the one that fewer running phases use, and issues only in pipeline cycles of that parity. In each pipeline cycle the array issues one word from one such phase that has credit and no hazard. Phases of urgent streams are considered first, and the others only when no urgent phase can issue. Among the candidates the turn passes in stream order from a pointer kept for each parity, which moves past the stream that issued. Urgency at issue uses the same slack as at grant, with the running phase counted as made. Up to four phases run at once, one for each stream. A stream's read bank is therefore read in every other cycle at most, and the write-backs of its corrected words land in the cycles between.
+Each running phase takes a parity when it is granted, the one that fewer running phases use, and issues only in pipeline cycles of that parity, at most one word in each. In each cycle in which the pipeline advances, the array issues one word from one such phase that has credit and no hazard, and with more than four decoders a second word in some cycles (see Decoder count). Phases of urgent streams are considered first, and the others only when no urgent phase can issue. Among the candidates the turn passes in stream order from a pointer kept for each parity, which moves past the last stream that issued. Urgency at issue uses the same slack as at grant, with the running phase counted as made. Up to four phases run at once, one for each stream. A stream's read bank is therefore read in every other cycle at most, and the write-backs of its corrected words land in the cycles between.
 
 The pipeline stages from issue to the outputs are:
 
@@ -103,13 +103,38 @@ stage       work
 ==========  =====================================================================
 issue       choice of stream a cycle ahead, credit and hazard checks, read address registered into the macro
 read        SRAM access (240 ps clock to output at SS, with the 10% derate)
-lanes       bank mux to four lane registers, word 127 masked
+lanes       bank mux to four lane registers for each word issued
+buffer      decoder inputs and waiting lanes, with more than four decoders
 decode      seven stages of the component decoder
-result      discard rule, flips into the flip FIFO, updates into the update queue
+realign     early lanes held for one cycle, with more than four decoders
+result      discard rule with word 127 masked, flips into the flip FIFO, updates into the update queue
 write-back  corrected lanes zeroed, word written into the read bank
 ==========  =====================================================================
 
 Every stage from issue to the result has one enable. When the flip FIFO cannot take a result, the whole pipeline holds in the same cycle, including issue, and nothing in flight is lost. SRAM data that arrives in the first cycle of a hold is captured. The decoders' registers sit behind one clock gate that opens when the pipeline advances or the core is in reset.
+
+Decoder count
+~~~~~~~~~~~~~
+
+The top parameter ``DECODERS`` is 4, 5 or 6, and any other value stops elaboration. With four decoders, decoder d takes lane d of the issued word. With five or six, the array issues a second word in some pipeline cycles, and a lane buffer feeds the decoders from both words on a fixed schedule. The schedule repeats over a frame of pipeline cycles, whose position 0 falls on parity 0, and is counted like the parity, so a stall keeps it:
+
+========  ==============  ======================  ===============================
+DECODERS  frame (cycles)  words at each position  lanes waiting after each position
+========  ==============  ======================  ===============================
+4         1               1
+5         4               2, 1, 1, 1              3, 2, 1, 0
+6         2               2, 1                    2, 0
+========  ==============  ======================  ===============================
+
+At each position the lanes that wait from the position before come first, then lanes 0 to 3 of the first word and then those of the second. The decoders take them in this order, and the rest wait for one cycle in the lane buffer. A frame therefore brings exactly DECODERS x frame lanes, and every word is decoded in the cycle of its issue position and the next.
+
+The second word is the contender that follows the first in the issue order, urgent phases first and then round robin from the pointer of the parity, so it comes from another stream of parity 0 with credit and no hazard. Both words read their own streams' read banks in the same cycle. A phase still issues at most one word in a pipeline cycle of its parity, and no parity has fewer issue slots than with four decoders.
+
+The lane buffer registers the decoders' inputs and holds the results of a word's early lanes for one cycle, so that the four lanes of a word reach the result stage together. These two stages move the result stage from 10 to 12 pipeline cycles after issue, and the write-back from 11 to 13 cycles after the read, still an odd number. The hazard check counts the words of both slots in the last two stages before the result, as with four decoders. A word stays in flight two cycles longer, so a phase at full rate reaches its credit limit with one queue entry fewer.
+
+The result stage can then deliver two words in a cycle, always of different streams. Each update queue takes one of them at most, the flip FIFO writes both in the same cycle with the first word first and holds the pipeline while fewer than two entries would be free, and the window records count both. The flip link still carries one beat a cycle, so at high error rates the link limits the block before the decoders do.
+
+The admission rule and the room figures of the scheduler (PHASE_CYCLES, ENGINE_CYCLES and SHARED_CYCLES) assume one word a cycle on alternating parities. Every decoder count gives at least that, so with five or six decoders they hold as conservative bounds, and the second word only shortens phases that share parity 0. The grant and parity rules are the same for every count.
 
 Update path
 -----------
@@ -217,7 +242,7 @@ Admission
 
 The host enables a set of streams only if it meets the admission rule, with p_s the bit error rate that stream s is designed for:
 
-* the sum over the enabled streams of 2 x PASSES x 256 / PERIOD is at most 0.8, because the array issues one word a cycle and a fifth of the cycles is kept for drains and for the parity that a phase is bound to;
+* the sum over the enabled streams of 2 x PASSES x 256 / PERIOD is at most 0.8, because the array issues at least one word a cycle and a fifth of the cycles is kept for drains and for the parity that a phase is bound to;
 * each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 + E_s cycles, where E_s = max(0, 2 x 260,100 x p_s - 512) is the time by which the first phase A after an arrival outlasts 512 cycles when its update engine is the limit. This leaves one phase for the ingress and the drain;
 * with n streams enabled, n x (2 x PASSES - 1) x 256 is at most 0.8 x (P_min + 128 x (n - 1)), where P_min is the least of PERIOD_s - 640 - E_s over the enabled streams.
 
