@@ -63,21 +63,28 @@ module bch_decoder (
 
   wire [9:0] d = s1_cube ^ s3;
 
-  // d is registered once for each of its tables, so that no address bit drives all three.
-  // the copies carry keep, because synthesis would otherwise merge equal registers.
+  // d and e are registered once for each table, and the scale and cube root tables once for each
+  // half of their result, so that no address bit drives more than six table outputs. the copies carry keep,
+  // because synthesis would otherwise merge equal registers.
   reg [9:0] stage1_s1;
   (* keep *) reg [9:0] stage1_d;
-  (* keep *) reg [9:0] stage1_scale_address;
-  (* keep *) reg [9:0] stage1_root_address;
+  (* keep *) reg [9:0] stage1_scale_low_address;
+  (* keep *) reg [9:0] stage1_scale_high_address;
+  (* keep *) reg [9:0] stage1_root_low_address;
+  (* keep *) reg [9:0] stage1_root_high_address;
   reg [9:0] stage1_e;
+  (* keep *) reg [9:0] stage1_key_e_address;
 
   always @(posedge clk) begin
     if (enable) begin
       stage1_s1 <= s1;
       stage1_d <= d;
-      stage1_scale_address <= d;
-      stage1_root_address <= d;
+      stage1_scale_low_address <= d;
+      stage1_scale_high_address <= d;
+      stage1_root_low_address <= d;
+      stage1_root_high_address <= d;
       stage1_e <= s1_fifth ^ s5;
+      stage1_key_e_address <= s1_fifth ^ s5;
     end
   end
 
@@ -86,8 +93,10 @@ module bch_decoder (
   // e = s1^5 + s5 = p d, so each takes one product after the table stage
   wire [9:0]  key_d_entry;
   wire [9:0]  key_e_entry;
-  wire [9:0]  scale_d_entry;
-  wire [10:0] cube_root_entry;
+  wire [9:0]  scale_d_low_entry;
+  wire [9:0]  scale_d_high_entry;
+  wire [10:0] cube_root_low_entry;
+  wire [10:0] cube_root_high_entry;
 
   bch_key_from_d_table key_d_lookup (
     .address (stage1_d),
@@ -95,18 +104,28 @@ module bch_decoder (
   );
 
   bch_key_from_e_table key_e_lookup (
-    .address (stage1_e),
+    .address (stage1_key_e_address),
     .value   (key_e_entry)
   );
 
-  bch_scale_from_d_table scale_d_lookup (
-    .address (stage1_scale_address),
-    .value   (scale_d_entry)
+  bch_scale_from_d_table scale_d_low_lookup (
+    .address (stage1_scale_low_address),
+    .value   (scale_d_low_entry)
   );
 
-  bch_cube_root_table cube_root_lookup (
-    .address (stage1_root_address),
-    .value   (cube_root_entry)
+  bch_scale_from_d_table scale_d_high_lookup (
+    .address (stage1_scale_high_address),
+    .value   (scale_d_high_entry)
+  );
+
+  bch_cube_root_table cube_root_low_lookup (
+    .address (stage1_root_low_address),
+    .value   (cube_root_low_entry)
+  );
+
+  bch_cube_root_table cube_root_high_lookup (
+    .address (stage1_root_high_address),
+    .value   (cube_root_high_entry)
   );
 
   reg [9:0] stage2_s1;
@@ -126,10 +145,10 @@ module bch_decoder (
       stage2_e_zero <= stage1_e == 10'd0;
       stage2_key_d <= key_d_entry;
       stage2_key_e <= key_e_entry;
-      stage2_scale_d <= scale_d_entry;
+      stage2_scale_d <= {scale_d_high_entry[9:5], scale_d_low_entry[4:0]};
       stage2_scale_e <= square_root(stage1_e);
-      stage2_cube_root <= cube_root_entry[9:0];
-      stage2_cube <= cube_root_entry[10];
+      stage2_cube_root <= {cube_root_high_entry[9:5], cube_root_low_entry[4:0]};
+      stage2_cube <= cube_root_high_entry[10];
     end
   end
 

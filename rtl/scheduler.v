@@ -98,6 +98,7 @@ module scheduler #(
   reg  [15:0] period_sampled [0:3];
   reg  [15:0] period_delayed [0:3];
   reg  [16:0] period_allowance [0:3];
+  reg  [8:0]  allowance_low [0:3];
   reg  [18:0] budget_now [0:3];
   reg  [16:0] limit_now [0:3];
   reg  [17:0] room_alone [0:3];
@@ -282,12 +283,16 @@ module scheduler #(
     end
   end
 
-  // PERIOD and its allowance are formed two cycles ahead, next to the timers, so a boundary only selects them
+  // PERIOD and its allowance are formed two cycles ahead, next to the timers, so a boundary only selects them.
+  // the allowance adds in two halves, the low one from PERIOD itself in the sampling cycle, because a single
+  // 17-bit ripple sum does not fit one cycle before the tree is built.
   always @(posedge clk) begin
     for (s = 0; s < 4; s = s + 1) begin
       period_sampled[s] <= period[16*s +: 16];
+      allowance_low[s] <= {1'b0, period[16*s +: 8]} + {1'b0, period[16*s+2 +: 8]};
       period_delayed[s] <= period_sampled[s];
-      period_allowance[s] <= {1'b0, period_sampled[s]} + {3'd0, period_sampled[s][15:2]};
+      period_allowance[s] <= {{1'b0, period_sampled[s][15:8]} + {3'd0, period_sampled[s][15:10]} + {8'd0, allowance_low[s][8]},
+                              allowance_low[s][7:0]};
     end
   end
 
