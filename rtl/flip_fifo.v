@@ -58,8 +58,6 @@ module flip_fifo #(
   wire             port_load;
   wire             skid_load;
   wire             skid_change;
-  wire             port_clk;
-  wire             skid_clk;
   reg              beat_last;
   reg  [3:0]       beat_mask;
   reg  [91:0]      beat_data;
@@ -263,30 +261,19 @@ module flip_fifo #(
     end
   end
 
-  // port and skid registers, each behind its own clock gate, so flip_ready reaches only two gate enables
+  // port and skid registers
+  // these load through their data inputs, not behind a clock gate: a gate sees its clock about 200 ps
+  // ahead of the flops, and flip_ready, which arrives 65% into the cycle, would have almost no time left
+  // at the gate's enable
   assign port_load = !flip_valid || flip_ready;
   assign skid_load = !skid_valid && beat_push && !port_load;
   assign skid_change = skid_load || (skid_valid && port_load);
 
-  clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (port_load || reset),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_change || reset),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always @(posedge port_clk) begin
+  always @(posedge clk) begin
     if (reset) begin
       flip_valid <= 1'b0;
       done_seq <= 6'd0;
-    end else begin
+    end else if (port_load) begin
       flip_valid <= skid_valid || beat_push;
       if (flip_valid && port_last) begin
         done_seq <= done_seq + 6'd1;
@@ -294,25 +281,29 @@ module flip_fifo #(
     end
   end
 
-  always @(posedge port_clk) begin
-    flip_mask <= skid_valid ? skid_mask : beat_mask;
-    flip_data <= skid_valid ? skid_data : beat_data;
-    port_last <= skid_valid ? skid_last : beat_last;
+  always @(posedge clk) begin
+    if (port_load) begin
+      flip_mask <= skid_valid ? skid_mask : beat_mask;
+      flip_data <= skid_valid ? skid_data : beat_data;
+      port_last <= skid_valid ? skid_last : beat_last;
+    end
   end
 
-  // a load fills the empty skid register, the next enabled edge empties it into the port
-  always @(posedge skid_clk) begin
+  // a load fills the empty skid register, the next port load empties it into the port
+  always @(posedge clk) begin
     if (reset) begin
       skid_valid <= 1'b0;
-    end else begin
+    end else if (skid_change) begin
       skid_valid <= !skid_valid;
     end
   end
 
-  always @(posedge skid_clk) begin
-    skid_mask <= beat_mask;
-    skid_data <= beat_data;
-    skid_last <= beat_last;
+  always @(posedge clk) begin
+    if (skid_load) begin
+      skid_mask <= beat_mask;
+      skid_data <= beat_data;
+      skid_last <= beat_last;
+    end
   end
 
   assign write_count = write_seq;
