@@ -121,7 +121,7 @@ ports                                    clock     func      shift (10 ns)     o
 ``scan_en``                              clk       50%       50%               470.5 ps
 =======================================  ========  ========  ================  =================
 
-The block's constraints assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output, with 28 ps of setup and 8 ps of hold uncertainty. ``flip_ready`` has the tightest path of the block, since it drives the load enables of the flip port's registers through their clock gates in the 301 ps that its budget leaves. It should come straight from a flop placed near the block's east edge.
+The block's constraints assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output, with 28 ps of setup and 8 ps of hold uncertainty. ``flip_ready`` has the tightest path of the block, since it drives the load enables of the flip port's registers (about 200 flops) in the 301 ps that its budget leaves. It should come straight from a flop placed near the block's east edge.
 
 Resets
 ------

@@ -162,7 +162,7 @@ The models reduce a set to two words of one lane (or one word of two lanes), a s
 Flip link
 ---------
 
-The flip FIFO holds word entries (the flips of one issued word, with their stream, block and row context) and is 16 entries deep. Its output side forms beats of up to four flips. The port register and one skid register hold the beats on the pins. The raw ``flip_ready`` drives only their load enables (941 - 612 - 28 = 301 ps of the period), while the FIFO side decides on registered state, so that a beat is never lost or presented twice.
+The flip FIFO holds word entries (the flips of one issued word, with their stream, block and row context) and is 16 entries deep. Its output side forms beats of up to four flips. The port register and one skid register hold the beats on the pins. The raw ``flip_ready`` drives only their load enables (941 - 612 - 28 = 301 ps of the period), while the FIFO side decides on registered state, so that a beat is never lost or presented twice. The two registers load through a multiplexer at their data inputs and have no clock gate, because a gate receives its clock about 200 ps ahead of the flops behind it and would leave the enable almost none of the 301 ps.
 
 Flips of one phase and stream can leave in any order. All flips of one phase of a stream leave before any flip of that stream's next phase, because the next phase starts only after the previous one has drained and the FIFO keeps its order.
 
@@ -318,7 +318,7 @@ The outline figures from the first synthesis and placement are kept in the run r
 Clock trees
 -----------
 
-Each clock has one tree of RVT BUFx12 and BUFx8, built for the slow corner with at most 25 ps of skew and 70 ps of slew, and estimated on M5, whose resistance per micron is under half the platform's default. The tree builder would give the eight macros a tree of their own, clocked well ahead of the flops, and every macro input would then need hold buffers for the difference. Each macro clock pin therefore gets a BUFx4 of its own before the tree is built, so that it is a branch of the register tree balanced against the flops. Clock gates are SLVT ICGx3, because the skid register's gate takes ``flip_ready`` on its enable within the 301 ps that the port leaves, and the gate's clock arrives ahead of the flops.
+Each clock has one tree of RVT BUFx12 and BUFx8, built for the slow corner with at most 25 ps of skew and 70 ps of slew, and estimated on M5, whose resistance per micron is under half the platform's default. The tree builder would give the eight macros a tree of their own, clocked well ahead of the flops, and every macro input would then need hold buffers for the difference. Each macro clock pin therefore gets a BUFx4 of its own before the tree is built, so that it is a branch of the register tree balanced against the flops. Clock gates are SLVT ICGx3, because a gate's clock arrives ahead of its flops and the stronger gate shortens its branch.
 
 After the tree the constraints are read again with the tree built, so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS, and hold at SS and FF with a margin of 10 ps, once after the tree and again on the global routes. Setup from ``scan_en`` is not repaired against the core clock, because ``scan_en`` is held low in func and shifts at 10 ns.
 

@@ -208,8 +208,8 @@ set clock_max_slew 70
 set macro_clock_pin clk
 set macro_clock_buffer BUFx4_ASAP7_75t_$primary_vt
 set clock_gate_pattern {^ICGx1_}
-# flip_ready reaches a gate's enable with about 60 ps to spare at SS, and the SLVT gate needs about
-# 20 ps less setup there than the RVT one
+# a gate's clock arrives some 200 ps ahead of its flops, which leaves its enable less time than their
+# data, and the SLVT gate needs about 20 ps less setup there than the RVT one
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 10
 
