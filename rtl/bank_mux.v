@@ -17,6 +17,7 @@ module bank_mux #(
   input       [15:0]  phase_flags,
   input       [3:0]   phase_urgent,
   output      [3:0]   issue,
+  output              pair_parity,
 
   input       [15:0]  queued,
   input       [15:0]  hazard_mask,
@@ -39,6 +40,7 @@ module bank_mux #(
   output      [1023:0] ram_wd,
 
   output      [120*WORDS-1:0] lane_syndrome,
+  output      [1:0]           lane_position,
   input       [8*WORDS-1:0]   decoder_count,
   input       [4*WORDS-1:0]   decoder_failure,
   input       [120*WORDS-1:0] decoder_positions,
@@ -66,6 +68,8 @@ module bank_mux #(
   localparam STAGES = WORDS == 1 ? 10 : 12;
   localparam FRAME = WORDS == 1 ? 1 : 4 / (DECODERS - 4);
   localparam [1:0] LAST = FRAME - 1;
+  // with five decoders position 0 waits for a pair, with six the pair stays on parity 0
+  localparam HOLD = DECODERS == 5;
 
   // pipeline control
   reg          stall_q;
@@ -490,6 +494,8 @@ module bank_mux #(
   generate
     if (WORDS == 1) begin : gen_single
       assign lane_syndrome = lane_register;
+      assign lane_position = 2'd0;
+      assign pair_parity = 1'b0;
       assign result_push = push;
       assign result_stream = r_stream;
       assign result_block = r_block;
@@ -515,6 +521,8 @@ module bank_mux #(
       end
     end else begin : gen_pair
       reg  [1:0]        frame;
+      reg  [1:0]        frame_delay [1:3];
+      reg               pair_parity_q;
       wire              pair_next;
       reg  [3:0]        ahead [0:3];
       reg  [3:0]        second_choice;
@@ -561,10 +569,13 @@ module bank_mux #(
       wire [7:0]        second_writeback_addr;
       wire [127:0]      second_writeback_word;
 
-      // frame position, counted in pipeline cycles and reset with the parity
+      // frame position, counted in pipeline cycles. A position 0 that issues one word is repeated when HOLD
+      // is set, so the pair moves to the parity that has two phases ready, at the cost of one idle decoder.
       always @(posedge pipe_clk) begin
         if (reset) begin
           frame <= 2'd0;
+        end else if (frame == 2'd0 && HOLD) begin
+          frame <= second_pick != 4'd0 ? 2'd1 : 2'd0;
         end else if (frame == LAST) begin
           frame <= 2'd0;
         end else begin
@@ -572,8 +583,34 @@ module bank_mux #(
         end
       end
 
+      // parity of the last pair
+      always @(posedge pipe_clk) begin
+        if (reset) begin
+          pair_parity_q <= 1'b0;
+        end else if (frame == 2'd0 && second_pick != 4'd0) begin
+          pair_parity_q <= parity;
+        end
+      end
+
+      assign pair_parity = pair_parity_q;
+
       // position 0 issues two words
-      assign pair_next = advance ? frame == LAST : frame == 2'd0;
+      assign pair_next = advance ? frame == LAST || (frame == 2'd0 && second_pick == 4'd0 && HOLD) : frame == 2'd0;
+
+      // issue position of the words that reach the lane buffer
+      always @(posedge pipe_clk) begin
+        if (reset) begin
+          frame_delay[1] <= 2'd0;
+          frame_delay[2] <= 2'd0;
+          frame_delay[3] <= 2'd0;
+        end else begin
+          frame_delay[1] <= frame;
+          frame_delay[2] <= frame_delay[1];
+          frame_delay[3] <= frame_delay[2];
+        end
+      end
+
+      assign lane_position = frame_delay[3];
 
       // the second word is the contender that exactly one other precedes, urgent phases first, then in
       // round-robin order from the same pointer, so it is found beside the first and not after it

@@ -172,6 +172,7 @@ module fecd #(
   wire [3:0]   update_idle;
   wire [15:0]  queued;
   wire [3:0]   issue;
+  wire         pair_parity;
   wire [3:0]   phase_valid;
   wire [3:0]   phase_parity;
   wire [11:0]  phase_block;
@@ -194,8 +195,10 @@ module fecd #(
   wire [5:0]   flip_write_count;
   wire [5:0]   flip_done_count;
 
+  // at five decoders the pair can stand on either parity, and a tie of phases goes to the parity of the pair
   scheduler #(
-    .WORDS (WORDS)
+    .WORDS     (WORDS),
+    .PAIR_TIES (DECODERS == 5)
   ) u_scheduler (
     .clk                (clk),
     .reset              (reset),
@@ -214,6 +217,7 @@ module fecd #(
     .update_idle        (update_idle),
     .queued             (queued),
     .issue              (issue),
+    .pair_parity        (pair_parity),
     .phase_valid        (phase_valid),
     .phase_parity       (phase_parity),
     .phase_block        (phase_block),
@@ -280,6 +284,7 @@ module fecd #(
   wire [31:0]  rmw_addr;
   wire [511:0] rmw_data;
   wire [120*WORDS-1:0] lane_syndrome;
+  wire [1:0]           lane_position;
   wire [8*WORDS-1:0]   decoder_count;
   wire [4*WORDS-1:0]   decoder_failure;
   wire [120*WORDS-1:0] decoder_positions;
@@ -301,6 +306,7 @@ module fecd #(
     .phase_flags         (phase_flags),
     .phase_urgent        (phase_urgent),
     .issue               (issue),
+    .pair_parity         (pair_parity),
     .queued              (queued),
     .hazard_mask         (hazard_mask),
     .ingress_write_valid (ingress_write_valid),
@@ -318,6 +324,7 @@ module fecd #(
     .ram_addr            (ram_addr),
     .ram_wd              (ram_wd),
     .lane_syndrome       (lane_syndrome),
+    .lane_position       (lane_position),
     .decoder_count       (decoder_count),
     .decoder_failure     (decoder_failure),
     .decoder_positions   (decoder_positions),
@@ -356,6 +363,7 @@ module fecd #(
         .pipe_clk          (pipe_clk),
         .reset             (reset),
         .lane_word         (lane_syndrome),
+        .issue_position    (lane_position),
         .decoder_syndrome  (array_syndrome),
         .decoder_count     (array_count),
         .decoder_failure   (array_failure),

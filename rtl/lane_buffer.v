@@ -5,6 +5,7 @@ module lane_buffer #(
   input                        reset,
 
   input      [239:0]           lane_word,
+  input      [1:0]             issue_position,
   output     [30*DECODERS-1:0] decoder_syndrome,
 
   input      [2*DECODERS-1:0]  decoder_count,
@@ -20,9 +21,8 @@ module lane_buffer #(
   localparam RESULT = 33;
   localparam FRAME = 4 / (DECODERS - 4);
   localparam WAITING = 8 - DECODERS;
-  localparam [1:0] LAST = FRAME - 1;
-  // the buffer works three pipeline cycles after issue, and 3 is -1 modulo both frame lengths
-  localparam [1:0] START = 1 % FRAME;
+  // cycles from the decoder inputs to their results
+  localparam LATENCY = 8;
 
   // lanes of a frame in order: both words of position 0, then one word a position. Lane i of a
   // position is lane i mod 4 of word i / 4, and g below counts lanes from the start of the frame.
@@ -71,29 +71,35 @@ module lane_buffer #(
     end
   endfunction
 
-  // frame position at which the words in lane_word issued
-  reg  [1:0]                 position;
+  // frame position at which the words issued, at the decoder outputs and at the result
+  reg  [1:0]                 position_delay [1:LATENCY];
   reg  [1:0]                 result_position;
+  wire [1:0]                 output_position;
   reg  [LANE*WAITING-1:0]    waiting;
   reg  [LANE*DECODERS-1:0]   syndrome;
 
   wire [LANE*(8+WAITING)-1:0] sources;
   wire [RESULT*DECODERS-1:0]  decoded;
 
+  integer k;
+
   always @(posedge pipe_clk) begin
     if (reset) begin
-      position <= START;
-    end else if (position == LAST) begin
-      position <= 2'd0;
+      for (k = 1; k <= LATENCY; k = k + 1) begin
+        position_delay[k] <= 2'd0;
+      end
+      result_position <= 2'd0;
     end else begin
-      position <= position + 2'd1;
+      position_delay[1] <= issue_position;
+      for (k = 2; k <= LATENCY; k = k + 1) begin
+        position_delay[k] <= position_delay[k-1];
+      end
+      result_position <= output_position;
     end
   end
 
-  // the early lanes of a word leave the decoders one cycle before its late ones, at the same position
-  always @(posedge pipe_clk) begin
-    result_position <= position;
-  end
+  // the early lanes of a word leave the decoders one cycle before its late ones
+  assign output_position = position_delay[LATENCY];
 
   assign sources = {waiting, lane_word};
   assign decoder_syndrome = syndrome;
@@ -109,7 +115,7 @@ module lane_buffer #(
       always @(*) begin
         selected = sources[LANE*decoder_source(0, gd) +: LANE];
         for (p = 1; p < FRAME; p = p + 1) begin
-          if (position == p[1:0]) begin
+          if (issue_position == p[1:0]) begin
             selected = sources[LANE*decoder_source(p, gd) +: LANE];
           end
         end
@@ -131,7 +137,7 @@ module lane_buffer #(
       always @(*) begin
         selected = sources[LANE*waiting_source(0, gw) +: LANE];
         for (p = 1; p < FRAME; p = p + 1) begin
-          if (position == p[1:0] && waiting_source(p, gw) >= 0) begin
+          if (issue_position == p[1:0] && waiting_source(p, gw) >= 0) begin
             selected = sources[LANE*waiting_source(p, gw) +: LANE];
           end
         end
@@ -160,7 +166,7 @@ module lane_buffer #(
           captured = decoded[RESULT*lane_decoder(0, gi) +: RESULT];
           if (gi < 4) begin
             for (p = 0; p < FRAME; p = p + 1) begin
-              if (position == p[1:0] && !lane_late(p, gi)) begin
+              if (output_position == p[1:0] && !lane_late(p, gi)) begin
                 captured = decoded[RESULT*lane_decoder(p, gi) +: RESULT];
               end
             end

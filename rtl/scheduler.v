@@ -1,5 +1,6 @@
 module scheduler #(
-  parameter WORDS = 1
+  parameter WORDS = 1,
+  parameter PAIR_TIES = 0
 ) (
   input              clk,
   input              reset,
@@ -22,6 +23,7 @@ module scheduler #(
   input      [15:0]  queued,
 
   input      [3:0]   issue,
+  input              pair_parity,
   output     [3:0]   phase_valid,
   output     [3:0]   phase_parity,
   output     [11:0]  phase_block,
@@ -732,7 +734,9 @@ module scheduler #(
   assign draining[3] = !active[3] && unretired[3] != 5'd0;
   assign enable_pending = ctrl_enable & ~active;
 
-  // parity choice, fewer full rate phases, then fewer words left at full rate, then fewer throttled phases
+  // parity choice, fewer full rate phases, then fewer words left at full rate, then fewer throttled phases.
+  // With PAIR_TIES a tie of running full rate phases goes to the parity of the last pair instead, where a
+  // second phase lets the pair stay without an idle decoder.
   // a stream that waits for a grant runs no phase, so a tie of counts that matters is one phase on each
   // parity or none. The words left (less one) are therefore ORed per parity rather than added. A heavy
   // phase A counts only the words of its first set, because its engine holds it back from the second on.
@@ -753,6 +757,8 @@ module scheduler #(
     end
     if (phases_zero != phases_one) begin
       parity_choice_now = phases_one < phases_zero;
+    end else if (PAIR_TIES && phases_zero != 3'd0) begin
+      parity_choice_now = pair_parity;
     end else if (words_zero != words_one) begin
       parity_choice_now = words_one < words_zero;
     end else begin
