@@ -116,7 +116,7 @@ Every stage from issue to the result has one enable. When the flip FIFO cannot t
 Decoder count
 ~~~~~~~~~~~~~
 
-The top parameter ``DECODERS`` is 4, 5 or 6, and any other value stops elaboration. With four decoders, decoder d takes lane d of the issued word. With five or six, the array issues a second word in some pipeline cycles, and a lane buffer feeds the decoders from both words on a fixed schedule. The schedule repeats over a frame of pipeline cycles, whose position 0 falls on parity 0, and is counted like the parity, so a stall keeps it:
+The top parameter ``DECODERS`` is 4, 5 or 6, and any other value stops elaboration. With four decoders, decoder d takes lane d of the issued word. With five or six, the array issues a second word in some pipeline cycles, and a lane buffer feeds the decoders from both words on a fixed schedule. The schedule repeats over a frame of pipeline cycles and is counted only when the pipeline advances, so a stall keeps it. Position 0 is the position of the pair:
 
 ========  ==============  ======================  ===============================
 DECODERS  frame (cycles)  words at each position  lanes waiting after each position
@@ -128,13 +128,17 @@ DECODERS  frame (cycles)  words at each position  lanes waiting after each posit
 
 At each position the lanes that wait from the position before come first, then lanes 0 to 3 of the first word and then those of the second. The decoders take them in this order, and the rest wait for one cycle in the lane buffer. A frame therefore brings exactly DECODERS x frame lanes, and every word is decoded in the cycle of its issue position and the next.
 
-The second word is the contender that follows the first in the issue order, urgent phases first and then round robin from the pointer of the parity, so it comes from another stream of parity 0 with credit and no hazard. Both words read their own streams' read banks in the same cycle. A phase still issues at most one word in a pipeline cycle of its parity, and no parity has fewer issue slots than with four decoders.
+With six decoders position 0 falls on parity 0, and the frame is counted like the parity. With five decoders a position 0 that issues only one word is repeated in the next pipeline cycle. No lane waits after it and one decoder is idle. Positions 1 to 3 follow only a pair, so the pair falls on whichever parity first has two phases that can issue, and it stays on that parity while the parity keeps two such phases. Without the repeat the pair would be tied to parity 0 and lost whenever parity 0 holds a single phase. The frame starts at position 0 on parity 0 after reset.
 
-The lane buffer registers the decoders' inputs and holds the results of a word's early lanes for one cycle, so that the four lanes of a word reach the result stage together. These two stages move the result stage from 10 to 12 pipeline cycles after issue, and the write-back from 11 to 13 cycles after the read, still an odd number. The hazard check counts the words of both slots in the last two stages before the result, as with four decoders. A word stays in flight two cycles longer, so a phase at full rate reaches its credit limit with one queue entry fewer.
+The second word is the contender that follows the first in the issue order, urgent phases first and then round robin from the pointer of the parity, so it comes from another stream of the same parity with credit and no hazard. Both words read their own streams' read banks in the same cycle. A phase still issues at most one word in a pipeline cycle of its parity, and no parity has fewer issue slots than with four decoders.
+
+With five decoders a new phase takes the parity of the last pair when both parities hold the same number of full rate phases, one or more, in place of the comparison of words left. Otherwise the parity rule is the same as with four decoders, so a parity still holds at most two full rate phases when four streams run.
+
+The lane buffer registers the decoders' inputs and holds the results of a word's early lanes for one cycle, so that the four lanes of a word reach the result stage together. It takes the issue position of its words from the issue stage, delayed by three cycles to the decoder inputs and by eight more to the decoder outputs. These two stages move the result stage from 10 to 12 pipeline cycles after issue, and the write-back from 11 to 13 cycles after the read, still an odd number. The hazard check counts the words of both slots in the last two stages before the result, as with four decoders. A word stays in flight two cycles longer, so a phase at full rate reaches its credit limit with one queue entry fewer.
 
 The result stage can then deliver two words in a cycle, always of different streams. Each update queue takes one of them at most, the flip FIFO writes both in the same cycle with the first word first and holds the pipeline while fewer than two entries would be free, and the window records count both. The flip link still carries one beat a cycle, so at high error rates the link limits the block before the decoders do.
 
-The admission rule and the room figures of the scheduler (PHASE_CYCLES, ENGINE_CYCLES and SHARED_CYCLES) assume one word a cycle on alternating parities. Every decoder count gives at least that, so with five or six decoders they hold as conservative bounds, and the second word only shortens phases that share parity 0. The grant and parity rules are the same for every count.
+The admission rule and the room figures of the scheduler (PHASE_CYCLES, ENGINE_CYCLES and SHARED_CYCLES) assume one word a cycle on alternating parities. Every decoder count gives at least that, so with five or six decoders they hold as conservative bounds, and the second word only shortens phases that share the parity of the pair. The grant rules are the same for every count.
 
 Update path
 -----------
