@@ -443,4 +443,4 @@ signoff: final
 	exit $$status
 
 # what every landing must pass
-ci: test coverage mutants place check-floorplan early equivalence
+ci: test bench-decoders coverage mutants place check-floorplan early equivalence
