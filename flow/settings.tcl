@@ -214,7 +214,8 @@ set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 10
 
 # picture
-set picture_width 1200
+# the viewer leaves out cells that come out near one pixel high, which a core of 310 um did at 1,200
+set picture_width 2000
 
 # netlist tracing for the scan scripts and checks
 set repeater_pattern {^(BUF|INV|CKINV|HB)}
