@@ -36,7 +36,7 @@ The hold of r07 at TT was not read. The placed result meets the bar of -47 ps by
 Sign-off
 --------
 
-The whole sign-off of this layout (``make signoff``, ``-j 12``, 51 minutes with the flow rebuild and the own checks) passed every check except the record::
+The whole sign-off of this layout at commit 6347fdb (``make signoff``, ``-j 12``, 51 minutes with the flow rebuild and the own checks) passed every check except the record::
 
     PASS  slack        36 of 36 items passed, 647 s
     PASS  drc          3 of 3 items passed, 2016 s
@@ -46,7 +46,13 @@ The whole sign-off of this layout (``make signoff``, ``-j 12``, 51 minutes with 
             fail cell_area_um2: 13470, recorded as 13110 (within 262)
     SIGNOFF FAIL fecd (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The record held the figures of r06, before the array run and this RTL, so it was written again by ``make signoff`` with ``--record`` from a clean checkout of the landed commit (see the run table). Other figures of this run: skew at the port registers 15.1 ps at SS (limit 47.05 ps), clock-pin slew at TT 45.5 ps (limit 60 ps), 0 router violations and 0 DRC violations judged, LVS 7 of 7, power 86.8 mW on the workload, static IR drop 1.24% on VDD (8.7 mV) and 0.61% on VSS, 81,960 cells by sign-off's count. The figures at the macros rest on their typical-only view with a 10% derate, and power and IR drop on the assumed macro power, so they are estimates.
+The record held the figures of r06, before the array run and this RTL. ``make signoff`` with ``--record`` was therefore run from a clean checkout of commit e6b79c8, whose RTL adds the five-decoder schedule of commit 05f78d7 and synthesizes to the same netlist at four decoders. It rebuilt the same final DEF byte for byte, wrote runs/signoff.csv, and passed, with every own check passing after it (52 minutes)::
+
+    PASS  slack        36 of 36 items passed, 591 s
+    PASS  mutants      2 of 2 items passed, 2133 s
+    SIGNOFF PASS fecd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant draw of that run caught 26 of 30 and 18 of 20 in control logic, with the survivors listed in the testbench's notes. Other figures of this run: skew at the port registers 15.1 ps at SS (limit 47.05 ps), clock-pin slew at TT 45.5 ps (limit 60 ps), 0 router violations and 0 DRC violations judged, LVS 7 of 7, power 86.8 mW on the workload, static IR drop 1.24% on VDD (8.7 mV) and 0.61% on VSS, 81,960 cells by sign-off's count. The figures at the macros rest on their typical-only view with a 10% derate, and power and IR drop on the assumed macro power, so they are estimates.
 
 The own checks passed on the same DEF: every chain shifted, no control output was unknown after either reset, utilization 52.95% (54% +/- 1.5 points), SLVT 1.97% and RVT 93.69% of 96,933 cells, TT leakage 1,073.2 uW, of which the macros 1,031.2 uW and the standard cells 41.5 uW.
 
