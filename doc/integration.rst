@@ -36,30 +36,30 @@ The model's check arcs (setup, hold) already contain the block's 5% on-chip vari
 * ``clk`` and ``reg_clk`` are the only clock pins of each model;
 * at each corner, the model's setup and hold at ``flip_ready`` and its latest and earliest clock to output at ``flip_valid`` are compared with flat timing of fecd.v with fecd.spef, under the same constraints, and a difference over 10 ps fails.
 
-``COMPARE_PORTS`` names another input and output, and ``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``, which must fail. On the present layout the models agree with the flat timing within 0.6 ps:
+``COMPARE_PORTS`` names another input and output, and ``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``, which must fail. On the layout of r08 the models agree with the flat timing within 0.8 ps on setup and clock to output, and are up to 6.8 ps more pessimistic on hold, since ``flip_ready`` now reaches about 200 flops through a buffer tree and the model keeps the largest of their hold times:
 
 ======  ================  ===============  ====================  ====================
 corner  setup at          hold at          clock to flip_valid,  clock to flip_valid,
         flip_ready (ps)   flip_ready (ps)  latest (ps)           earliest (ps)
 ======  ================  ===============  ====================  ====================
-SS      -155.2            232.3            559.0                 483.2
-TT      -108.8            162.8            394.1                 343.4
-FF      -76.8             122.9            300.7                 261.9
+SS      -93.3             262.2            494.1                 421.4
+TT      -67.9             187.6            349.8                 299.9
+FF      -51.2             148.3            268.9                 231.0
 ======  ================  ===============  ====================  ====================
 
-These figures are taken with an ideal clock edge at the ``clk`` pin, a sharp input edge and 5 fF on the output. The hold figures are large because the input registers are clocked behind the block's tree (see Clocks).
+The flat figures are -93.2, 255.5, 493.3 and 421.7 ps at SS, -67.8, 182.8, 349.4 and 300.0 ps at TT, and -51.1, 144.8, 268.6 and 231.1 ps at FF. These figures are taken with an ideal clock edge at the ``clk`` pin, a sharp input edge and 5 fF on the output. The hold figures are large because the input registers are clocked behind the block's tree (see Clocks).
 
 Outline and pins
 ----------------
 
-The block is 308.88 x 154.44 um, with the eight macros in one row along the north edge. Signal pins are 0.024 x 0.084 um shapes on the edges below, and the north edge has none.
+The block is 309.96 x 154.98 um, with the eight macros in one row along the north edge. Signal pins are 0.024 x 0.084 um shapes on the edges below, and the north edge has none.
 
 =====  ======  ====  ===============================================  ===============================
 edge   layer   pins  ports                                            extent along the edge
 =====  ======  ====  ===============================================  ===============================
-west   M4      142   ``in_*``                                         y = 2.1 to 66.4 um
-east   M4      98    ``flip_*``                                       y = 16.9 to 49.9 um
-south  M5      133   ``reg_*``, ``retire_*``, ``scan_*``, ``clk``,    x = 0.8 to 308.1 um
+west   M4      142   ``in_*``                                         y = 2.1 to 66.8 um
+east   M4      98    ``flip_*``                                       y = 22.8 to 41.7 um
+south  M5      133   ``reg_*``, ``retire_*``, ``scan_*``, ``clk``,    x = 0.8 to 309.1 um
                      ``rst_n``, ``reg_clk``, ``reg_rst_n``
 =====  ======  ====  ===============================================  ===============================
 
@@ -68,7 +68,7 @@ The block routes its signals on M2 to M7 and its supplies up to M9, and the abst
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r06 (1.39%, 9.8 mV) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
+The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8, and fourteen of VDD and fifteen of VSS on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r08 (1.24%, 8.7 mV on VDD) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
 
 Clocks
 ------
@@ -80,26 +80,24 @@ clk         941 ps  RVT BUFx12 and BUFx8, SLVT ICGx3 clock gates, a BUFx4 on eac
 reg_clk     4 ns    RVT BUFx12 and BUFx8
 ==========  ======  ========================================================================
 
-Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. The macro clock pins are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The run record "r06: whole sign-off passes" gives these figures of the tree at sign-off:
+Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. The macro clock pins are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The run record of r08 gives these figures of the tree at sign-off:
 
-=====================================  ===========
-figure (r06)                           value
-=====================================  ===========
-clock latency, SS                      406 ps
-clock skew                             43.7 ps
-skew at the port registers             8.3 ps (limit 30 ps)
-clock-pin slew at TT                   51.0 ps (limit 60 ps)
-clock buffers added by the flow        524
-=====================================  ===========
+=========================================  ====================================
+figure (r08)                               value
+=========================================  ====================================
+mean clock arrival at the port registers   369 ps (SS), 258 ps (TT), 197 ps (FF)
+skew at the port registers, SS             15.1 ps (limit 47.05 ps)
+clock-pin slew at TT                       45.5 ps (limit 60 ps)
+=========================================  ====================================
 
-The models give the insertion delay from each clock pin, at a sharp clock edge:
+The models give the insertion delay from each clock pin, at a sharp rising clock edge:
 
 ======  ======================  ======================
 corner  clk, min to max (ps)    reg_clk, min to max (ps)
 ======  ======================  ======================
-SS      361 to 420              92 to 96
-TT      257 to 298              65 to 68
-FF      197 to 230              49 to 52
+SS      297 to 347              99 to 104
+TT      214 to 247              70 to 74
+FF      167 to 191              54 to 57
 ======  ======================  ======================
 
 The top must treat ``clk`` and ``reg_clk`` of the block as sinks with this insertion delay, so that the block's registers are clocked together with the top's registers that talk to it. Without that, the block's inputs need a hold time of about the insertion delay, as the hold figures under Views show.
@@ -150,7 +148,7 @@ The platform contains no layout of fakeram_256x128, only its LEF abstract and a 
 Hold at the top
 ---------------
 
-At FF, the block's own worst hold slack was +7.1 ps in r06 (+17.0 ps at SS and +13.7 ps at TT), after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
+At FF, the block's own worst hold slack was +9.8 ps in r08 (+24.6 ps at SS and +16.4 ps at TT), after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
 
 * balance the block's clock pins against its own registers with the insertion delays of the models, at each corner;
 * repair hold at FF on every path into and out of the block with at least the block's own margin of 10 ps;
