@@ -28,6 +28,7 @@ endef
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders model ci FORCE
+.PHONY: ci-function ci-layout
 .PHONY: scan-shift reset-sim utilization vt-mix leakage own-checks
 .PHONY: cts route final picture-final signoff views views-check
 FORCE:
@@ -432,7 +433,7 @@ leakage: $(LAYOUT_DEF)
 	    || { grep -v WARNING $(OWN)/leakage/leakage.log | tail -n 20; exit 1; }
 	sed -n '/^TT leakage/,/^instances add up/p' $(OWN)/leakage/leakage.log
 
-own-checks: scan-shift reset-sim utilization vt-mix leakage
+own-checks: scan-shift reset-sim utilization vt-mix leakage bench-decoders
 
 # the whole sign-off of the final layout, then the own checks of what it does not measure;
 # both always run, and either failing fails the target
@@ -442,5 +443,19 @@ signoff: final
 	$(MAKE) own-checks LAYOUT_DEF=$(B)/final/$(TOP).def || status=1; \
 	exit $$status
 
-# what every landing must pass
-ci: test bench-decoders coverage mutants place check-floorplan early equivalence
+# what every landing must pass, in two lines that run side by side: the testbench's sign-off checks,
+# and the flow to placement with its checks
+CI_MUTANT_JOBS ?= 8
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) test
+	$(MAKE) coverage
+	$(MAKE) mutants MUTANT_JOBS=$(CI_MUTANT_JOBS)
+
+ci-layout:
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) equivalence

@@ -14,7 +14,7 @@ About 200 ps of the 301 ps that the port leaves were therefore lost before any l
 
 The port and skid registers now load through a multiplexer at their data inputs, with ``flip_ready`` on its select, and have no clock gate (commit 5bba8e6). The endpoint of ``flip_ready`` is then a flop at the mean arrival. The skid data register also loads only when it is filled, not when it is emptied. The bench passed unchanged.
 
-This RTL also carries the lane buffer for five and six decoders (commits f69e846 to d182064). At four decoders its netlist is the same as without it, byte for byte, and eqcheck proved the placed netlist equal to this RTL.
+This RTL also carries the lane buffer for five and six decoders (commits f69e846 to d182064). At four decoders its netlist is the same as without it, byte for byte, and the equivalence check proved the placed netlist equal to this RTL.
 
 ==============================  ==================  ==================  ==================
 figure                          r06 (4a68a68)       r07 (6ea6930)       r08 (6347fdb)
