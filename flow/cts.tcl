@@ -63,7 +63,9 @@ read_clocked_constraints $::env(SDC)
 estimate_parasitics -placement
 
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -56,18 +56,19 @@ set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_$primary_vt]
 set tap_area [expr {[um [$tap_master getWidth]] * $row_height}]
 
 set scan_area [expr {$flop_count * $scan_flop_growth}]
-set hold_area [expr {$macro_count * $macro_inputs * $hold_buffers_per_input * $hold_buffer_area}]
+set hold_area [expr {$flop_count * $hold_area_per_flop + $macro_count * $macro_inputs * $hold_area_per_macro_input}]
 set final_logic [expr {($logic_area + $scan_area) * (1.0 + $logic_growth) + $hold_area}]
 
 # the die's width is die_aspect times its height, so the core's width in sites follows from its rows;
-# rows beside the macros are cut into pieces, and every piece ends in two taps
+# a full row takes a tap every two tap distances and one at its end; the rows beside the macros are cut
+# into pieces that each need taps at both ends, which came to 14 and 17 a row in turn
 set macro_rows [expr {ceil(($macro_height + $macro_halo) / $row_height)}]
 set rows [expr {int(ceil(sqrt(($final_logic + $macro_area) / $target_utilization / $die_aspect) / $row_height))}]
 while 1 {
     set core_height [expr {$rows * $row_height}]
     set sites [expr {round(($die_aspect * ($core_height + 2 * $core_margin) - 2 * $core_margin) / $site_width)}]
     set core_width [expr {$sites * $site_width}]
-    set taps [expr {($rows - $macro_rows) * (ceil($core_width / (2.0 * $tap_distance)) + 2) + $macro_rows * 2 * ($macro_count - 1)}]
+    set taps [expr {($rows - $macro_rows) * (ceil($core_width / (2.0 * $tap_distance)) + 1) + $macro_rows * 2 * $macro_count}]
     set utilization [expr {($final_logic + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
     if {$utilization <= $target_utilization} break
     incr rows

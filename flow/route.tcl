@@ -37,7 +37,9 @@ check_overflow $reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 foreach {layer adjustment} $incremental_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

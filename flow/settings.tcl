@@ -35,9 +35,17 @@ proc corner_libs {corner} {
 set slow_libs [corner_libs SS]
 
 # cells kept out of synthesis and repair
-# DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan
+# the fractional drives (xp25 to xp75 and x1p5) are the platform's stock list, kept out because the
+# router has trouble reaching their pins
+# DFFHQx4 and DFFLQx4 have no scan twin, and DFFASRHQNx1 has an asynchronous set and reset, which no
+# scan flop has; scan flops come only from the swap after the floorplan, so synthesis leaves them out too
+# clock gates come only from their wrapper, and the tree stage sizes them
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*}
 set synth_dont_use [concat $dont_use SDF*]
+
+# hold repair alone may use the delay cells, which give 1.8 to 2.4 times the delay of a BUFx2 at FF
+# in 1.2 to 1.4 times its area, so the macros' 50 ps of hold takes two cells an input in place of five
+set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # setup margin that synthesis adds to the clock's uncertainty, in ps
 set synth_setup_margin 60
@@ -53,17 +61,18 @@ set target_utilization 0.54
 set utilization_band 0.015
 set core_margin 1.08
 
-# area that the layout adds to the synthesized netlist
+# area that the layout adds to the synthesized netlist, calibrated on the final layout of run r09
 # each flop grows by its scan twin (SDFHx1 over DFFHQNx1)
 set flop_pattern {^DFF[HL]QNx[0-9]_ASAP7_75t_}
 set scan_flop_growth 0.0729
-# clock tree, repair and the hold buffers of register paths grow the logic by about a tenth
-set logic_growth 0.12
-# fakeram needs about 50 ps of hold at every corner, some five BUFx2 on each input
+# the clock tree, port buffers and setup repair grew the scanned logic by 4.7%
+set logic_growth 0.047
+# hold cells: 7,095 on register paths, most of them on the short scan paths between neighbouring flops,
+# and 1,018 at the macro inputs, whose fakeram needs about 50 ps of hold at every corner
+set hold_area_per_flop 0.038
 set macro_count 8
 set macro_inputs 138
-set hold_buffers_per_input 5
-set hold_buffer_area 0.0729
+set hold_area_per_macro_input 0.080
 
 # macros
 set macro_halo 2.0

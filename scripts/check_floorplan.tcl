@@ -55,13 +55,14 @@ foreach inst [$block getInsts] {
     }
 }
 set placed [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
-set hold_area [expr {$macro_count * $macro_inputs * $hold_buffers_per_input * $hold_buffer_area}]
+set flops [llength [lsearch -all -regexp [lmap inst $cells { [$inst getMaster] getName }] $scan_flop_pattern]]
+set hold_area [expr {$flops * $hold_area_per_flop + $macro_count * $macro_inputs * $hold_area_per_macro_input}]
 set room [expr {$target_utilization * $core_area - $cell_area - $tap_area - $macro_area}]
 item utilization [expr {$placed <= $target_utilization}] \
     [format "%.1f%% placed (cells %.0f, taps %.0f, macros %.0f um2 over %.0f)" \
         [expr {100 * $placed}] $cell_area $tap_area $macro_area $core_area]
 item growth_room [expr {$room >= $hold_area}] \
-    [format "%.0f um2 left below %.0f%% for the tree and hold buffers, the macros' hold buffers need %.0f" \
+    [format "%.0f um2 left below %.0f%% for the tree and repair, the hold cells need about %.0f" \
         $room [expr {100 * $target_utilization}] $hold_area]
 
 # macros: one row on the north edge, banks 0 to 7 west to east, even banks mirrored
