@@ -130,6 +130,7 @@ module fecd #(
   wire         row0_request;
   wire [1:0]   row0_stream;
   wire [2:0]   row0_block;
+  wire [10:0]  row0_extension;
   wire         row0_done;
   wire [1:0]   row0_action;
   wire [3:0]   arriving;
@@ -154,6 +155,7 @@ module fecd #(
     .row0_request   (row0_request),
     .row0_stream    (row0_stream),
     .row0_block     (row0_block),
+    .row0_extension (row0_extension),
     .row0_done      (row0_done),
     .row0_action    (row0_action),
     .arriving       (arriving),
@@ -208,6 +210,7 @@ module fecd #(
     .row0_request       (row0_request),
     .row0_stream        (row0_stream),
     .row0_block         (row0_block),
+    .row0_extension     (row0_extension),
     .row0_done          (row0_done),
     .row0_action        (row0_action),
     .arriving           (arriving),

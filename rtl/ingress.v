@@ -14,6 +14,7 @@ module ingress (
   output             row0_request,
   output     [1:0]   row0_stream,
   output     [2:0]   row0_block,
+  output     [10:0]  row0_extension,
   input              row0_done,
   input      [1:0]   row0_action,
 
@@ -33,12 +34,16 @@ module ingress (
   localparam [1:0] ACTION_ACCEPT    = 2'd0;
   localparam [1:0] ACTION_DISABLED  = 2'd1;
   localparam [1:0] ACTION_DUPLICATE = 2'd2;
+  localparam signed [10:0] EXTENSION      = 11'sd384;
+  localparam signed [10:0] EXTENSION_LEAST = -11'sd504;
 
   reg          held_valid;
   reg  [127:0] held_data;
   reg  [1:0]   held_stream;
   reg  [2:0]   held_block;
   reg  [6:0]   held_row;
+  reg  [10:0]  held_extension;
+  reg  signed [10:0] port_extension;
 
   reg  [6:0]   expected_row [0:3];
   reg  [2:0]   arrival_block [0:3];
@@ -95,7 +100,21 @@ module ingress (
     held_stream <= in_stream;
     held_block <= in_block;
     held_row <= in_row;
+    held_extension <= port_extension;
   end
+
+  // a first beat's window runs EXTENSION cycles past PERIOD, less every cycle that in_valid stayed high before
+  // the beat was taken. The source keeps in_valid high while it has blocks ready, so those cycles cover the
+  // beat's wait at the port, and a window then ends in step with its source, however late its beat was taken.
+  always @(posedge clk) begin
+    if (reset || !in_valid) begin
+      port_extension <= EXTENSION;
+    end else if (port_extension != EXTENSION_LEAST) begin
+      port_extension <= port_extension - 11'sd1;
+    end
+  end
+
+  assign row0_extension = held_extension;
 
   // a beat other than row 0 always leaves the holding register in one cycle, so ready can stay high behind it
   assign held_valid_next = accept || (held_valid && !consume);

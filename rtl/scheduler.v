@@ -12,6 +12,7 @@ module scheduler #(
   input              row0_request,
   input      [1:0]   row0_stream,
   input      [2:0]   row0_block,
+  input      [10:0]  row0_extension,
   output reg         row0_done,
   output reg [1:0]   row0_action,
   input      [3:0]   arriving,
@@ -61,6 +62,7 @@ module scheduler #(
   localparam [17:0] SHARED_CYCLES    = 18'd1152;
   localparam signed [18:0] MARGIN    = 19'sd640;
   localparam [15:0] PERIOD_RESET     = 16'd5202;
+  localparam [10:0] EXTENSION        = 11'd384;
 
   // saturating count of flips, the carry out of the low nibble only increments the rest
   function [15:0] add_flips;
@@ -91,6 +93,7 @@ module scheduler #(
   reg  [3:0]  phases [0:3];
   reg  [2:0]  passes_window [0:3];
   reg  [15:0] period_window [0:3];
+  reg  [17:0] deadline_window [0:3];
   reg  [15:0] corrections [0:3];
   reg  [8:0]  uncorrected [0:3];
   reg  [1:0]  hold [0:3];
@@ -101,6 +104,10 @@ module scheduler #(
   reg  [15:0] period_delayed [0:3];
   reg  [16:0] period_allowance [0:3];
   reg  [8:0]  allowance_low [0:3];
+  reg  [10:0] extension [0:3];
+  reg  [8:0]  deadline_low [0:3];
+  reg  [2:0]  extension_high [0:3];
+  reg  [17:0] period_deadline [0:3];
   reg  [18:0] budget_now [0:3];
   reg  [16:0] limit_now [0:3];
   reg  [17:0] room_alone [0:3];
@@ -261,7 +268,7 @@ module scheduler #(
       phase_limit = {passes_window[s], 1'b0};
       remaining = phase_limit - phases[s];
       remaining_cycles = {remaining, 9'd0} + {3'd0, remaining, 7'd0};
-      budget_now[s] = {3'd0, period_window[s]} - {5'd0, remaining_cycles};
+      budget_now[s] = {deadline_window[s][17], deadline_window[s]} - {5'd0, remaining_cycles};
       limit_now[s] = active[s] ? period_extended[s] : {1'b0, period_window[s]};
     end
   end
@@ -276,9 +283,9 @@ module scheduler #(
   // last timer value at which a phase still fits, compared a cycle ahead against the timer before its increment
   always @(posedge clk) begin
     for (s = 0; s < 4; s = s + 1) begin
-      room_alone[s] <= {2'd0, period_window[s]} - PHASE_CYCLES;
-      room_engine[s] <= {2'd0, period_window[s]} - ENGINE_CYCLES;
-      room_shared[s] <= {2'd0, period_window[s]} - SHARED_CYCLES;
+      room_alone[s] <= deadline_window[s] - PHASE_CYCLES;
+      room_engine[s] <= deadline_window[s] - ENGINE_CYCLES;
+      room_shared[s] <= deadline_window[s] - SHARED_CYCLES;
       fits_alone[s] <= !room_alone[s][17] && timer[s] < room_alone[s][16:0];
       fits_engine[s] <= !room_engine[s][17] && timer[s] < room_engine[s][16:0];
       fits_shared[s] <= !room_shared[s][17] && timer[s] < room_shared[s][16:0];
@@ -295,6 +302,23 @@ module scheduler #(
       period_delayed[s] <= period_sampled[s];
       period_allowance[s] <= {{1'b0, period_sampled[s][15:8]} + {3'd0, period_sampled[s][15:10]} + {8'd0, allowance_low[s][8]},
                               allowance_low[s][7:0]};
+    end
+  end
+
+  // deadline of an active window, PERIOD plus its first beat's extension, added in halves like the allowance.
+  // A window that a timer boundary starts takes the whole extension.
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      extension[s] = row0_request && row0_stream == s[1:0] ? row0_extension : EXTENSION;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      deadline_low[s] <= {1'b0, period[16*s +: 8]} + {1'b0, extension[s][7:0]};
+      extension_high[s] <= extension[s][10:8];
+      period_deadline[s] <= {{2'd0, period_sampled[s][15:8]} + {{7{extension_high[s][2]}}, extension_high[s]} + {9'd0, deadline_low[s][8]},
+                             deadline_low[s][7:0]};
     end
   end
 
@@ -670,6 +694,7 @@ module scheduler #(
         phases[s] <= 4'd0;
         passes_window[s] <= 3'd2;
         period_window[s] <= PERIOD_RESET;
+        deadline_window[s] <= {2'd0, PERIOD_RESET};
         period_extended[s] <= {1'b0, PERIOD_RESET} + {3'd0, PERIOD_RESET[15:2]};
         corrections[s] <= 16'd0;
         uncorrected[s] <= 9'd0;
@@ -688,6 +713,11 @@ module scheduler #(
           uncorrected[s] <= 9'd0;
           passes_window[s] <= passes == 3'd0 ? 3'd1 : passes;
           period_window[s] <= period_delayed[s];
+          if (restart_fire[s] || (active[s] && ctrl_enable[s])) begin
+            deadline_window[s] <= period_deadline[s];
+          end else begin
+            deadline_window[s] <= {2'd0, period_delayed[s]};
+          end
           period_extended[s] <= period_allowance[s];
           hold[s] <= 2'd3;
           if (boundary_fire[s]) begin
