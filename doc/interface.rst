@@ -49,6 +49,8 @@ A beat is transferred in a cycle where ``in_valid`` and ``in_ready`` are both hi
 
 The generator sends the 128 beats of a block in word order (``in_row`` 0 to 127) with the same stream and block number, without beats of another stream between them. It sends a block only after the window buffer has received the whole block, and the block number is the generator's own count modulo 8. Lanes 2 and 3 of word 127 (rows 510 and 511) are ignored.
 
+While it has a block ready, the generator keeps ``in_valid`` high, also between the last beat of one block and the first beat of the next. It serves ready blocks in the order in which they became ready, and blocks that became ready in the same cycle in any order. The block counts the cycles in which ``in_valid`` stayed high before a first beat was taken as that beat's queue time, and moves the deadline of the stream's window earlier by as much (specification, section Boundaries). A generator that lowers ``in_valid`` while a block is ready makes the queue time shorter than the wait, and one that serves a later block first adds that block's wait for its stream's drain. In either case the first beats of later blocks can wait longer than the timer's allowance.
+
 ``in_ready`` is low while a first beat waits for its stream's phase to finish or for room in the queue of eight window records, while the core is in reset, and for at most one cycle after each taken beat.
 
 Flip link
@@ -109,7 +111,7 @@ updates to one syndrome word                        merged by XOR, so their orde
 a register write at a window boundary               the configuration is sampled at the boundary, so a write takes effect either there or at the next boundary
 a first beat for a stream that runs a phase         the beat waits with in_ready low until the phase has finished and drained
 beats for an inactive stream                        taken, discarded and counted in DISCARDS
-a beat for stream s while stream t waits            the waiting first beat blocks the port until its stream is ready
+a beat for stream s while stream t waits            the waiting first beat blocks the port until its stream has drained, within admission at most 384 cycles past its expected boundary
 a block late by the timer's allowance or less       one boundary, made by the block
 a register access open during a core reset          reg_ack stays low, and the access is made after the core reset ends, against reset values. A write acknowledged before the reset is lost with the rest of the core state
 a register access when reg_rst_n falls              the access may or may not be made, and a write is made whole or not at all

@@ -209,7 +209,14 @@ A boundary that does not move the window retires nothing, but it makes a window 
 
 A block is present only after its beat 127 has been written. A beat whose word index or block number is not the one expected, or a first beat that arrives before the previous block was complete, aborts the block in progress, so that its set stays absent. The beat that aborts is discarded, and so is every further beat of the stream until its next first beat. Every beat that an active stream discards counts as one ingress error, so a duplicate block counts 128. A stream is not eligible for phases while a block arrives, and its timer does not make a boundary then.
 
-The timer counts from the cycle in which the first beat that made the last boundary was taken, not from the end of its wait, and a timer boundary that was held back by a drain counts from the cycle it fell due. The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. A timer boundary that fell due before a first beat was taken is made first, and the beat's d is then counted from the new ``newest``. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat for a running phase. It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
+The timer counts from the cycle in which the first beat that made the last boundary was taken, not from the end of its wait, and a timer boundary that was held back by a drain counts from the cycle it fell due. The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. A timer boundary that fell due before a first beat was taken is made first, and the beat's d is then counted from the new ``newest``. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat at the port (see Wait at the port). It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
+
+Wait at the port
+~~~~~~~~~~~~~~~~
+
+The port takes one block at a time. A first beat offered at its stream's expected boundary can therefore wait behind the blocks of other streams, each of which holds the port for 136 cycles (128 beats and 8 cycles of boundary handshake), and behind a first beat that waits in the holding register for its own stream's drain. The queue time q of a first beat is the number of consecutive cycles, at most 888, in which ``in_valid`` was high before the cycle in which the beat was taken. The source keeps ``in_valid`` high while it has blocks ready (interface specification, section Ingress), so q is at least the beat's wait at the port, and the cycle of the take less q is no later than the expected boundary. The deadline of the window is PERIOD + 384 - q on the stream's timer (section Stream scheduler), so it falls at most 384 cycles after the next expected boundary, whatever the wait was.
+
+This bounds the wait of every first beat. Let n first beats meet at the port with a common expected boundary, served in any order. Every stream of the group has drained by 384 cycles after that boundary, so from then on no first beat waits for a drain, and at most n - 1 blocks stand ahead of any of them. Each is therefore taken at most 384 + 136 x (n - 1) cycles after its expected boundary, 792 cycles with four streams. The cap of q is above this, so q again covers the wait, and the next deadline again falls at most 384 cycles after the next expected boundary. The same bound holds for boundaries that do not coincide, because the source serves ready blocks in the order in which they became ready (interface specification, section Ingress). A block that became ready later but was served first could add its own drain wait. A phase that overruns the estimate of its room lengthens the drain wait by as much. The fourth admission condition keeps the wait within the timer's allowance with 96 cycles to spare for such an overrun and for clock offset, so it makes no timer boundary.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
@@ -223,7 +230,7 @@ The scheduler grants at most one phase a cycle, and each stream runs at most one
 
 A running phase is throttled while its stream's update queue holds four or more entries, because it then issues only as fast as its update engine frees entries. Every other running phase, and a phase whose grant has not yet loaded, runs at full rate. The first phase A after a block arrives is heavy when the sets of ages 2 and 3 are present, since it decodes the set of age 2 with its crossing set present for the first time and makes nearly all the corrections of that block (see Throughput budget). A heavy phase issues its first set at full rate and is throttled through most of its second.
 
-A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before PERIOD. The room depends on what the parities hold apart from the stream itself:
+A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before its deadline. The room depends on what the parities hold apart from the stream itself:
 
 =======================================================  =============  ======
 parities                                                 name           room
@@ -233,11 +240,15 @@ every parity holds a phase, one of them only throttled   ENGINE_CYCLES  768
 both parities hold a full-rate phase                     SHARED_CYCLES  1,152
 =======================================================  =============  ======
 
-A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pipeline and the update drain. A throttled phase in the heavy set at 3e-3 carries about six corrections a word and issues about one word in ten cycles, so it takes at most one cycle in five of its parity, and a full phase beside it issues in 640 cycles. Two full phases interleaved on one parity take 1,024. The rule bounds only the new phase, because a phase granted with 640 cycles of room can later share its parity, a throttled phase can speed up, and a held pipeline lengthens every phase.
+A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pipeline and the update drain. A throttled phase in the heavy set at 3e-3 carries about six corrections a word and issues about one word in ten cycles, so it takes at most one cycle in five of its parity, and a full phase beside it issues in 640 cycles. Two full phases interleaved on one parity take 1,024.
+
+Each boundary sets the stream's deadline, which is compared with its timer. When the stream is active after the boundary, the deadline is PERIOD + 384 - q, where q is the queue time of the first beat that makes the boundary (section Boundaries). A timer boundary counts as q = 0, or as the waiting beat's q when it is made ahead of a first beat. The 384 cycles past PERIOD give every stream the time that the third admission condition counts for first beats that meet at the port, 128 cycles for each block ahead, whichever order the source serves them in. A stream that uses them holds its next first beat for up to 384 cycles, which the fourth condition allows for. A draining stream's deadline is PERIOD, so that its phases end before its timer boundaries. The queue time is capped at 888 cycles, which keeps the deadline at PERIOD - 504 or later.
+
+The rule bounds only the new phase. A phase granted with 640 cycles of room can later share its parity with a new phase, or with a throttled phase that speeds up, and a held pipeline lengthens every phase. A phase that is joined in this way still ends by its stream's deadline while no other urgent phase shares its parity, because its stream turns urgent with 640 cycles of slack, which hold the 256 words of a phase at full rate and the drain, and an urgent phase issues ahead of those that are not. Only two urgent phases on one parity can make a phase late. In trial runs of the configuration test (seeds 1, 2 and 5) at the shortest admissible periods for four streams at PASSES 1, 2 and 3, with all four sources offering their blocks in the same cycle, no window missed a phase and every phase issued its last word at least 383 cycles before its deadline.
 
 A new phase takes the parity with fewer full-rate phases. On a tie it takes the parity whose full-rate phase has fewer words left to issue at full rate, counting only the first set of a heavy phase, then the parity with fewer throttled phases, and parity 0 when these are equal. It keeps the parity until it has issued its last word.
 
-An eligible stream is urgent when its timer plus its remaining phases times PHASE_CYCLES plus a margin of 640 cycles reaches PERIOD. The most urgent stream, the one with the least slack PERIOD - timer - remaining x 640, is served first, and ties go to the lower stream number. Otherwise the scheduler rotates over the eligible streams from a pointer that moves past a stream only when the rotation grants it a phase. This order follows the frame scheduling of The Scheduling Question (USB module 27), sections 2 and 11 to 14: urgent work first, round robin for the rest, a pointer that moves only on service, configuration only at a boundary, and admission as a precondition.
+An eligible stream is urgent when its timer plus its remaining phases times PHASE_CYCLES plus a margin of 640 cycles reaches its deadline. The most urgent stream, the one with the least slack deadline - timer - remaining x 640, is served first, and ties go to the lower stream number. Otherwise the scheduler rotates over the eligible streams from a pointer that moves past a stream only when the rotation grants it a phase. This order follows the frame scheduling of The Scheduling Question (USB module 27), sections 2 and 11 to 14: urgent work first, round robin for the rest, a pointer that moves only on service, configuration only at a boundary, and admission as a precondition.
 
 A heavy phase is also urgent at issue for its whole run. Its second set cannot issue faster than its update engine, so every cycle that its first set waits, and every cycle in which its engine has no word to work on, delays the stream's later phases by as much.
 
@@ -247,20 +258,24 @@ Admission
 The host enables a set of streams only if it meets the admission rule, with p_s the bit error rate that stream s is designed for:
 
 * the sum over the enabled streams of 2 x PASSES x 256 / PERIOD is at most 0.8, because the array issues at least one word a cycle and a fifth of the cycles is kept for drains and for the parity that a phase is bound to;
-* each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 + E_s cycles, where E_s = max(0, 2 x 260,100 x p_s - 512) is the time by which the first phase A after an arrival outlasts 512 cycles when its update engine is the limit. This leaves one phase for the ingress and the drain;
-* with n streams enabled, n x (2 x PASSES - 1) x 256 is at most 0.8 x (P_min + 128 x (n - 1)), where P_min is the least of PERIOD_s - 640 - E_s over the enabled streams.
+* each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 + E_s cycles, where E_s = max(0, 2 x 260,100 x p_s - 512) is the time by which the first phase A after an arrival outlasts 512 cycles when its update engine is the limit. This leaves one phase for the ingress and the drain, and the earliest deadline, PERIOD - 504, still leaves the 136 cycles of the block;
+* with n streams enabled, n x (2 x PASSES - 1) x 256 is at most 0.8 x (P_min + 128 x (n - 1)), where P_min is the least of PERIOD_s - 640 - E_s over the enabled streams;
+* with n streams enabled, each enabled stream has PERIOD / 4 of at least 384 + 136 x (n - 1) + 96 cycles, so that the timer's allowance covers the longest wait of a first beat at the port (section Boundaries), 888 cycles with four streams.
 
-The third condition covers first phases that coincide. Nothing keeps the boundaries of two streams apart, and first beats that meet at the ingress are spaced only by the 128 cycles of a block. The heavy phases then run together, each throttled by its own engine, and they leave most of the array idle while no stream can start its next phase. The other 2 x PASSES - 1 phases of every stream, 256 words each, must therefore be issued between the end of the first heavy phase and the last boundary, at the load limit of the first condition. The first heavy phase ends 640 + E_s after its boundary (128 cycles for the block, 512 + E_s for the phase), and the last boundary falls 128 x (n - 1) cycles after the first.
+The third condition covers first phases that coincide. Nothing keeps the boundaries of two streams apart, and first beats that meet at the ingress are spaced only by the 128 cycles of a block. The heavy phases then run together, each throttled by its own engine, and they leave most of the array idle while no stream can start its next phase. The other 2 x PASSES - 1 phases of every stream, 256 words each, must therefore be issued between the end of the first heavy phase and the last deadline, at the load limit of the first condition. The first heavy phase ends 640 + E_s after the common expected boundary (128 cycles for the block, 512 + E_s for the phase), and every deadline falls 384 cycles after the next expected boundary at the latest. The condition counts 128 x (n - 1) of these 384 cycles, which is all of them with four streams and leaves a margin with fewer.
 
-==========================================  ==========  ==========  ===========  ============  ========
-streams at p = 3e-3                         array load  per stream  later words  0.8 x window  admitted
-==========================================  ==========  ==========  ===========  ============  ========
-four at PASSES 2, PERIOD 5,202              0.79        4,249       3,072        3,118         yes
-four at PASSES 1, PERIOD 2,970              0.69        2,969       1,024        1,332         yes
-three at PASSES 3, PERIOD 5,760             0.80        5,529       3,840        3,462         no
-==========================================  ==========  ==========  ===========  ============  ========
+The fourth condition covers the wait that this allows. PERIOD / 4 must be at least 888 cycles with four streams and 752 with three, so PERIOD is at least 3,552 and 3,008. At p = 3e-3 the condition binds only at PASSES 1, where the other three admit 2,969.
 
-The per stream column is the least PERIOD of the second condition, the later words are n x (2 x PASSES - 1) x 256, and the window is P_min + 128 x (n - 1) (3,897, 1,665 and 4,327 cycles). The first row is the sustained workload at 50 Gb/s, which stays admissible. With p = 3e-3 the shortest admissible PERIOD is 5,145 for four streams at PASSES 2 and 6,233 for three streams at PASSES 3. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
+==========================================  ==========  ==========  ===========  ============  ==========  ========
+streams at p = 3e-3                         array load  per stream  later words  0.8 x window  PERIOD / 4  admitted
+==========================================  ==========  ==========  ===========  ============  ==========  ========
+four at PASSES 2, PERIOD 5,202              0.79        4,249       3,072        3,118         1,300       yes
+four at PASSES 1, PERIOD 2,970              0.69        2,969       1,024        1,332         742         no
+four at PASSES 1, PERIOD 3,552              0.58        2,969       1,024        1,798         888         yes
+three at PASSES 3, PERIOD 5,760             0.80        5,529       3,840        3,462         1,440       no
+==========================================  ==========  ==========  ===========  ============  ==========  ========
+
+The per stream column is the least PERIOD of the second condition, the later words are n x (2 x PASSES - 1) x 256, and the window is P_min + 128 x (n - 1) (3,897, 1,665, 2,247 and 4,327 cycles). The first row is the sustained workload at 50 Gb/s, which stays admissible. With p = 3e-3 the shortest admissible PERIOD for four streams is 3,552 at PASSES 1, 5,145 at PASSES 2 and 7,705 at PASSES 3, and for three streams at PASSES 3 it is 6,233. ``python3 model/fecd_model.py --admission`` prints these periods with the condition that binds. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
 
 Throughput budget
 -----------------
@@ -345,4 +360,4 @@ The paths that set the floorplan are the SRAM read through the bank mux to the l
 Verification
 ------------
 
-The reference model (model/fecd_model.py) follows this specification bit for bit. Given the ingress beats and the phases made in each window, it gives the flips of every phase as a set, the window records and the counters. It writes the directed cases under tests/cases. The update protocol is model-checked with two Murphi models (model/murphi), one of its messages and one of its pipeline, which ``make model`` runs. The top-level testbench (tb/) checks the design against its own model of this specification, and the sign-off configuration runs it on the RTL and on the netlists. The counterexamples of the Murphi models are covered there: the hazard case of the directed cases starts phase B right after phase A's last updates, the stall run opens one-cycle stalls around issue and while a phase's last flips fill the FIFO, and the stress run holds the flip link off for long stretches.
+The reference model (model/fecd_model.py) follows this specification bit for bit. Given the ingress beats and the phases made in each window, it gives the flips of every phase as a set, the window records and the counters. It also applies the admission rule and gives the shortest admissible periods. It writes the directed cases under tests/cases. The update protocol is model-checked with two Murphi models (model/murphi), one of its messages and one of its pipeline, which ``make model`` runs. The top-level testbench (tb/) checks the design against its own model of this specification, and the sign-off configuration runs it on the RTL and on the netlists. The counterexamples of the Murphi models are covered there: the hazard case of the directed cases starts phase B right after phase A's last updates, the stall run opens one-cycle stalls around issue and while a phase's last flips fill the FIFO, and the stress run holds the flip link off for long stretches.
