@@ -673,6 +673,94 @@ def traffic(blocks, phases=4, first=0):
     return events
 
 
+# admission
+
+PHASE_CYCLES = 640
+PHASE_WORDS = 256
+LOAD_LIMIT = 0.8
+EXTENSION = 384
+QUEUE_LIMIT = 888
+BLOCK_PORT_CYCLES = 136
+OFFSET_CYCLES = 96
+PERIOD_LIMIT = 0xFFFF
+
+CONDITIONS = ("the array load", "the period of each stream", "coinciding first phases",
+              "the timer's allowance")
+
+
+def window_deadline(period, queue_time=0, active=True):
+    """Timer value by which the phases of a window must have ended.
+
+    A timer boundary has no queue time. A draining stream keeps PERIOD, so
+    that its phases end before its own timer boundaries.
+    """
+    if not active:
+        return period
+    return period + EXTENSION - min(queue_time, QUEUE_LIMIT)
+
+
+def update_excess(rate):
+    # an engine makes one correction in two cycles, and the first phase A makes nearly all of a block's
+    return max(0.0, 2 * ROWS * ROWS * rate - 2 * PHASE_WORDS)
+
+
+def longest_port_wait(streams):
+    # a drain that ends by the extension, then one block of every other stream
+    return EXTENSION + BLOCK_PORT_CYCLES * (streams - 1)
+
+
+def admission_faults(passes, periods, rates):
+    """Numbers (1 to 4) of the admission conditions that the enabled streams break."""
+    passes = max(passes, 1)
+    streams = len(periods)
+    faults = []
+    if not streams:
+        return faults
+
+    load = sum(2 * passes * PHASE_WORDS / period for period in periods)
+    if load > LOAD_LIMIT + 1e-9:
+        faults.append(1)
+
+    excess = [update_excess(rate) for rate in rates]
+    if any(period < (2 * passes + 1) * PHASE_CYCLES + e for period, e in zip(periods, excess)):
+        faults.append(2)
+
+    # the later phases of every stream between the end of the first heavy phase and the last deadline
+    least = min(period - PHASE_CYCLES - e for period, e in zip(periods, excess))
+    later_words = streams * (2 * passes - 1) * PHASE_WORDS
+    if later_words > LOAD_LIMIT * (least + 128 * (streams - 1)) + 1e-9:
+        faults.append(3)
+
+    if any(period // 4 < longest_port_wait(streams) + OFFSET_CYCLES for period in periods):
+        faults.append(4)
+    return faults
+
+
+def shortest_period(passes, streams, rate, condition=None):
+    """Least PERIOD, common to the streams, that meets one condition or all of them."""
+    for period in range(1, PERIOD_LIMIT + 1):
+        faults = admission_faults(passes, [period] * streams, [rate] * streams)
+        if condition is not None:
+            faults = [fault for fault in faults if fault == condition]
+        if not faults:
+            return period
+    return None
+
+
+def admission(rate):
+    print("shortest admissible PERIOD at p = %.1e, the same for every stream (E = %.1f cycles)"
+          % (rate, update_excess(rate)))
+    print("%-8s %-7s %8s %8s %8s %8s %8s  %s"
+          % ("streams", "PASSES", "load", "each", "coincide", "allow", "PERIOD", "binds"))
+    for streams in range(1, 5):
+        for passes in range(1, 4):
+            least = [shortest_period(passes, streams, rate, condition) for condition in range(1, 5)]
+            period = shortest_period(passes, streams, rate)
+            binds = ", ".join(CONDITIONS[c] for c in range(4) if least[c] == period)
+            print("%-8d %-7d %8d %8d %8d %8d %8d  %s"
+                  % ((streams, passes) + tuple(least) + (period, binds)))
+
+
 # self-test
 
 def _random_positions(rng, weight, limit=LENGTH):
@@ -793,6 +881,32 @@ def self_test(verbose=True):
     check(not mismatches and flips_seen > 3000,
           "stored syndromes drift from the errors left: %s" % mismatches[:3])
 
+    # admission: the specification's table and shortest periods at 3e-3
+    for streams, passes, period, faults in ((4, 2, 5202, []), (4, 1, 2970, [4]), (4, 1, 3552, []),
+                                            (3, 3, 5760, [3])):
+        found = admission_faults(passes, [period] * streams, [3e-3] * streams)
+        check(found == faults, "%d streams at PASSES %d and PERIOD %d break conditions %s, not %s"
+              % (streams, passes, period, found, faults))
+    for streams, passes, period in ((4, 1, 3552), (4, 2, 5145), (4, 3, 7705), (3, 3, 6233)):
+        found = shortest_period(passes, streams, 3e-3)
+        check(found == period, "%d streams at PASSES %d: shortest PERIOD %s, not %d"
+              % (streams, passes, found, period))
+
+    # admission against the deadline rule, for every stream count and PASSES
+    for streams in range(1, 5):
+        for passes in range(1, 8):
+            period = shortest_period(passes, streams, 3e-3)
+            earliest = window_deadline(period, QUEUE_LIMIT + 1)
+            check(earliest - 2 * passes * PHASE_CYCLES - update_excess(3e-3) >= BLOCK_PORT_CYCLES,
+                  "%d streams at PASSES %d: the earliest deadline leaves no block" % (streams, passes))
+            check(128 * (streams - 1) <= window_deadline(period) - period,
+                  "%d streams: the third condition counts past the latest deadline" % streams)
+            wait = longest_port_wait(streams)
+            check(wait <= QUEUE_LIMIT and wait + OFFSET_CYCLES <= period // 4,
+                  "%d streams at PASSES %d: a first beat's wait outruns its queue time or the allowance"
+                  % (streams, passes))
+    check(window_deadline(3552, 100, active=False) == 3552, "a draining stream's deadline moves")
+
     if verbose:
         print("self-test: %d decoder trials (%d corrected, %d failed), %s"
               % (len(trials), outcomes["corrected"], outcomes["failed"],
@@ -912,9 +1026,13 @@ def main(argv=None):
                         help="print S1, S3, S5 of an error pattern")
     parser.add_argument("--decode", nargs=3, metavar=("S1", "S3", "S5"),
                         help="decode a syndrome given in hex")
+    parser.add_argument("--admission", action="store_true",
+                        help="print the shortest admissible periods and the condition that binds")
+    parser.add_argument("--rate", type=float, default=3e-3,
+                        help="bit error rate that the streams are designed for (--admission)")
     args = parser.parse_args(argv)
 
-    if not (args.self_test or args.figures or args.syndromes or args.decode):
+    if not (args.self_test or args.figures or args.syndromes or args.decode or args.admission):
         parser.print_help()
         return 2
     status = 0
@@ -927,6 +1045,8 @@ def main(argv=None):
         print("failure" if result is None else " ".join(map(str, result)) or "no error")
     if args.figures:
         figures()
+    if args.admission:
+        admission(args.rate)
     if args.self_test and not self_test():
         status = 1
     return status
