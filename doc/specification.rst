@@ -244,7 +244,7 @@ A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pi
 
 Each boundary sets the stream's deadline, which is compared with its timer. When the stream is active after the boundary, the deadline is PERIOD + 384 - q, where q is the queue time of the first beat that makes the boundary (section Boundaries). A timer boundary counts as q = 0, or as the waiting beat's q when it is made ahead of a first beat. The 384 cycles past PERIOD give every stream the time that the third admission condition counts for first beats that meet at the port, 128 cycles for each block ahead, whichever order the source serves them in. A stream that uses them holds its next first beat for up to 384 cycles, which the fourth condition allows for. A draining stream's deadline is PERIOD, so that its phases end before its timer boundaries. The queue time is capped at 888 cycles, which keeps the deadline at PERIOD - 504 or later.
 
-The rule bounds only the new phase. A phase granted with 640 cycles of room can later share its parity with a new phase, or with a throttled phase that speeds up, and a held pipeline lengthens every phase. A phase that is joined in this way still ends by its stream's deadline while no other urgent phase shares its parity, because its stream turns urgent with 640 cycles of slack, which hold the 256 words of a phase at full rate and the drain, and an urgent phase issues ahead of those that are not. Only two urgent phases on one parity can make a phase late. In trial runs of the configuration test (seeds 1, 2 and 5) at the shortest admissible periods for four streams at PASSES 1, 2 and 3, with all four sources offering their blocks in the same cycle, no window missed a phase and every phase issued its last word at least 383 cycles before its deadline.
+The rule bounds only the new phase. A phase granted with 640 cycles of room can later share its parity with a new phase, or with a throttled phase that speeds up, and a held pipeline lengthens every phase. A phase that is joined in this way still ends by its stream's deadline while no other urgent phase shares its parity, because its stream turns urgent with 640 cycles of slack, which hold the 256 words of a phase at full rate and the drain, and an urgent phase issues ahead of those that are not. Only two urgent phases on one parity can make a phase late. In trial runs that extend the configuration test (seeds 1, 2 and 5) to the shortest admissible periods for four streams at PASSES 1, 2 and 3, with all four sources offering their blocks in the same cycle, no window missed a phase and every phase issued its last word at least 383 cycles before its deadline.
 
 A new phase takes the parity with fewer full-rate phases. On a tie it takes the parity whose full-rate phase has fewer words left to issue at full rate, counting only the first set of a heavy phase, then the parity with fewer throttled phases, and parity 0 when these are equal. It keeps the parity until it has issued its last word.
 
