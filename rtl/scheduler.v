@@ -507,10 +507,12 @@ module scheduler #(
   end
 
   // the window of a first beat starts when the beat is taken, so its time waiting for a drain counts on the timer.
-  // In the same way a timer boundary held back by a drain or by record room keeps its overshoot.
+  // The count starts at 3 because the beat was taken two cycles before row0_seen rose and the timer loads it a
+  // cycle after the boundary. In the same way a timer boundary held back by a drain or by record room keeps its
+  // overshoot, and the next timer counts from the cycle in which the compare first showed it due.
   always @(posedge clk) begin
     if (reset || !row0_seen) begin
-      row0_waited <= 17'd0;
+      row0_waited <= 17'd3;
     end else if (row0_waited != 17'h1ffff) begin
       row0_waited <= row0_waited + 17'd1;
     end
@@ -704,9 +706,9 @@ module scheduler #(
       for (s = 0; s < 4; s = s + 1) begin
         if (boundary_fire[s] || restart_fire[s] || refill_fire[s]) begin
           if (timer_boundary && timer_stream == s[1:0]) begin
-            timer[s] <= timer[s] - boundary_limit[s] - 17'd2;
+            timer[s] <= timer[s] - boundary_limit[s] + 17'd1;
           end else begin
-            timer[s] <= row0_waited - 17'd1;
+            timer[s] <= row0_waited;
           end
           phases[s] <= 4'd0;
           corrections[s] <= 16'd0;
