@@ -209,7 +209,7 @@ A boundary that does not move the window retires nothing, but it makes a window 
 
 A block is present only after its beat 127 has been written. A beat whose word index or block number is not the one expected, or a first beat that arrives before the previous block was complete, aborts the block in progress, so that its set stays absent. The beat that aborts is discarded, and so is every further beat of the stream until its next first beat. Every beat that an active stream discards counts as one ingress error, so a duplicate block counts 128. A stream is not eligible for phases while a block arrives, and its timer does not make a boundary then.
 
-The timer counts from the cycle in which the first beat that made the last boundary was taken, not from the end of its wait, and a timer boundary that was held back by a drain counts from the cycle it fell due. The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. A timer boundary that fell due before a first beat was taken is made first, and the beat's d is then counted from the new ``newest``. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat at the port (see Wait at the port). It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
+The timer counts from the cycle in which the first beat that made the last boundary was taken, not from the end of its wait, and a timer boundary that was held back by a drain counts from the cycle it fell due. The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. A timer boundary that fell due before a first beat was taken is made first, and the beat's d is then counted from the new ``newest``. A first beat taken in the cycle in which the timer falls due makes the boundary itself. A timer boundary that falls due while a block of the stream arrives is made once its beat 127 has been taken, or the block is aborted, ahead of any later first beat, and the next timer counts from the cycle in which it fell due. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat at the port (see Wait at the port). It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
 
 Wait at the port
 ~~~~~~~~~~~~~~~~
