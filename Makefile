@@ -304,7 +304,7 @@ bench-sim:
 # the testbench at the other accepted decoder counts, in the four-state simulator
 DECODER_COUNTS ?= 5 6
 DECODER_RUNS := +test=workload +test=stress,+seed=3 +test=cases +test=stalls,+seed=13 +test=boundaries,+seed=17 \
-    +test=backlog,+seed=19 +test=array
+    +test=backlog,+seed=19 +test=array +test=first_beats,+seed=3
 
 # sign-off allows no parameter override in the testbench, so the override goes into a copy of it
 DECODER_BENCH := $(SIM_OUT)/decoders/fecd_tb.sv
