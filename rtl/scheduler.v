@@ -307,9 +307,11 @@ module scheduler #(
 
   // deadline of an active window, PERIOD plus its first beat's extension, added in halves like the allowance.
   // A window that a timer boundary starts takes the whole extension.
+  // the beat is masked in its row0_done cycle, because a timer boundary can fire two cycles later and would
+  // load the extension of a duplicate that was just discarded.
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
-      extension[s] = row0_request && row0_stream == s[1:0] ? row0_extension : EXTENSION;
+      extension[s] = row0_request && !row0_done && row0_stream == s[1:0] ? row0_extension : EXTENSION;
     end
   end
 
