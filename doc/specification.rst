@@ -221,7 +221,7 @@ This bounds the wait of every first beat. Let n first beats meet at the port wit
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
 
-Beats for a stream that is not active are accepted, discarded and counted. An enable takes effect at the stream's next first beat, but only once the stream holds no arrived block, so that a stream that is still draining keeps the enable pending and every block that arrived is retired. The window then restarts, and because the blocks before it never arrived, rule 3 discards corrections in the column half of its first set. A disable takes effect at the stream's next boundary. The first beat that makes it is discarded, and the present sets keep decoding between the draining boundaries. After a core reset every stream is disabled, and beats are discarded until a first beat of an enabled stream.
+Beats for a stream that is not active are accepted, discarded and counted. An enable takes effect at the stream's next first beat, but only once the stream holds no arrived block, so that a stream that is still draining keeps the enable pending and every block that arrived is retired. The window then restarts, and because the blocks before it never arrived, rule 3 discards corrections in the column half of its first set. A disable takes effect at the stream's next boundary. The first beat that makes it is discarded, and the present sets keep decoding between the draining boundaries. A timer boundary that fell due before a first beat was taken, but was held back by a drain or by record room, is made ahead of that beat also when a disable is pending. The disable then takes effect at the timer boundary, because the enable is read when a boundary is made. The beat finds its stream no longer active, so it makes no boundary and is discarded and counted in DISCARDS. The timer boundary makes the only record, and the next timer of the draining stream counts from the cycle in which that boundary fell due. After a core reset every stream is disabled, and beats are discarded until a first beat of an enabled stream.
 
 Stream scheduler
 ----------------
