@@ -436,7 +436,12 @@ module scheduler #(
           row0_action_now = ACTION_DISABLED;
         end
       end else if (row_settled && row_drained) begin
-        if (!row_enable) begin
+        if (row0_owed) begin
+          if (record_room) begin
+            row0_boundary_now = 1'b1;
+            row0_overdue_now = 1'b1;
+          end
+        end else if (!row_enable) begin
           if (row_empty || record_room) begin
             row0_boundary_now = 1'b1;
             row0_done_now = 1'b1;
@@ -445,11 +450,6 @@ module scheduler #(
         end else if (row_empty) begin
           row0_restart_now = 1'b1;
           row0_done_now = 1'b1;
-        end else if (row0_owed) begin
-          if (record_room) begin
-            row0_boundary_now = 1'b1;
-            row0_overdue_now = 1'b1;
-          end
         end else if (distance == 3'd0) begin
           if (row_unretired[4]) begin
             row0_done_now = 1'b1;
@@ -483,7 +483,8 @@ module scheduler #(
   end
 
   // a timer boundary that fell due before the beat came, but waited for a drain or for record room, is owed
-  // and made ahead of the beat's own boundaries. The registered compare is ignored from a boundary of the
+  // and made ahead of the beat's own boundaries, also ahead of a pending disable, which it then takes. Its timer
+  // counts from the cycle it fell due, as on the timer path. The registered compare is ignored from a boundary of the
   // stream until two cycles after it, while it still shows the old window.
   always @(posedge clk) begin
     if (reset) begin
@@ -707,7 +708,7 @@ module scheduler #(
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
         if (boundary_fire[s] || restart_fire[s] || refill_fire[s]) begin
-          if (timer_boundary && timer_stream == s[1:0]) begin
+          if ((timer_boundary && timer_stream == s[1:0]) || (row0_overdue && row_stream == s[1:0])) begin
             timer[s] <= timer[s] - boundary_limit[s] + 17'd1;
           end else begin
             timer[s] <= row0_waited;
