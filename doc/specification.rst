@@ -332,9 +332,9 @@ Floorplan
 
 The core is a 2:1 rectangle at 54% utilization, counted as cells, taps and macros over the core on the final layout. The eight macros (16.72 x 84 um each) stand in one row along the north edge, unrotated, banks 0 to 7 from west to east. Their pins are all on one edge, so the even bank of each stream is mirrored to face east and the odd bank faces west, across a pin channel of about 13 um where the stream's write muxes, read mux stage and hold buffers sit. The band below the row holds the decoders in its middle, the update path and issue logic near the macros' feet, the ingress at the west end, the flip FIFO and the flip port registers at the east end, and the register block and retire logic at the south edge by their pins. Signals route on M2 to M7 (M1 carries only the cells' own shapes and rails), and the power grid ends in M8 and M9 straps, which are the block's supply pins.
 
-The outline is sized at the floorplan from the synthesized netlist, before the layout adds its cells. The final area is estimated as the synthesized logic with each flop grown by its scan twin (0.0729 um^2), grown again by 4.7% for the clock tree, port buffers and setup repair, plus 0.038 um^2 of hold cells a flop and 0.080 um^2 a macro input, plus the taps and the macros. These figures were measured on the final layout of run r09, in which the synthesized 11,006 um^2 of logic and 15,040 flops became 12,676 um^2 of cells, 571 um^2 of hold cells on register paths (mostly the short scan paths between neighbouring flops) and 88 um^2 at the 1,104 macro inputs. The estimate for r09's netlist is 24,766 um^2 of cells, taps and macros, against 24,775 um^2 measured.
+The outline is sized at the floorplan from the synthesized netlist, before the layout adds its cells. The final area is estimated as the synthesized logic with each flop grown by its scan twin (0.0729 um^2), grown again by 4.7% for the clock tree, port buffers and setup repair, plus 0.028 um^2 of hold cells a flop and 0.080 um^2 a macro input, plus the taps and the macros. The growth and the macro inputs' share were measured on the final layout of run r09, in which the synthesized 11,006 um^2 of logic and 15,040 flops became 12,676 um^2 of cells and the 1,104 macro inputs took 88 um^2 of hold cells. The hold cells on register paths, mostly on the short scan paths between neighbouring flops, vary from layout to layout. They took 571 um^2 in r09, on the larger core of r08, and 408 and 449 um^2 in runs r11 and r12 on the present outline, whose mean over 15,254 flops gives the figure a flop. For the netlist of r12 the estimate is 24,814 um^2 of cells, taps and macros, against 24,813 um^2 measured, partly because r12 is one of the two layouts that set it.
 
-The core then takes the fewest rows whose estimated utilization is at most 54%, with the die twice as wide as high and the core 1.08 um inside it. For the present netlist that is 559 rows, a core of 304.02 x 150.93 um and a die of 306.18 x 153.09 um (46,873 um^2), while the specification's outline, 54% of r08's final 24,908 um^2, allows at most 47,120 um^2.
+The core then takes the fewest rows whose estimated utilization is at most 54%, with the die twice as wide as high and the core 1.08 um inside it. For the netlist of r12 that is 560 rows, a core of 304.56 x 151.20 um and a die of 306.72 x 153.36 um (47,039 um^2), while the specification's outline, 54% of r08's final 24,908 um^2, allows at most 47,120 um^2. A row more or less moves the die by about 165 um^2.
 
 
 Clock trees

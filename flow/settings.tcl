@@ -61,15 +61,16 @@ set target_utilization 0.54
 set utilization_band 0.015
 set core_margin 1.08
 
-# area that the layout adds to the synthesized netlist, calibrated on the final layout of run r09
+# area that the layout adds to the synthesized netlist, calibrated on the final layouts of runs r09, r11 and r12
 # each flop grows by its scan twin (SDFHx1 over DFFHQNx1)
 set flop_pattern {^DFF[HL]QNx[0-9]_ASAP7_75t_}
 set scan_flop_growth 0.0729
 # the clock tree, port buffers and setup repair grew the scanned logic by 4.7%
 set logic_growth 0.047
-# hold cells: 7,095 on register paths, most of them on the short scan paths between neighbouring flops,
-# and 1,018 at the macro inputs, whose fakeram needs about 50 ps of hold at every corner
-set hold_area_per_flop 0.038
+# hold cells on register paths, most of them on the short scan paths between neighbouring flops, took
+# 496 and 538 um^2 at this outline, less 88 um^2 at the macro inputs, whose fakeram needs about 50 ps of
+# hold at every corner
+set hold_area_per_flop 0.028
 set macro_count 8
 set macro_inputs 138
 set hold_area_per_macro_input 0.080
