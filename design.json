@@ -51,7 +51,8 @@
       "+test=stalls +seed=13",
       "+test=boundaries +seed=17",
       "+test=backlog +seed=19",
-      "+test=array"
+      "+test=array",
+      "+test=timer"
     ],
     "timescale": "1ns/1ps"
   },
