@@ -52,7 +52,8 @@
       "+test=boundaries +seed=17",
       "+test=backlog +seed=19",
       "+test=array",
-      "+test=first_beats +seed=3"
+      "+test=first_beats +seed=3",
+      "+test=timer"
     ],
     "timescale": "1ns/1ps"
   },
