@@ -14,4 +14,6 @@ r05    routed, whole sign-off      c489059       +25.0     0         +7.4      0
 r06    routed, SIGNOFF PASS        4a68a68       +29.7     0         +7.1      0         0          21,845       r06-signoff-pass.rst
 r07    routed, partial sign-off    6ea6930       -5.1      -5.1      +5.9      0         not run    21,999       r07-placed-table-copies.rst
 r08    routed, SIGNOFF PASS        e6b79c8       +40.3     0         +9.8      0         0          22,014       r08-flip-port-load-enable.rst
+r09    routed, flow reports        091c754       +33.1     0         +9.4      0         not run    22,014       r09-hold-delay-cells.rst
+r10    routed, flow reports        091c754       +17.2     0         +7.5      0         not run    22,014       r10-calibrated-outline.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================

@@ -3,7 +3,7 @@ r09: delay cells for hold repair
 
 The don't-use list was the platform's stock list, which keeps out every fractional-drive cell because the router has trouble reaching their pins, and with them the kit's delay cells HB1xp67 to HB4xp67. Hold repair therefore padded every short path with BUFx2 and BUFx4. In r08 that came to 9,788 hold cells. Contrary to the earlier estimate, only 436 of them stood at the macro inputs, because each macro clock pin already hangs on the register tree behind a buffer of its own. The other 9,352 were on register paths, most of them the scan paths between neighbouring flops, which are short by construction since the chains are stitched by location.
 
-For this trial the tree and route stages free HB3xp67 and HB4xp67 for hold repair alone and bar them again after it. At FF these give 1.8 and 2.4 times the delay of a BUFx2 in 1.2 and 1.4 times its area. Everything else, RTL and outline included, was as in r08; the change is the hold part of commit b32b7b2.
+For this trial the tree and route stages free HB3xp67 and HB4xp67 for hold repair alone and bar them again after it. At FF these give 1.8 and 2.4 times the delay of a BUFx2 in 1.2 and 1.4 times its area. Everything else, RTL and outline included, was as in r08; the change is the hold part of commit 091c754.
 
 ==============================  ====================  ====================
 figure                          r08 (e6b79c8)         r09 (trial)
