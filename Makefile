@@ -274,6 +274,7 @@ equivalence: $(EQUIV_NETLIST) $(B)/synth/$(TOP).v
 # because until then the mutant check spends a quarter of an hour finding that out
 SIGNOFF_OUT ?= build/signoff
 test:
+	python3 model/fecd_model.py --self-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
 # each mutant repeats every run, so the check takes most of the cores
