@@ -16,4 +16,7 @@ r07    routed, partial sign-off    6ea6930       -5.1      -5.1      +5.9      0
 r08    routed, SIGNOFF PASS        e6b79c8       +40.3     0         +9.8      0         0          22,014       r08-flip-port-load-enable.rst
 r09    routed, flow reports        091c754       +33.1     0         +9.4      0         not run    22,014       r09-hold-delay-cells.rst
 r10    routed, flow reports        091c754       +17.2     0         +7.5      0         not run    22,014       r10-calibrated-outline.rst
+r11    routed, partial sign-off    2177d34       +25.2     0         +6.8      0         0          22,165       r11-port-wait-deadline.rst
+r12    routed, flow reports        cab7942       +20.0     0         +5.0      0         not run    22,176       r12-timer-to-the-cycle.rst
+r13    routed, flow reports        cab7942+      +14.2     0         +5.7      0         not run    22,176       r13-small-delay-cells.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
