@@ -138,7 +138,7 @@ The lane buffer registers the decoders' inputs and holds the results of a word's
 
 The result stage can then deliver two words in a cycle, always of different streams. Each update queue takes one of them at most, the flip FIFO writes both in the same cycle with the first word first and holds the pipeline while fewer than two entries would be free, and the window records count both. The flip link still carries one beat a cycle, so at high error rates the link limits the block before the decoders do.
 
-The admission rule and the room figures of the scheduler (PHASE_CYCLES, ENGINE_CYCLES and SHARED_CYCLES) assume one word a cycle on alternating parities. Every decoder count gives at least that, so with five or six decoders they hold as conservative bounds, and the second word only shortens phases that share the parity of the pair. The grant rules are the same for every count.
+The admission rule and the room figures of the scheduler (PHASE_CYCLES and ENGINE_CYCLES, and two cycles for each word of a full-rate phase) assume one word a cycle on alternating parities. Every decoder count gives at least that, so with five or six decoders they hold as conservative bounds, and the second word only shortens phases that share the parity of the pair. The grant rules are the same for every count.
 
 Update path
 -----------
@@ -228,23 +228,22 @@ Stream scheduler
 
 The scheduler grants at most one phase a cycle, and each stream runs at most one phase at a time, until it has issued its last word, while its updates drain on its own banks.
 
-A running phase is throttled while its stream's update queue holds four or more entries, because it then issues only as fast as its update engine frees entries. Every other running phase, and a phase whose grant has not yet loaded, runs at full rate. The first phase A after a block arrives is heavy when the sets of ages 2 and 3 are present, since it decodes the set of age 2 with its crossing set present for the first time and makes nearly all the corrections of that block (see Throughput budget). A heavy phase issues its first set at full rate and is throttled through most of its second.
+The first phase A after a block arrives is heavy when the sets of ages 2 and 3 are present, since it decodes the set of age 2 with its crossing set present for the first time and makes nearly all the corrections of that block (see Throughput budget). A heavy phase issues its first set at full rate. In its second set it is throttled while its stream's update queue holds four or more entries, because it then issues only as fast as its update engine frees entries. Every other running phase runs at full rate, also while its queue holds four entries. Such a queue was filled by a few words with many corrections, and it drains within a few words, after which the phase issues at full rate again.
 
-A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before its deadline. The room depends on what the parities hold apart from the stream itself:
+A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before its deadline. The room is counted on the parity that the phase will take (see the parity choice below), from the words that the full-rate phase there has left to issue at full rate, W, which is 0 when the parity holds no full-rate phase and counts only the first set of a heavy phase:
 
-=======================================================  =============  ======
-parities                                                 name           room
-=======================================================  =============  ======
-a parity holds no phase                                  PHASE_CYCLES   640
-every parity holds a phase, one of them only throttled   ENGINE_CYCLES  768
-both parities hold a full-rate phase                     SHARED_CYCLES  1,152
-=======================================================  =============  ======
+==========================================  =============  ===============
+parity the phase will take                  name           room
+==========================================  =============  ===============
+no throttled phase                          PHASE_CYCLES   640 + 2 x W
+a throttled phase                           ENGINE_CYCLES  768 + 2 x W
+==========================================  =============  ===============
 
-A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pipeline and the update drain. A throttled phase in the heavy set at 3e-3 carries about six corrections a word and issues about one word in ten cycles, so it takes at most one cycle in five of its parity, and a full phase beside it issues in 640 cycles. Two full phases interleaved on one parity take 1,024.
+A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pipeline and the update drain. A full-rate phase already on the parity can take every other issue slot until its last word, which adds two cycles for each of its words. A throttled phase in the heavy set at 3e-3 carries about six corrections a word and issues about one word in ten cycles, so it takes at most one cycle in five of its parity, and a full phase beside it issues in 640 cycles. Two full phases interleaved on one parity take 1,024 cycles, so the room is at most 1,152 on a parity without a throttled phase. A stream that can be granted runs no phase, so at most three others run, and the parity with fewer full-rate phases holds one of them at most. The parity and its words are read from the running phases three cycles before the grant, and no phase is granted in the four cycles after a grant, so the phase of the last grant is always counted.
 
 Each boundary sets the stream's deadline, which is compared with its timer. When the stream is active after the boundary, the deadline is PERIOD + 384 - q, where q is the queue time of the first beat that makes the boundary (section Boundaries). A timer boundary counts as q = 0, or as the waiting beat's q when it is made ahead of a first beat. The 384 cycles past PERIOD give every stream the time that the third admission condition counts for first beats that meet at the port, 128 cycles for each block ahead, whichever order the source serves them in. A stream that uses them holds its next first beat for up to 384 cycles, which the fourth condition allows for. A draining stream's deadline is PERIOD, so that its phases end before its timer boundaries. The queue time is capped at 888 cycles, which keeps the deadline at PERIOD - 504 or later.
 
-The rule bounds only the new phase. A phase granted with 640 cycles of room can later share its parity with a new phase, or with a throttled phase that speeds up, and a held pipeline lengthens every phase. A phase that is joined in this way still ends by its stream's deadline while no other urgent phase shares its parity, because its stream turns urgent with 640 cycles of slack, which hold the 256 words of a phase at full rate and the drain, and an urgent phase issues ahead of those that are not. Only two urgent phases on one parity can make a phase late. In trial runs that extend the configuration test (seeds 1, 2 and 5) to the shortest admissible periods for four streams at PASSES 1, 2 and 3, with all four sources offering their blocks in the same cycle, no window missed a phase and every phase issued its last word at least 383 cycles before its deadline.
+The rule bounds only the new phase. A phase granted with 640 cycles of room can later share its parity with a new phase, and a held pipeline lengthens every phase. A phase that is joined in this way still ends by its stream's deadline while no other urgent phase shares its parity, because its stream turns urgent with 640 cycles of slack, which hold the 256 words of a phase at full rate and the drain, and an urgent phase issues ahead of those that are not. Only two urgent phases on one parity can make a phase late. In trial runs that extend the configuration test (seeds 1, 2 and 5) to the shortest admissible periods for four streams at PASSES 1, 2 and 3, with all four sources offering their blocks in the same cycle, no window missed a phase and every phase issued its last word at least 383 cycles before its deadline.
 
 A new phase takes the parity with fewer full-rate phases. On a tie it takes the parity whose full-rate phase has fewer words left to issue at full rate, counting only the first set of a heavy phase, then the parity with fewer throttled phases, and parity 0 when these are equal. It keeps the parity until it has issued its last word.
 

@@ -59,7 +59,6 @@ module scheduler #(
   localparam [1:0]  ACTION_DUPLICATE = 2'd2;
   localparam [17:0] PHASE_CYCLES     = 18'd640;
   localparam [17:0] ENGINE_CYCLES    = 18'd768;
-  localparam [17:0] SHARED_CYCLES    = 18'd1152;
   localparam signed [18:0] MARGIN    = 19'sd640;
   localparam [15:0] PERIOD_RESET     = 16'd5202;
   localparam [10:0] EXTENSION        = 11'd384;
@@ -112,10 +111,7 @@ module scheduler #(
   reg  [16:0] limit_now [0:3];
   reg  [17:0] room_alone [0:3];
   reg  [17:0] room_engine [0:3];
-  reg  [17:0] room_shared [0:3];
-  reg  [3:0]  fits_alone;
-  reg  [3:0]  fits_engine;
-  reg  [3:0]  fits_shared;
+  reg  [3:0]  fits;
 
   // registered eligibility and urgency
   reg  [3:0]  eligible_q;
@@ -141,19 +137,18 @@ module scheduler #(
 
   // parity of the next phase
   reg         parity_choice;
+  reg  [2:0]  parity_delay;
   reg         parity_choice_now;
   reg  [2:0]  phases_zero;
   reg  [2:0]  phases_one;
   reg  [7:0]  words_zero;
   reg  [7:0]  words_one;
-  reg  [3:0]  others;
-  reg  [3:0]  busy;
-  reg         held_zero;
-  reg         held_one;
-  reg         slowed_zero;
-  reg         slowed_one;
   reg  [2:0]  engine_zero;
   reg  [2:0]  engine_one;
+  reg  [8:0]  room_words_now;
+  reg         room_engine_now;
+  reg  [8:0]  room_words;
+  reg         room_by_engine;
 
   // window records
   reg  [41:0] record_entry [0:7];
@@ -183,6 +178,7 @@ module scheduler #(
   reg         grant_any;
   reg         grant_by_rotation;
   reg         grant_pending;
+  reg  [2:0]  grant_quiet;
   reg  [WORDS-1:0]   counted_valid;
   reg  [2*WORDS-1:0] counted_stream;
   reg  [4*WORDS-1:0] counted_flips;
@@ -280,15 +276,17 @@ module scheduler #(
     end
   end
 
-  // last timer value at which a phase still fits, compared a cycle ahead against the timer before its increment
+  // a phase fits when the timer plus two cycles for every full rate word left on the parity it will take
+  // stays below the deadline less its own room, compared a cycle ahead against the timer before its increment
   always @(posedge clk) begin
     for (s = 0; s < 4; s = s + 1) begin
       room_alone[s] <= deadline_window[s] - PHASE_CYCLES;
       room_engine[s] <= deadline_window[s] - ENGINE_CYCLES;
-      room_shared[s] <= deadline_window[s] - SHARED_CYCLES;
-      fits_alone[s] <= !room_alone[s][17] && timer[s] < room_alone[s][16:0];
-      fits_engine[s] <= !room_engine[s][17] && timer[s] < room_engine[s][16:0];
-      fits_shared[s] <= !room_shared[s][17] && timer[s] < room_shared[s][16:0];
+      if (room_by_engine) begin
+        fits[s] <= !room_engine[s][17] && {1'b0, timer[s]} + {8'd0, room_words, 1'b0} < {1'b0, room_engine[s][16:0]};
+      end else begin
+        fits[s] <= !room_alone[s][17] && {1'b0, timer[s]} + {8'd0, room_words, 1'b0} < {1'b0, room_alone[s][16:0]};
+      end
     end
   end
 
@@ -324,33 +322,26 @@ module scheduler #(
     end
   end
 
-  // update queues at least half full, so the phase issues at its engine's rate
+  // the second set of a heavy phase with its update queue at least half full issues at its engine's rate.
+  // A queue that fills in any other set is a burst that drains within a few words, so that phase stays at
+  // full rate.
   always @(posedge clk) begin
     if (reset) begin
       throttled <= 4'd0;
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
-        throttled[s] <= queued[4*s+3] || queued[4*s+2];
+        throttled[s] <= (queued[4*s+3] || queued[4*s+2]) && running[s] && run_heavy[s] && !run_second_due[s];
       end
     end
   end
 
   // eligibility, emptiness, urgency and the boundary timer
-  // the room a new phase needs depends on what holds the parity it will take. A phase held back by its update
-  // engine leaves most cycles of its parity free, so it counts apart from a phase that issues at full rate.
-  // The grant about to load counts as a full rate phase.
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
-      others = running & ~(4'd1 << s);
-      busy = others & ~throttled;
-      held_zero = (busy & ~run_parity) != 4'd0 || (grant_pending && grant_owner != s[1:0] && !grant_parity);
-      held_one = (busy & run_parity) != 4'd0 || (grant_pending && grant_owner != s[1:0] && grant_parity);
-      slowed_zero = held_zero || (others & throttled & ~run_parity) != 4'd0;
-      slowed_one = held_one || (others & throttled & run_parity) != 4'd0;
       slack_now[s] = budget[s] - {2'd0, timer[s]};
       eligible_now[s] = unretired[s][4:1] != 4'd0
                         && phases[s] < {passes_window[s], 1'b0}
-                        && (held_zero && held_one ? fits_shared[s] : slowed_zero && slowed_one ? fits_engine[s] : fits_alone[s]);
+                        && fits[s];
       empty_now[s] = phases[s][0] ? !(unretired[s][2] || unretired[s][4]) : !(unretired[s][1] || unretired[s][3]);
       boundary_due_now[s] = unretired[s] != 5'd0 && timer[s] >= boundary_limit[s];
     end
@@ -608,7 +599,7 @@ module scheduler #(
         rotation_win[candidate] = 1'b1;
       end
     end
-    grant_any = !grant_pending && want != 4'd0;
+    grant_any = grant_quiet == 3'd0 && want != 4'd0;
     grant_by_rotation = urgent_candidate == 4'd0;
     grant_fire = 4'd0;
     if (grant_any) begin
@@ -630,12 +621,20 @@ module scheduler #(
     end
   end
 
-  // the grant is registered and the phase loads a cycle later
+  // the grant is registered and the phase loads a cycle later.
+  // the room of a grant is formed from the running phases three cycles before it, so the next grant waits
+  // until the last one is running there.
   always @(posedge clk) begin
     if (reset) begin
       grant_pending <= 1'b0;
+      grant_quiet <= 3'd0;
     end else begin
       grant_pending <= grant_any;
+      if (grant_any) begin
+        grant_quiet <= 3'd4;
+      end else if (grant_quiet != 3'd0) begin
+        grant_quiet <= grant_quiet - 3'd1;
+      end
     end
   end
 
@@ -799,11 +798,24 @@ module scheduler #(
     end else begin
       parity_choice_now = engine_one < engine_zero;
     end
+
+    // room of a new phase on that parity. A stream that can be granted runs no phase, so at most three phases
+    // run and the parity with fewer full rate phases holds one at most, whose words ORed are its own.
+    if (parity_choice_now ? phases_one != 3'd0 : phases_zero != 3'd0) begin
+      room_words_now = {1'b0, parity_choice_now ? words_one : words_zero} + 9'd1;
+    end else begin
+      room_words_now = 9'd0;
+    end
+    room_engine_now = parity_choice_now ? engine_one != 3'd0 : engine_zero != 3'd0;
   end
 
-  // registered, grants are two cycles apart so the last grant is already running here
+  // the grant takes the parity that its room was formed for, from the same cycle, and grants wait until the
+  // last one runs there
   always @(posedge clk) begin
-    parity_choice <= parity_choice_now;
+    room_words <= room_words_now;
+    room_by_engine <= room_engine_now;
+    parity_delay <= {parity_delay[1:0], parity_choice_now};
+    parity_choice <= parity_delay[2];
   end
 
   // set context of a new phase, ages phase_b and phase_b + 2
