@@ -94,7 +94,7 @@ These rules define the result:
 Pipeline
 --------
 
-Each running phase takes a parity when it is granted, the one that fewer running phases use, and issues only in pipeline cycles of that parity, at most one word in each. In each cycle in which the pipeline advances, the array issues one word from one such phase that has credit and no hazard, and with more than four decoders a second word in some cycles (see Decoder count). Phases of urgent streams are considered first, and the others only when no urgent phase can issue. Among the candidates the turn passes in stream order from a pointer kept for each parity, which moves past the last stream that issued. Urgency at issue uses the same slack as at grant, with the running phase counted as made. Up to four phases run at once, one for each stream. A stream's read bank is therefore read in every other cycle at most, and the write-backs of its corrected words land in the cycles between.
+Each running phase takes a parity when it is granted, the one that fewer running phases use, and issues only in pipeline cycles of that parity, at most one word in each. In each cycle in which the pipeline advances, the array issues one word from one such phase that has credit and no hazard, and with more than four decoders a second word in some cycles (see Decoder count). Among the candidates the phase that was granted first issues, so a phase granted later never takes an issue slot from a phase that already runs. Up to four phases run at once, one for each stream. A stream's read bank is therefore read in every other cycle at most, and the write-backs of its corrected words land in the cycles between.
 
 The pipeline stages from issue to the outputs are:
 
@@ -130,7 +130,7 @@ At each position the lanes that wait from the position before come first, then l
 
 With six decoders position 0 falls on parity 0, and the frame is counted like the parity. With five decoders a position 0 that issues only one word is repeated in the next pipeline cycle. No lane waits after it and one decoder is idle. Positions 1 to 3 follow only a pair, so the pair falls on whichever parity first has two phases that can issue, and it stays on that parity while the parity keeps two such phases. Without the repeat the pair would be tied to parity 0 and lost whenever parity 0 holds a single phase. The frame starts at position 0 on parity 0 after reset.
 
-The second word is the contender that follows the first in the issue order, urgent phases first and then round robin from the pointer of the parity, so it comes from another stream of the same parity with credit and no hazard. Both words read their own streams' read banks in the same cycle. A phase still issues at most one word in a pipeline cycle of its parity, and no parity has fewer issue slots than with four decoders.
+The second word is the candidate that follows the first in the issue order, the one granted next after it, so it comes from another stream of the same parity with credit and no hazard. Both words read their own streams' read banks in the same cycle. A phase still issues at most one word in a pipeline cycle of its parity, and no parity has fewer issue slots than with four decoders.
 
 With five decoders a new phase takes the parity of the last pair when both parities hold the same number of full rate phases, one or more, in place of the comparison of words left. Otherwise the parity rule is the same as with four decoders, so a parity still holds at most two full rate phases when four streams run.
 
@@ -138,7 +138,7 @@ The lane buffer registers the decoders' inputs and holds the results of a word's
 
 The result stage can then deliver two words in a cycle, always of different streams. Each update queue takes one of them at most, the flip FIFO writes both in the same cycle with the first word first and holds the pipeline while fewer than two entries would be free, and the window records count both. The flip link still carries one beat a cycle, so at high error rates the link limits the block before the decoders do.
 
-The admission rule and the room figures of the scheduler (PHASE_CYCLES and ENGINE_CYCLES, and two cycles for each word of a full-rate phase) assume one word a cycle on alternating parities. Every decoder count gives at least that, so with five or six decoders they hold as conservative bounds, and the second word only shortens phases that share the parity of the pair. The grant rules are the same for every count.
+The admission rule and the room figures of the scheduler (PHASE_CYCLES and two cycles for each word already on a parity) assume one word a cycle on alternating parities. Every decoder count gives at least that, so with five or six decoders they hold as conservative bounds, and the second word only shortens phases that share the parity of the pair. The grant rules are the same for every count.
 
 Update path
 -----------
@@ -230,26 +230,15 @@ The scheduler grants at most one phase a cycle, and each stream runs at most one
 
 The first phase A after a block arrives is heavy when the sets of ages 2 and 3 are present, since it decodes the set of age 2 with its crossing set present for the first time and makes nearly all the corrections of that block (see Throughput budget). A heavy phase issues its first set at full rate. In its second set it is throttled while its stream's update queue holds four or more entries, because it then issues only as fast as its update engine frees entries. Every other running phase runs at full rate, also while its queue holds four entries. Such a queue was filled by a few words with many corrections, and it drains within a few words, after which the phase issues at full rate again.
 
-A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before its deadline. The room is counted on the parity that the phase will take (see the parity choice below), from the words that the full-rate phase there has left to issue at full rate, W, which is 0 when the parity holds no full-rate phase and counts only the first set of a heavy phase:
-
-==========================================  =============  ===============
-parity the phase will take                  name           room
-==========================================  =============  ===============
-no throttled phase                          PHASE_CYCLES   640 + 2 x W
-a throttled phase                           ENGINE_CYCLES  768 + 2 x W
-==========================================  =============  ===============
-
-A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pipeline and the update drain. A full-rate phase already on the parity can take every other issue slot until its last word, which adds two cycles for each of its words. A throttled phase in the heavy set at 3e-3 carries about six corrections a word and issues about one word in ten cycles, so it takes at most one cycle in five of its parity, and a full phase beside it issues in 640 cycles. Two full phases interleaved on one parity take 1,024 cycles, so the room is at most 1,152 on a parity without a throttled phase. A stream that can be granted runs no phase, so at most three others run, and the parity with fewer full-rate phases holds one of them at most. The parity and its words are read from the running phases three cycles before the grant, and no phase is granted in the four cycles after a grant, so the phase of the last grant is always counted.
+A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before its deadline. The room is PHASE_CYCLES (640) plus two cycles for every word that the phases already running on the parity that the phase will take (see the parity choice below) have left to issue, throttled phases included. A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pipeline and the update drain. Every issue slot of the parity goes either to the new phase or to an older phase, which issues first, and each older word takes one slot. The room is therefore 640 on an idle parity and 1,152 beside a phase that has just started, the time of two full phases interleaved on one parity and a drain. The parity and its words are read from the running phases three cycles before the grant, and no phase is granted in the four cycles after a grant, so the phase of the last grant is always counted.
 
 Each boundary sets the stream's deadline, which is compared with its timer. When the stream is active after the boundary, the deadline is PERIOD + 384 - q, where q is the queue time of the first beat that makes the boundary (section Boundaries). A timer boundary counts as q = 0, or as the waiting beat's q when it is made ahead of a first beat. The 384 cycles past PERIOD give every stream the time that the third admission condition counts for first beats that meet at the port, 128 cycles for each block ahead, whichever order the source serves them in. A stream that uses them holds its next first beat for up to 384 cycles, which the fourth condition allows for. A draining stream's deadline is PERIOD, so that its phases end before its timer boundaries. The queue time is capped at 888 cycles, which keeps the deadline at PERIOD - 504 or later.
 
-The rule bounds only the new phase. A phase granted with 640 cycles of room can later share its parity with a new phase, and a held pipeline lengthens every phase. A phase that is joined in this way still ends by its stream's deadline while no other urgent phase shares its parity, because its stream turns urgent with 640 cycles of slack, which hold the 256 words of a phase at full rate and the drain, and an urgent phase issues ahead of those that are not. Only two urgent phases on one parity can make a phase late. In trial runs that extend the configuration test (seeds 1, 2 and 5) to the shortest admissible periods for four streams at PASSES 1, 2 and 3, with all four sources offering their blocks in the same cycle, no window missed a phase and every phase issued its last word at least 383 cycles before its deadline.
+Because a phase that is granted later issues only in slots that the older phases leave, the room at the grant bounds the phase for its whole run. A phase that another joins on its parity later keeps its rate, and only a held pipeline lengthens it. In the testbench's first_beats run at PASSES 2, with four streams at PERIOD 5,145 (seeds 1 to 9) and three streams at PERIOD 4,313 with sources 0 to 240 cycles apart (seeds 1 to 3), every phase issued its last word at least 91 cycles before its deadline.
 
-A new phase takes the parity with fewer full-rate phases. On a tie it takes the parity whose full-rate phase has fewer words left to issue at full rate, counting only the first set of a heavy phase, then the parity with fewer throttled phases, and parity 0 when these are equal. It keeps the parity until it has issued its last word.
+A new phase takes the parity with fewer full-rate phases. On a tie it takes the parity whose full-rate phase has fewer words left to issue at full rate, counting only the first set of a heavy phase, then the parity with fewer throttled phases, and parity 0 when these are equal. It keeps the parity until it has issued its last word. A throttled phase in the heavy set at 3e-3 carries about six corrections a word and issues about one word in ten cycles, so it takes at most one cycle in five of its parity, which is why the choice counts it apart from the full-rate phases.
 
 An eligible stream is urgent when its timer plus its remaining phases times PHASE_CYCLES plus a margin of 640 cycles reaches its deadline. The most urgent stream, the one with the least slack deadline - timer - remaining x 640, is served first, and ties go to the lower stream number. Otherwise the scheduler rotates over the eligible streams from a pointer that moves past a stream only when the rotation grants it a phase. This order follows the frame scheduling of The Scheduling Question (USB module 27), sections 2 and 11 to 14: urgent work first, round robin for the rest, a pointer that moves only on service, configuration only at a boundary, and admission as a precondition.
-
-A heavy phase is also urgent at issue for its whole run. Its second set cannot issue faster than its update engine, so every cycle that its first set waits, and every cycle in which its engine has no word to work on, delays the stream's later phases by as much.
 
 Admission
 ~~~~~~~~~

@@ -15,7 +15,6 @@ module bank_mux #(
   input       [11:0]  phase_block,
   input       [27:0]  phase_word,
   input       [15:0]  phase_flags,
-  input       [3:0]   phase_urgent,
   output      [3:0]   issue,
   output              pair_parity,
 
@@ -78,7 +77,8 @@ module bank_mux #(
   reg  [3:0]   inflight [0:3];
   reg  [3:0]   pick;
   reg  [1:0]   pick_stream;
-  reg  [1:0]   pointer [0:1];
+  reg  [3:0]   older [0:3];
+  reg  [3:0]   phase_valid_q;
   reg  [7:0]   bank_targets;
 
   // token context: {flags, word, block, stream, valid}, flags {row_ok, col_ok, col_update, count_fail}
@@ -110,7 +110,6 @@ module bank_mux #(
   wire [7:0]   bank_pending;
 
   wire         parity_next;
-  wire [1:0]   start;
   wire         issue_any;
   wire [1:0]   issue_stream;
   wire [2:0]   issue_block;
@@ -140,8 +139,8 @@ module bank_mux #(
   wire [63:0]  writeback_bank_addr;
   wire [1023:0] writeback_bank_word;
   reg  [3:0]   ready;
-  reg  [3:0]   ready_urgent;
-  reg  [3:0]   contender;
+  reg  [3:0]   starting;
+  reg  [3:0]   order [0:3];
   reg  [3:0]   targets [0:3];
   reg  [7:0]   bank_targets_next;
   reg  [3:0]   blocked;
@@ -221,31 +220,45 @@ module bank_mux #(
     end
   endgenerate
 
+  // age of the running phases, order[s][k] set when phase k started before phase s. A phase that starts in
+  // this cycle is the youngest, and the column of its stream clears in every other row.
+  always @(*) begin
+    starting = phase_valid & ~phase_valid_q;
+    for (s = 0; s < 4; s = s + 1) begin
+      order[s] = (starting[s] ? phase_valid_q : older[s]) & ~starting;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      phase_valid_q <= 4'd0;
+      for (s = 0; s < 4; s = s + 1) begin
+        older[s] <= 4'd0;
+      end
+    end else begin
+      phase_valid_q <= phase_valid;
+      for (s = 0; s < 4; s = s + 1) begin
+        older[s] <= order[s];
+      end
+    end
+  end
+
   // issue choice
   // the word of the next pipeline cycle is chosen a cycle ahead, so the macro ports see only the registered
   // pick and the stall. A stream that issues now has the other parity next, so its credit and word are
-  // settled before its next turn, and the pointer of the next parity does not move meanwhile.
-  assign start = advance ? pointer[!parity] : pointer[parity];
-
+  // settled before its next turn.
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
       blocked[s] = bank_targets[{s[1:0], phase_block[3*s]}];
       ready[s] = phase_valid[s] && phase_parity[s] == parity_next
                  && inflight[s] + queued[4*s +: 4] < 4'd8 && !blocked[s];
     end
-    ready_urgent = ready & phase_urgent;
-    contender = ready_urgent != 4'd0 ? ready_urgent : ready;
   end
 
-  // round robin from the pointer of the next parity
+  // the oldest ready phase issues, so a phase granted later never delays one that runs already
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
-      choice[s] = contender[s];
-      for (k = 0; k < 4; k = k + 1) begin
-        if (k != s && contender[k] && k[1:0] - start < s[1:0] - start) begin
-          choice[s] = 1'b0;
-        end
-      end
+      choice[s] = ready[s] && (ready & order[s]) == 4'd0;
     end
     choice_stream = {choice[3] || choice[2], choice[3] || choice[1]};
   end
@@ -271,27 +284,8 @@ module bank_mux #(
   generate
     if (WORDS == 1) begin : gen_single_issue
       assign issue = advance ? pick : 4'd0;
-
-      always @(posedge clk) begin
-        if (reset) begin
-          pointer[0] <= 2'd0;
-          pointer[1] <= 2'd0;
-        end else if (issue_any) begin
-          pointer[parity] <= pick_stream + 2'd1;
-        end
-      end
     end else begin : gen_pair_issue
       assign issue = advance ? pick | second_pick : 4'd0;
-
-      // the pointer moves past the last stream that issued
-      always @(posedge clk) begin
-        if (reset) begin
-          pointer[0] <= 2'd0;
-          pointer[1] <= 2'd0;
-        end else if (issue_any) begin
-          pointer[parity] <= (second_pick != 4'd0 ? second_pick_stream : pick_stream) + 2'd1;
-        end
-      end
     end
   endgenerate
 
@@ -612,15 +606,11 @@ module bank_mux #(
 
       assign lane_position = frame_delay[3];
 
-      // the second word is the contender that exactly one other precedes, urgent phases first, then in
-      // round-robin order from the same pointer, so it is found beside the first and not after it
+      // the second word is the ready phase that exactly one older ready phase precedes, so it is found beside
+      // the first and not after it
       always @(*) begin
         for (m = 0; m < 4; m = m + 1) begin
-          for (n = 0; n < 4; n = n + 1) begin
-            ahead[m][n] = n != m && ready[n]
-                          && ((ready_urgent[n] && !ready_urgent[m])
-                              || (ready_urgent[n] == ready_urgent[m] && n[1:0] - start < m[1:0] - start));
-          end
+          ahead[m] = ready & order[m];
           second_choice[m] = pair_next && ready[m] && ahead[m] != 4'd0 && (ahead[m] & (ahead[m] - 4'd1)) == 4'd0;
         end
       end

@@ -180,7 +180,6 @@ module fecd #(
   wire [11:0]  phase_block;
   wire [27:0]  phase_word;
   wire [15:0]  phase_flags;
-  wire [3:0]   phase_urgent;
   wire [WORDS-1:0]     result_push;
   wire [2*WORDS-1:0]   result_stream;
   wire [3*WORDS-1:0]   result_block;
@@ -226,7 +225,6 @@ module fecd #(
     .phase_block        (phase_block),
     .phase_word         (phase_word),
     .phase_flags        (phase_flags),
-    .phase_urgent       (phase_urgent),
     .result_valid       (result_push),
     .result_stream      (result_stream),
     .result_flips       (result_flips),
@@ -307,7 +305,6 @@ module fecd #(
     .phase_block         (phase_block),
     .phase_word          (phase_word),
     .phase_flags         (phase_flags),
-    .phase_urgent        (phase_urgent),
     .issue               (issue),
     .pair_parity         (pair_parity),
     .queued              (queued),

@@ -30,7 +30,6 @@ module scheduler #(
   output     [11:0]  phase_block,
   output     [27:0]  phase_word,
   output     [15:0]  phase_flags,
-  output     [3:0]   phase_urgent,
 
   input      [WORDS-1:0]   result_valid,
   input      [2*WORDS-1:0] result_stream,
@@ -58,7 +57,6 @@ module scheduler #(
   localparam [1:0]  ACTION_DISABLED  = 2'd1;
   localparam [1:0]  ACTION_DUPLICATE = 2'd2;
   localparam [17:0] PHASE_CYCLES     = 18'd640;
-  localparam [17:0] ENGINE_CYCLES    = 18'd768;
   localparam signed [18:0] MARGIN    = 19'sd640;
   localparam [15:0] PERIOD_RESET     = 16'd5202;
   localparam [10:0] EXTENSION        = 11'd384;
@@ -110,7 +108,6 @@ module scheduler #(
   reg  [18:0] budget_now [0:3];
   reg  [16:0] limit_now [0:3];
   reg  [17:0] room_alone [0:3];
-  reg  [17:0] room_engine [0:3];
   reg  [3:0]  fits;
 
   // registered eligibility and urgency
@@ -118,7 +115,6 @@ module scheduler #(
   reg  [3:0]  empty_q;
   reg  [3:0]  boundary_due_q;
   reg  [3:0]  urgent_q;
-  reg  [3:0]  issue_urgent;
   reg  signed [18:0] slack_q [0:3];
   reg  [3:0]  before_q [0:3];
   reg  [1:0]  rotation;
@@ -145,10 +141,10 @@ module scheduler #(
   reg  [7:0]  words_one;
   reg  [2:0]  engine_zero;
   reg  [2:0]  engine_one;
-  reg  [8:0]  room_words_now;
-  reg         room_engine_now;
-  reg  [8:0]  room_words;
-  reg         room_by_engine;
+  reg  [8:0]  words_left [0:3];
+  reg  [9:0]  load_zero;
+  reg  [9:0]  load_one;
+  reg  [9:0]  room_words;
 
   // window records
   reg  [41:0] record_entry [0:7];
@@ -276,17 +272,12 @@ module scheduler #(
     end
   end
 
-  // a phase fits when the timer plus two cycles for every full rate word left on the parity it will take
-  // stays below the deadline less its own room, compared a cycle ahead against the timer before its increment
+  // a phase fits when the timer plus two cycles for every word left on the parity it will take stays below
+  // the deadline less its own room, compared a cycle ahead against the timer before its increment
   always @(posedge clk) begin
     for (s = 0; s < 4; s = s + 1) begin
       room_alone[s] <= deadline_window[s] - PHASE_CYCLES;
-      room_engine[s] <= deadline_window[s] - ENGINE_CYCLES;
-      if (room_by_engine) begin
-        fits[s] <= !room_engine[s][17] && {1'b0, timer[s]} + {8'd0, room_words, 1'b0} < {1'b0, room_engine[s][16:0]};
-      end else begin
-        fits[s] <= !room_alone[s][17] && {1'b0, timer[s]} + {8'd0, room_words, 1'b0} < {1'b0, room_alone[s][16:0]};
-      end
+      fits[s] <= !room_alone[s][17] && {1'b0, timer[s]} + {7'd0, room_words, 1'b0} < {1'b0, room_alone[s][16:0]};
     end
   end
 
@@ -799,21 +790,27 @@ module scheduler #(
       parity_choice_now = engine_one < engine_zero;
     end
 
-    // room of a new phase on that parity. A stream that can be granted runs no phase, so at most three phases
-    // run and the parity with fewer full rate phases holds one at most, whose words ORed are its own.
-    if (parity_choice_now ? phases_one != 3'd0 : phases_zero != 3'd0) begin
-      room_words_now = {1'b0, parity_choice_now ? words_one : words_zero} + 9'd1;
-    end else begin
-      room_words_now = 9'd0;
+  end
+
+  // every word left on a parity, throttled phases included, since an older phase issues first
+  always @(*) begin
+    load_zero = 10'd0;
+    load_one = 10'd0;
+    for (s = 0; s < 4; s = s + 1) begin
+      words_left[s] = {1'b0, run_second_due[s], ~run_word[s]} + 9'd1;
+      if (running[s] && !run_parity[s]) begin
+        load_zero = load_zero + {1'b0, words_left[s]};
+      end
+      if (running[s] && run_parity[s]) begin
+        load_one = load_one + {1'b0, words_left[s]};
+      end
     end
-    room_engine_now = parity_choice_now ? engine_one != 3'd0 : engine_zero != 3'd0;
   end
 
   // the grant takes the parity that its room was formed for, from the same cycle, and grants wait until the
   // last one runs there
   always @(posedge clk) begin
-    room_words <= room_words_now;
-    room_by_engine <= room_engine_now;
+    room_words <= parity_choice_now ? load_one : load_zero;
     parity_delay <= {parity_delay[1:0], parity_choice_now};
     parity_choice <= parity_delay[2];
   end
@@ -899,17 +896,6 @@ module scheduler #(
 
   assign phase_valid = running;
   assign phase_parity = run_parity;
-  // a heavy phase goes first at issue, because its engine bound second set cannot be shortened, so every
-  // cycle lost in its first set, or by an engine left without words, lands on the stream's deadline
-  always @(posedge clk) begin
-    if (reset) begin
-      issue_urgent <= 4'd0;
-    end else begin
-      issue_urgent <= urgent_now | (running & run_heavy);
-    end
-  end
-
-  assign phase_urgent = issue_urgent;
 
   // window record at a boundary of a window that held a block
   assign record_room = record_count + {3'd0, record_staged} + {3'd0, row0_boundary || row0_refill || timer_boundary} < 4'd8;
