@@ -247,10 +247,10 @@ The host enables a set of streams only if it meets the admission rule, with p_s 
 
 * the sum over the enabled streams of 2 x PASSES x 256 / PERIOD is at most 0.8, because the array issues at least one word a cycle and a fifth of the cycles is kept for drains and for the parity that a phase is bound to;
 * each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 + E_s cycles, where E_s = max(0, 2 x 260,100 x p_s - 512) is the time by which the first phase A after an arrival outlasts 512 cycles when its update engine is the limit. This leaves one phase for the ingress and the drain, and the earliest deadline, PERIOD - 504, still leaves the 136 cycles of the block;
-* with n streams enabled, n x (2 x PASSES - 1) x 256 is at most 0.8 x (P_min + 128 x (n - 1)), where P_min is the least of PERIOD_s - 640 - E_s over the enabled streams;
+* with n streams enabled, n x (2 x PASSES - 1) x 256, plus 256 when n is odd, is at most 0.8 x (P_min + 128 x (n - 1)), where P_min is the least of PERIOD_s - 640 - E_s over the enabled streams;
 * with n streams enabled, each enabled stream has PERIOD / 4 of at least 384 + 136 x (n - 1) + 96 cycles, so that the timer's allowance covers the longest wait of a first beat at the port (section Boundaries), 888 cycles with four streams.
 
-The third condition covers first phases that coincide. Nothing keeps the boundaries of two streams apart, and first beats that meet at the ingress are spaced only by the 128 cycles of a block. The heavy phases then run together, each throttled by its own engine, and they leave most of the array idle while no stream can start its next phase. The other 2 x PASSES - 1 phases of every stream, 256 words each, must therefore be issued between the end of the first heavy phase and the last deadline, at the load limit of the first condition. The first heavy phase ends 640 + E_s after the common expected boundary (128 cycles for the block, 512 + E_s for the phase), and every deadline falls 384 cycles after the next expected boundary at the latest. The condition counts 128 x (n - 1) of these 384 cycles, which is all of them with four streams and leaves a margin with fewer.
+The third condition covers first phases that coincide. Nothing keeps the boundaries of two streams apart, and first beats that meet at the ingress are spaced only by the 128 cycles of a block. The heavy phases then run together, each throttled by its own engine, and they leave most of the array idle while no stream can start its next phase. The other 2 x PASSES - 1 phases of every stream, 256 words each, must therefore be issued between the end of the first heavy phase and the last deadline, at the load limit of the first condition. The first heavy phase ends 640 + E_s after the common expected boundary (128 cycles for the block, 512 + E_s for the phase), and every deadline falls 384 cycles after the next expected boundary at the latest. The condition counts 128 x (n - 1) of these 384 cycles, which is all of them with four streams and leaves a margin with fewer. With an odd number of streams the last phases of the window cannot pair up on the two parities, so while the last of them runs one parity holds a phase fewer and idles for up to a phase. The condition counts that phase, 256 words, as work. Without it three streams at PASSES 2 and PERIOD 4,313 missed a phase in 12 of 441 windows of the first_beats run (sources 0 to 240 cycles apart, seeds 1 to 3), at 4,400 in 3 of 441 and at 4,500 in 1, and at the 4,633 that the condition now admits none missed in 1,050 windows (sources 0 to 400 cycles apart, seeds 1 to 5).
 
 The fourth condition covers the wait that this allows. PERIOD / 4 must be at least 888 cycles with four streams and 752 with three, so PERIOD is at least 3,552 and 3,008. At p = 3e-3 the condition binds only at PASSES 1, where the other three admit 2,969.
 
@@ -260,10 +260,10 @@ streams at p = 3e-3                         array load  per stream  later words 
 four at PASSES 2, PERIOD 5,202              0.79        4,249       3,072        3,118         1,300       yes
 four at PASSES 1, PERIOD 2,970              0.69        2,969       1,024        1,332         742         no
 four at PASSES 1, PERIOD 3,552              0.58        2,969       1,024        1,798         888         yes
-three at PASSES 3, PERIOD 5,760             0.80        5,529       3,840        3,462         1,440       no
+three at PASSES 3, PERIOD 5,760             0.80        5,529       4,096        3,462         1,440       no
 ==========================================  ==========  ==========  ===========  ============  ==========  ========
 
-The per stream column is the least PERIOD of the second condition, the later words are n x (2 x PASSES - 1) x 256, and the window is P_min + 128 x (n - 1) (3,897, 1,665, 2,247 and 4,327 cycles). The first row is the sustained workload at 50 Gb/s, which stays admissible. With p = 3e-3 the shortest admissible PERIOD for four streams is 3,552 at PASSES 1, 5,145 at PASSES 2 and 7,705 at PASSES 3, and for three streams at PASSES 3 it is 6,233. ``python3 model/fecd_model.py --admission`` prints these periods with the condition that binds. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
+The per stream column is the least PERIOD of the second condition, the later words are n x (2 x PASSES - 1) x 256 with 256 more for an odd n, and the window is P_min + 128 x (n - 1) (3,897, 1,665, 2,247 and 4,327 cycles). The first row is the sustained workload at 50 Gb/s, which stays admissible. With p = 3e-3 the shortest admissible PERIOD for four streams is 3,552 at PASSES 1, 5,145 at PASSES 2 and 7,705 at PASSES 3, and for three streams 3,008, 4,633 and 6,553. ``python3 model/fecd_model.py --admission`` prints these periods with the condition that binds. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
 
 Throughput budget
 -----------------

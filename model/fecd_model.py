@@ -725,9 +725,10 @@ def admission_faults(passes, periods, rates):
     if any(period < (2 * passes + 1) * PHASE_CYCLES + e for period, e in zip(periods, excess)):
         faults.append(2)
 
-    # the later phases of every stream between the end of the first heavy phase and the last deadline
+    # the later phases of every stream between the end of the first heavy phase and the last deadline. With
+    # an odd count the last phases cannot pair up on the two parities, and one parity idles for a phase.
     least = min(period - PHASE_CYCLES - e for period, e in zip(periods, excess))
-    later_words = streams * (2 * passes - 1) * PHASE_WORDS
+    later_words = streams * (2 * passes - 1) * PHASE_WORDS + streams % 2 * PHASE_WORDS
     if later_words > LOAD_LIMIT * (least + 128 * (streams - 1)) + 1e-9:
         faults.append(3)
 
@@ -887,7 +888,7 @@ def self_test(verbose=True):
         found = admission_faults(passes, [period] * streams, [3e-3] * streams)
         check(found == faults, "%d streams at PASSES %d and PERIOD %d break conditions %s, not %s"
               % (streams, passes, period, found, faults))
-    for streams, passes, period in ((4, 1, 3552), (4, 2, 5145), (4, 3, 7705), (3, 3, 6233)):
+    for streams, passes, period in ((4, 1, 3552), (4, 2, 5145), (4, 3, 7705), (3, 2, 4633), (3, 3, 6553)):
         found = shortest_period(passes, streams, 3e-3)
         check(found == period, "%d streams at PASSES %d: shortest PERIOD %s, not %d"
               % (streams, passes, found, period))
