@@ -94,7 +94,7 @@ These rules define the result:
 Pipeline
 --------
 
-Each running phase takes a parity when it is granted, the one that fewer running phases use, and issues only in pipeline cycles of that parity, at most one word in each. In each cycle in which the pipeline advances, the array issues one word from one such phase that has credit and no hazard, and with more than four decoders a second word in some cycles (see Decoder count). Phases of urgent streams are considered first, and the others only when no urgent phase can issue. Among the candidates the turn passes in stream order from a pointer kept for each parity, which moves past the last stream that issued. Urgency at issue uses the same slack as at grant, with the running phase counted as made. Up to four phases run at once, one for each stream. A stream's read bank is therefore read in every other cycle at most, and the write-backs of its corrected words land in the cycles between.
+Each running phase takes a parity when it is granted, the one that fewer running phases use, and issues only in pipeline cycles of that parity, at most one word in each. In each cycle in which the pipeline advances, the array issues one word from one such phase that has credit and no hazard, and with more than four decoders a second word in some cycles (see Decoder count). Among the candidates the phase that was granted first issues, so a phase granted later never takes an issue slot from a phase that already runs. Up to four phases run at once, one for each stream. A stream's read bank is therefore read in every other cycle at most, and the write-backs of its corrected words land in the cycles between.
 
 The pipeline stages from issue to the outputs are:
 
@@ -130,7 +130,7 @@ At each position the lanes that wait from the position before come first, then l
 
 With six decoders position 0 falls on parity 0, and the frame is counted like the parity. With five decoders a position 0 that issues only one word is repeated in the next pipeline cycle. No lane waits after it and one decoder is idle. Positions 1 to 3 follow only a pair, so the pair falls on whichever parity first has two phases that can issue, and it stays on that parity while the parity keeps two such phases. Without the repeat the pair would be tied to parity 0 and lost whenever parity 0 holds a single phase. The frame starts at position 0 on parity 0 after reset.
 
-The second word is the contender that follows the first in the issue order, urgent phases first and then round robin from the pointer of the parity, so it comes from another stream of the same parity with credit and no hazard. Both words read their own streams' read banks in the same cycle. A phase still issues at most one word in a pipeline cycle of its parity, and no parity has fewer issue slots than with four decoders.
+The second word is the candidate that follows the first in the issue order, the one granted next after it, so it comes from another stream of the same parity with credit and no hazard. Both words read their own streams' read banks in the same cycle. A phase still issues at most one word in a pipeline cycle of its parity, and no parity has fewer issue slots than with four decoders.
 
 With five decoders a new phase takes the parity of the last pair when both parities hold the same number of full rate phases, one or more, in place of the comparison of words left. Otherwise the parity rule is the same as with four decoders, so a parity still holds at most two full rate phases when four streams run.
 
@@ -138,7 +138,7 @@ The lane buffer registers the decoders' inputs and holds the results of a word's
 
 The result stage can then deliver two words in a cycle, always of different streams. Each update queue takes one of them at most, the flip FIFO writes both in the same cycle with the first word first and holds the pipeline while fewer than two entries would be free, and the window records count both. The flip link still carries one beat a cycle, so at high error rates the link limits the block before the decoders do.
 
-The admission rule and the room figures of the scheduler (PHASE_CYCLES, ENGINE_CYCLES and SHARED_CYCLES) assume one word a cycle on alternating parities. Every decoder count gives at least that, so with five or six decoders they hold as conservative bounds, and the second word only shortens phases that share the parity of the pair. The grant rules are the same for every count.
+The admission rule and the room figures of the scheduler (PHASE_CYCLES and two cycles for each word already on a parity) assume one word a cycle on alternating parities. Every decoder count gives at least that, so with five or six decoders they hold as conservative bounds, and the second word only shortens phases that share the parity of the pair. The grant rules are the same for every count.
 
 Update path
 -----------
@@ -228,29 +228,17 @@ Stream scheduler
 
 The scheduler grants at most one phase a cycle, and each stream runs at most one phase at a time, until it has issued its last word, while its updates drain on its own banks.
 
-A running phase is throttled while its stream's update queue holds four or more entries, because it then issues only as fast as its update engine frees entries. Every other running phase, and a phase whose grant has not yet loaded, runs at full rate. The first phase A after a block arrives is heavy when the sets of ages 2 and 3 are present, since it decodes the set of age 2 with its crossing set present for the first time and makes nearly all the corrections of that block (see Throughput budget). A heavy phase issues its first set at full rate and is throttled through most of its second.
+The first phase A after a block arrives is heavy when the sets of ages 2 and 3 are present, since it decodes the set of age 2 with its crossing set present for the first time and makes nearly all the corrections of that block (see Throughput budget). A heavy phase issues its first set at full rate. In its second set it is throttled while its stream's update queue holds four or more entries, because it then issues only as fast as its update engine frees entries. Every other running phase runs at full rate, also while its queue holds four entries. Such a queue was filled by a few words with many corrections, and it drains within a few words, after which the phase issues at full rate again.
 
-A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before its deadline. The room depends on what the parities hold apart from the stream itself:
-
-=======================================================  =============  ======
-parities                                                 name           room
-=======================================================  =============  ======
-a parity holds no phase                                  PHASE_CYCLES   640
-every parity holds a phase, one of them only throttled   ENGINE_CYCLES  768
-both parities hold a full-rate phase                     SHARED_CYCLES  1,152
-=======================================================  =============  ======
-
-A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pipeline and the update drain. A throttled phase in the heavy set at 3e-3 carries about six corrections a word and issues about one word in ten cycles, so it takes at most one cycle in five of its parity, and a full phase beside it issues in 640 cycles. Two full phases interleaved on one parity take 1,024.
+A stream is eligible for a phase when it is active or draining, holds a present set, has no block arriving, has drained its previous phase, has made fewer than 2 x PASSES phases since its last boundary, and its timer leaves room for the phase before its deadline. The room is PHASE_CYCLES (640) plus two cycles for every word that the phases already running on the parity that the phase will take (see the parity choice below) have left to issue, throttled phases included. A full phase issues 256 words in 512 cycles, and 128 cycles are added for the pipeline and the update drain. Every issue slot of the parity goes either to the new phase or to an older phase, which issues first, and each older word takes one slot. The room is therefore 640 on an idle parity and 1,152 beside a phase that has just started, the time of two full phases interleaved on one parity and a drain. The parity and its words are read from the running phases three cycles before the grant, and no phase is granted in the four cycles after a grant, so the phase of the last grant is always counted.
 
 Each boundary sets the stream's deadline, which is compared with its timer. When the stream is active after the boundary, the deadline is PERIOD + 384 - q, where q is the queue time of the first beat that makes the boundary (section Boundaries). A timer boundary counts as q = 0, or as the waiting beat's q when it is made ahead of a first beat. The 384 cycles past PERIOD give every stream the time that the third admission condition counts for first beats that meet at the port, 128 cycles for each block ahead, whichever order the source serves them in. A stream that uses them holds its next first beat for up to 384 cycles, which the fourth condition allows for. A draining stream's deadline is PERIOD, so that its phases end before its timer boundaries. The queue time is capped at 888 cycles, which keeps the deadline at PERIOD - 504 or later.
 
-The rule bounds only the new phase. A phase granted with 640 cycles of room can later share its parity with a new phase, or with a throttled phase that speeds up, and a held pipeline lengthens every phase. A phase that is joined in this way still ends by its stream's deadline while no other urgent phase shares its parity, because its stream turns urgent with 640 cycles of slack, which hold the 256 words of a phase at full rate and the drain, and an urgent phase issues ahead of those that are not. Only two urgent phases on one parity can make a phase late. In trial runs that extend the configuration test (seeds 1, 2 and 5) to the shortest admissible periods for four streams at PASSES 1, 2 and 3, with all four sources offering their blocks in the same cycle, no window missed a phase and every phase issued its last word at least 383 cycles before its deadline.
+Because a phase that is granted later issues only in slots that the older phases leave, the room at the grant bounds the phase for its whole run. A phase that another joins on its parity later keeps its rate, and only a held pipeline lengthens it. In the testbench's first_beats run at PASSES 2, with four streams at PERIOD 5,145 (seeds 1 to 9) and three streams at PERIOD 4,313 with sources 0 to 240 cycles apart (seeds 1 to 3), every phase issued its last word at least 91 cycles before its deadline.
 
-A new phase takes the parity with fewer full-rate phases. On a tie it takes the parity whose full-rate phase has fewer words left to issue at full rate, counting only the first set of a heavy phase, then the parity with fewer throttled phases, and parity 0 when these are equal. It keeps the parity until it has issued its last word.
+A new phase takes the parity with fewer full-rate phases. On a tie it takes the parity whose full-rate phase has fewer words left to issue at full rate, counting only the first set of a heavy phase, then the parity with fewer throttled phases, and parity 0 when these are equal. It keeps the parity until it has issued its last word. A throttled phase in the heavy set at 3e-3 carries about six corrections a word and issues about one word in ten cycles, so it takes at most one cycle in five of its parity, which is why the choice counts it apart from the full-rate phases.
 
 An eligible stream is urgent when its timer plus its remaining phases times PHASE_CYCLES plus a margin of 640 cycles reaches its deadline. The most urgent stream, the one with the least slack deadline - timer - remaining x 640, is served first, and ties go to the lower stream number. Otherwise the scheduler rotates over the eligible streams from a pointer that moves past a stream only when the rotation grants it a phase. This order follows the frame scheduling of The Scheduling Question (USB module 27), sections 2 and 11 to 14: urgent work first, round robin for the rest, a pointer that moves only on service, configuration only at a boundary, and admission as a precondition.
-
-A heavy phase is also urgent at issue for its whole run. Its second set cannot issue faster than its update engine, so every cycle that its first set waits, and every cycle in which its engine has no word to work on, delays the stream's later phases by as much.
 
 Admission
 ~~~~~~~~~
@@ -259,10 +247,10 @@ The host enables a set of streams only if it meets the admission rule, with p_s 
 
 * the sum over the enabled streams of 2 x PASSES x 256 / PERIOD is at most 0.8, because the array issues at least one word a cycle and a fifth of the cycles is kept for drains and for the parity that a phase is bound to;
 * each enabled stream has PERIOD of at least (2 x PASSES + 1) x 640 + E_s cycles, where E_s = max(0, 2 x 260,100 x p_s - 512) is the time by which the first phase A after an arrival outlasts 512 cycles when its update engine is the limit. This leaves one phase for the ingress and the drain, and the earliest deadline, PERIOD - 504, still leaves the 136 cycles of the block;
-* with n streams enabled, n x (2 x PASSES - 1) x 256 is at most 0.8 x (P_min + 128 x (n - 1)), where P_min is the least of PERIOD_s - 640 - E_s over the enabled streams;
+* with n streams enabled, n x (2 x PASSES - 1) x 256, plus 256 when n is odd, is at most 0.8 x (P_min + 128 x (n - 1)), where P_min is the least of PERIOD_s - 640 - E_s over the enabled streams;
 * with n streams enabled, each enabled stream has PERIOD / 4 of at least 384 + 136 x (n - 1) + 96 cycles, so that the timer's allowance covers the longest wait of a first beat at the port (section Boundaries), 888 cycles with four streams.
 
-The third condition covers first phases that coincide. Nothing keeps the boundaries of two streams apart, and first beats that meet at the ingress are spaced only by the 128 cycles of a block. The heavy phases then run together, each throttled by its own engine, and they leave most of the array idle while no stream can start its next phase. The other 2 x PASSES - 1 phases of every stream, 256 words each, must therefore be issued between the end of the first heavy phase and the last deadline, at the load limit of the first condition. The first heavy phase ends 640 + E_s after the common expected boundary (128 cycles for the block, 512 + E_s for the phase), and every deadline falls 384 cycles after the next expected boundary at the latest. The condition counts 128 x (n - 1) of these 384 cycles, which is all of them with four streams and leaves a margin with fewer.
+The third condition covers first phases that coincide. Nothing keeps the boundaries of two streams apart, and first beats that meet at the ingress are spaced only by the 128 cycles of a block. The heavy phases then run together, each throttled by its own engine, and they leave most of the array idle while no stream can start its next phase. The other 2 x PASSES - 1 phases of every stream, 256 words each, must therefore be issued between the end of the first heavy phase and the last deadline, at the load limit of the first condition. The first heavy phase ends 640 + E_s after the common expected boundary (128 cycles for the block, 512 + E_s for the phase), and every deadline falls 384 cycles after the next expected boundary at the latest. The condition counts 128 x (n - 1) of these 384 cycles, which is all of them with four streams and leaves a margin with fewer. With an odd number of streams the last phases of the window cannot pair up on the two parities, so while the last of them runs one parity holds a phase fewer and idles for up to a phase. The condition counts that phase, 256 words, as work. Without it three streams at PASSES 2 and PERIOD 4,313 missed a phase in 12 of 441 windows of the first_beats run (sources 0 to 240 cycles apart, seeds 1 to 3), at 4,400 in 3 of 441 and at 4,500 in 1, and at the 4,633 that the condition now admits none missed in 1,050 windows (sources 0 to 400 cycles apart, seeds 1 to 5).
 
 The fourth condition covers the wait that this allows. PERIOD / 4 must be at least 888 cycles with four streams and 752 with three, so PERIOD is at least 3,552 and 3,008. At p = 3e-3 the condition binds only at PASSES 1, where the other three admit 2,969.
 
@@ -272,10 +260,10 @@ streams at p = 3e-3                         array load  per stream  later words 
 four at PASSES 2, PERIOD 5,202              0.79        4,249       3,072        3,118         1,300       yes
 four at PASSES 1, PERIOD 2,970              0.69        2,969       1,024        1,332         742         no
 four at PASSES 1, PERIOD 3,552              0.58        2,969       1,024        1,798         888         yes
-three at PASSES 3, PERIOD 5,760             0.80        5,529       3,840        3,462         1,440       no
+three at PASSES 3, PERIOD 5,760             0.80        5,529       4,096        3,462         1,440       no
 ==========================================  ==========  ==========  ===========  ============  ==========  ========
 
-The per stream column is the least PERIOD of the second condition, the later words are n x (2 x PASSES - 1) x 256, and the window is P_min + 128 x (n - 1) (3,897, 1,665, 2,247 and 4,327 cycles). The first row is the sustained workload at 50 Gb/s, which stays admissible. With p = 3e-3 the shortest admissible PERIOD for four streams is 3,552 at PASSES 1, 5,145 at PASSES 2 and 7,705 at PASSES 3, and for three streams at PASSES 3 it is 6,233. ``python3 model/fecd_model.py --admission`` prints these periods with the condition that binds. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
+The per stream column is the least PERIOD of the second condition, the later words are n x (2 x PASSES - 1) x 256 with 256 more for an odd n, and the window is P_min + 128 x (n - 1) (3,897, 1,665, 2,247 and 4,327 cycles). The first row is the sustained workload at 50 Gb/s, which stays admissible. With p = 3e-3 the shortest admissible PERIOD for four streams is 3,552 at PASSES 1, 5,145 at PASSES 2 and 7,705 at PASSES 3, and for three streams 3,008, 4,633 and 6,553. ``python3 model/fecd_model.py --admission`` prints these periods with the condition that binds. The host checks every intermediate state of a change, one stream at a time, because a configuration takes effect at each stream's own boundary.
 
 Throughput budget
 -----------------
