@@ -156,13 +156,13 @@ Two fixed issue slots were replaced by a parity that each phase takes at its gra
    * - 23
      - The deadline rule assumed a phase of at most 640 cycles, but a phase that shares its parity takes up to about 1,170. Three streams, PASSES 3, PERIOD 6,000, first beats 300 cycles apart: a sixth phase granted at timer 5,263 issues its last word at 6,088, and the next first beat blocks the ingress for 109 cycles.
      - high
-     - A phase is granted only if its timer plus 640 fits before PERIOD on a parity of its own, or plus 1,152 on a shared one. In the case above no phase then ran past its boundary, and the first-beat wait fell to the 8 cycles of the boundary handshake. Still open: a phase granted with 640 cycles of room can be joined on its parity later.
+     - A phase is granted only if its timer plus 640 fits before PERIOD on a parity of its own, or plus 1,152 on a shared one. In the case above no phase then ran past its boundary, and the first-beat wait fell to the 8 cycles of the boundary handshake. A phase granted with 640 cycles of room could still be joined on its parity later, which row 24 closes.
      - three-stream runs at PERIOD 6,000 and 5,760 (see the run records)
    * - 24
      - A tie in the parity choice went to parity 0, so two of three streams shared it while parity 1 idled, and admissible loads missed phases (4 of 24 windows at PERIOD 6,000, 16 of 24 at 5,760). With ties settled by words left, four streams at PASSES 1 and PERIOD 2,970 still made 1 of 2 phases in ``test=config`` with every seed. In the window that failed first, a first phase A shared parity 1 with a full-rate phase B and issued 103 words in 512 cycles, while parity 0 held two phases throttled by their engines and left 118 of its 256 cycles idle. The phase A drained at timer 2,328, and its phase B then found both parities held and needed 1,152 cycles of room.
      - high
-     - A phase whose update queue holds four or more entries counts as throttled. The parity choice counts only full-rate phases, and of a heavy phase only its first set. A parity held only by throttled phases needs 768 cycles of room, and a heavy phase is urgent at issue. Three streams at PASSES 3 with first beats back to back still missed 7 of 51 windows at PERIOD 5,760 and 3 of 51 at 6,000, because after their coinciding first phases the other 15 phases need 89% and 84% of the array. The admission rule gained a condition for coinciding first phases, which rejects both and keeps the sustained workload.
-     - ``test=config`` seeds 1 to 12 (scarce array); trial runs with first beats back to back, in which four streams at PASSES 1 and 2,970 and at PASSES 2 and 5,202, and three at PASSES 3 and 6,400, missed no window
+     - A phase whose update queue holds four or more entries counts as throttled. The parity choice counts only full-rate phases, and of a heavy phase only its first set. A parity held only by throttled phases needs 768 cycles of room, and a heavy phase is urgent at issue. Three streams at PASSES 3 with first beats back to back still missed 7 of 51 windows at PERIOD 5,760 and 3 of 51 at 6,000, because after their coinciding first phases the other 15 phases need 89% and 84% of the array. The admission rule gained a condition for coinciding first phases, which rejects both and keeps the sustained workload. A joined phase could still end late: three streams at PASSES 2 and PERIOD 4,313 with sources 0 to 240 cycles apart missed a phase in 19 of 441 windows, because a phase whose queue held four entries for a few cycles counted as throttled, a phase was granted beside it with 768 cycles of room, and both then issued at full rate. Now a phase counts as throttled only in the second set of a heavy phase, the room of a grant is 640 cycles plus 2 for every word left on the parity it takes, and at issue the oldest phase goes first, so a later grant cannot slow an earlier phase and the room checked at the grant holds for the whole phase. With an odd number of streams the last phases cannot pair up on the two parities, so the third admission condition counts one phase more, which moves three streams at PASSES 2 to 4,633.
+     - ``test=config`` seeds 1 to 12 (scarce array); ``test=first_beats`` (its three-stream segment, at the new shortest period); trials of the first_beats run with three streams 0 to 240 cycles apart at 4,633 (seeds 1 to 3) and with four streams at PASSES 2 (seeds 1 to 9), described in the testbench's notes
    * - 25
      - Issue-time urgency was not defined for a running phase, whose stream is no longer eligible.
      - low
@@ -171,5 +171,35 @@ Two fixed issue slots were replaced by a parity that each phase takes at its gra
    * - 26
      - Four sources that offer their first beats in the same cycle, at PASSES 1 and PERIOD 2,969 (admissible, the per-stream period binds), missed a phase in 38 of 78 windows over ten rounds of a trial bench. The ingress serves the four first beats one after another, so the last waits behind three blocks and their boundary drains for longer than the 742 cycles that its timer allows, which makes timer boundaries and late blocks. The same traffic passed with sources 128 cycles apart, at PERIOD 3,100, at PASSES 2 and 5,145, and at PASSES 3 and 7,705.
      - medium
-     - Open. Neither the wait of a first beat behind other streams' first beats nor the order in which the ingress serves them is bounded, and the admission rule does not cover it. The sustained workload and the runs do not meet the case.
-     - none yet; the trial is described under the testbench's items not checked
+     - A window's deadline is PERIOD + 384 - q cycles after its first beat was taken, where q is the number of cycles in which ``in_valid`` stayed high before the take, so deadlines follow the source's block grid in whatever order the source serves ready blocks. The source serves them in the order in which they became ready. A first beat then waits at most 384 + 136 x (n - 1) cycles, and a fourth admission condition keeps that wait within the timer's allowance, which sets 3,552 cycles for four streams at PASSES 1 (specification, sections Wait at the port and Admission).
+     - ``test=first_beats``: four first beats offered in one cycle every round, at 3,552, 5,145 and 7,705 cycles for PASSES 1, 2 and 3, served in rotating, reversed, last-first and random orders, no window missed. On the RTL of run r08 the same offers at PASSES 1 and 2,969 missed a phase in 11 of 33 windows, and the registered run fails on that RTL
+
+Findings after the RTL freeze
+-----------------------------
+
+These were found by the testbench and by reading the RTL after the freeze, and each was fixed in the RTL with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 27
+     - In the stress run at five decoders, seed 9, the testbench and the design disagreed about a timer boundary. Against the specification, the testbench made timer boundaries 3 cycles early, and the design's timer fell due 4 cycles late after a first beat and 3 cycles later again after each timer boundary. A block taken 1 to 4 cycles past the allowance then made one boundary where the specification makes two.
+     - medium
+     - The design's timer counts from the take of the first beat and from the cycle in which a timer boundary fell due, and the testbench's model follows the specification to the cycle. The specification now states the cases it left open: a timer that falls due while a block arrives, and a first beat taken in the cycle in which the timer falls due.
+     - ``test=timer`` (the allowance case at one cycle late); the allowance run by hand at ``+late`` 0 to 6; ``test=stress`` at seeds 1 to 30 with 4, 5 and 6 decoders
+   * - 28
+     - A timer boundary made just after a duplicate first beat was discarded took that beat's queue time, so its window's deadline came up to 880 cycles early and the window made fewer phases.
+     - low
+     - The deadline of a timer boundary ignores a first beat in the cycle in which it is discarded.
+     - ``test=timer`` (its duplicate part: 7 phases whatever the duplicate's queue time, where the design before the fix made 5 after a queue time of 880)
+   * - 29
+     - An owed timer boundary that met a pending disable was replaced by the first beat's own boundary, so the drain counted from the beat's take instead of from the cycle in which the timer fell due, and every drain record came 805 cycles late.
+     - low
+     - The owed timer boundary is made first and takes the disable, and the beat is discarded (specification, section Enable and disable).
+     - ``test=timer`` (its owed_disable part: five drain records in time, STATUS neither active nor draining)
