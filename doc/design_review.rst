@@ -197,7 +197,7 @@ These were found by the testbench and by reading the RTL after the freeze, and e
      - A timer boundary made just after a duplicate first beat was discarded took that beat's queue time, so its window's deadline came up to 880 cycles early and the window made fewer phases.
      - low
      - The deadline of a timer boundary ignores a first beat in the cycle in which it is discarded.
-     - ``test=timer`` (its duplicate part: 7 phases whatever the duplicate's queue time, where the design before the fix made 5 after a queue time of 880)
+     - ``test=timer`` (its duplicate part: the same number of phases whatever the duplicate's queue time, where the design before the fix made 5 after a queue time of 880 and 7 after none)
    * - 29
      - An owed timer boundary that met a pending disable was replaced by the first beat's own boundary, so the drain counted from the beat's take instead of from the cycle in which the timer fell due, and every drain record came 805 cycles late.
      - low
