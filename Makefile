@@ -30,7 +30,7 @@ endef
 .PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders model ci FORCE
 .PHONY: ci-function ci-layout
 .PHONY: scan-shift reset-sim utilization vt-mix leakage own-checks
-.PHONY: cts route final picture-final signoff views views-check
+.PHONY: cts route final eco picture-final signoff views views-check
 FORCE:
 
 synth: $(B)/synth/$(TOP).v
@@ -142,6 +142,47 @@ $(B)/final/$(TOP).gds: $(B)/gds/inputs.sha256
 	    /usr/bin/time -f '%e s wall, %M kB peak' -o $(B)/gds/time.txt \
 	    $(PYTHON_EXE) flow/gds.py > $(B)/gds/gds.log 2>&1 || { tail -n 20 $(B)/gds/gds.log; exit 1; }
 	tail -n 3 $(B)/gds/gds.log
+
+# leakage recovery on the routed database: swaps to slower flavours of the same footprint, checked to
+# leave placement and wiring as they were
+ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+eco: $(B)/eco/$(TOP).def $(B)/eco/$(TOP).gds $(foreach report,$(ECO_REPORTS),$(B)/eco/timing_$(report).txt)
+
+$(B)/eco-swap/inputs.sha256: flow/eco_leakage.tcl flow/eco_settings.tcl $(SETTINGS) $(SDC) $(B)/final/$(TOP).def \
+    $(B)/final/$(TOP).spef FORCE | $(foreach report,$(CLOCKED_REPORTS),$(B)/final/timing_$(report).txt)
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/eco/$(TOP).def: $(B)/eco-swap/inputs.sha256
+	mkdir -p $(@D)
+	env IN_DEF=$(B)/final/$(TOP).def IN_SPEF=$(B)/final/$(TOP).spef SDC=$(SDC) ECO_DIR=$(B)/eco-swap OUT_DEF=$@ \
+	    SPEF=$(@D)/$(TOP).spef /usr/bin/time -f '%e s wall, %M kB peak' -o $(B)/eco-swap/time.txt \
+	    $(LAYOUT) -log $(B)/eco-swap/eco.log flow/eco_leakage.tcl > /dev/null
+	grep -h '^before\|^after\|^kept\|^candidates\|^pass\|^held\|^swapped' $(B)/eco-swap/eco.log
+	for def in $(B)/final/$(TOP).def $@; do \
+	    sed -e '1,/^DIEAREA/d' -e '/^COMPONENTS /,/^END COMPONENTS/s/_ASAP7_75t_S\?[LR] / /' $$def | sha256sum; \
+	done | uniq | wc -l | grep -qx 1 || { echo "the ECO moved a cell or changed a wire"; rm $@; exit 1; }
+	echo "eco: every cell in place and every wire as routed"
+
+$(B)/eco/$(TOP).spef: $(B)/eco/$(TOP).def
+
+# the reports read the stage's SPEF, and keep to its threads
+$(B)/eco-report/inputs.sha256: flow/eco_report.tcl flow/eco_settings.tcl $(SETTINGS) $(SDC) $(B)/eco/$(TOP).def \
+    $(B)/eco/$(TOP).spef FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(B)/eco/timing_%.txt: $(B)/eco-report/inputs.sha256
+	env IN_DEF=$(B)/eco/$(TOP).def SPEF=$(B)/eco/$(TOP).spef SDC=$(SDC) \
+	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    REPORT=$@ $(LAYOUT) -log $(B)/eco-report/$*.log flow/eco_report.tcl | grep 'setup wns'
+
+$(B)/eco-gds/inputs.sha256: flow/gds.py $(B)/eco/$(TOP).def FORCE
+	$(call stamp,$(shell klayout -v))
+
+$(B)/eco/$(TOP).gds: $(B)/eco-gds/inputs.sha256
+	env TOP=$(TOP) IN_DEF=$(B)/eco/$(TOP).def OUT_GDS=$@ \
+	    /usr/bin/time -f '%e s wall, %M kB peak' -o $(B)/eco-gds/time.txt \
+	    $(PYTHON_EXE) flow/gds.py > $(B)/eco-gds/gds.log 2>&1 || { tail -n 20 $(B)/eco-gds/gds.log; exit 1; }
+	tail -n 3 $(B)/eco-gds/gds.log
 
 # picture of the placed layout
 # the viewer leaves out cells under a few pixels, so the layout is drawn large and then shrunk
