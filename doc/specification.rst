@@ -360,6 +360,28 @@ register port   50% of 4 ns  2 ns in and out              2 ns
 
 The paths that set the floorplan are the SRAM read through the bank mux to the lane registers, the issue hazard check into the macros' address pins, the update writes to any bank, and the flip link, which has only its port register, so the flip FIFO's output register sits at the east pins.
 
+Leakage recovery
+----------------
+
+The block is closed at the Vt mix that synthesis and repair give, and leakage is then recovered on the routed database by ``make eco``. The stage steps standard cells to a slower flavour of the same cell (SLVT to LVT, LVT to RVT), which in the kit differ only in their implant layers. A swap is made only between masters of exactly the same size, pins and routing obstructions, so no cell moves and no wire changes, and the stage checks this on the written DEF against the routed one. The parasitics are then extracted again, and the DEF, SPEF, GDS and timing reports of each mode and corner are written to ``build/flow/eco``.
+
+Each pass takes every candidate one flavour up at once and times the layout at SS and FF. On every path that falls below a margin, the cells of the pass go back to their flavour, and if the path holds none, the cells that share a net with the path do, because a load changes its driver's delay and a gate's output slew follows its slowest input. The cells that went back are then tried again one at a time, from the most slack down, and kept where every path through them keeps the margin. Two passes take a cell from SLVT to RVT, and a cell that goes back stays at its flavour from then on.
+
+The margins cover the difference between the flow's timing and sign-off's, which extracts the layout again with its own via resistances. On the routed layout before recovery the two were compared endpoint by endpoint.
+
+=================  ===========================================================  ======
+check              flow against sign-off                                        margin
+=================  ===========================================================  ======
+setup at SS        8.6 to 13.9 ps better at the 202 endpoints under 60 ps,       20 ps
+                   up to 16.8 ps better at those under 200 ps
+hold at SS and FF  up to 3.6 ps better at the endpoints under 15 ps,             7 ps
+                   up to 6.1 ps better at those under 60 ps
+=================  ===========================================================  ======
+
+The setup margin is the largest difference seen with 3 ps to spare, so sign-off's setup stays positive wherever the flow reads 20 ps. Both margins are checked with the constraints' full uncertainties. A hold slack already below 7 ps before recovery (the scan input of ``u_bank_mux.gen_bank[6].port_wd[89]`` at 6.2 ps at FF) may stay where it is but must not fall.
+
+Clock buffers, clock gates and port registers keep their flavour. The tree is RVT already, and the 80 SLVT clock gates set the insertion delays from which the port budgets count. Taking them to LVT with the rest moved the hold of that scan input from 6.2 to 4.4 ps at FF, with no swapped cell on its data path. The 103 port registers carry the block's port timing in the hand-off views, which were written from the routed layout before recovery.
+
 Verification
 ------------
 
