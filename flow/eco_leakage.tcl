@@ -359,13 +359,13 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
         }
     }
 
-    set kept 0
+    set taken 0
     dict for {name master} $before {
         if {[[dict get $candidates $name] getMaster] ne $master} {
-            incr kept
+            incr taken
         }
     }
-    puts "pass $pass: [dict size $before] cells tried, $kept kept, [dict size $stepped_back] stepped back and\
+    puts "pass $pass: [dict size $before] cells tried, $taken kept, [dict size $stepped_back] stepped back and\
         [expr {[dict size $retried] - [dict size $again]}] of them taken again one at a time"
 }
 
