@@ -93,9 +93,8 @@ module = "scheduler"
 text = ["if (low[4] && count[15:4] == 12'hfff) begin"]
 reason = "a window makes at most 14 phases (PASSES has three bits) of at most 3,060 flips each, so its correction count stays below 42,841 and never nears the saturation at 65,535"
 
-# recovered leakage at TT; sign-off read 1.085 mW on the routed layout before recovery, 0.5% above the
-# own check's 1.080 mW, and the own check reads 1.052 mW after it; sign-off gives no Vt mix figure, so
-# make vt-mix holds the shares
+# recovered leakage at TT; sign-off read 1.085 mW on the routed layout before recovery and 1.054 mW
+# after it; sign-off gives no Vt mix figure, so make vt-mix holds the shares
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.065
