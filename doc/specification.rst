@@ -355,7 +355,7 @@ The block is closed at the Vt mix that synthesis and repair give, and leakage is
 
 Each pass takes every candidate one flavour up at once and times the layout at SS and FF. On every path that falls below a margin, the cells of the pass go back to their flavour, and if the path holds none, the cells that share a net with the path do, because a load changes its driver's delay and a gate's output slew follows its slowest input. The cells that went back are then tried again one at a time, from the most slack down, and kept where every path through them keeps the margin. Two passes take a cell from SLVT to RVT, and a cell that goes back stays at its flavour from then on.
 
-The margins cover the difference between the flow's timing and sign-off's, which extracts the layout again with its own via resistances. On the routed layout before recovery the two were compared endpoint by endpoint.
+The margins cover the difference between the flow's timing and sign-off's, which extracts the layout again with its own via resistances. On the routed layout of run r11, before recovery, the two were compared endpoint by endpoint.
 
 =================  ===========================================================  ======
 check              flow against sign-off                                        margin
@@ -366,9 +366,9 @@ hold at SS and FF  up to 3.6 ps better at the endpoints under 15 ps,            
                    up to 6.1 ps better at those under 60 ps
 =================  ===========================================================  ======
 
-The setup margin is the largest difference seen with 3 ps to spare, so sign-off's setup stays positive wherever the flow reads 20 ps. Slower cells widen the difference a little: after recovery it reached 17.6 ps at the endpoints that sign-off puts under 30 ps. Both margins are checked with the constraints' full uncertainties. A hold slack already below 7 ps before recovery (the scan input of ``u_bank_mux.gen_bank[6].port_wd[89]`` at 6.2 ps at FF) may stay where it is but must not fall.
+The setup margin is the largest difference seen with 3 ps to spare, so sign-off's setup stays positive wherever the flow reads 20 ps. Slower cells widen the difference a little: after recovery it reached 17.6 ps at the endpoints that sign-off puts under 30 ps. Both margins are checked with the constraints' full uncertainties. A hold slack already below 7 ps before recovery (in r11 the scan input of ``u_bank_mux.gen_bank[6].port_wd[89]`` at 6.2 ps at FF) may stay where it is but must not fall.
 
-Clock buffers, clock gates and port registers keep their flavour. The tree is RVT already, and the 80 SLVT clock gates set the insertion delays from which the port budgets count. Taking them to LVT with the rest moved the hold of that scan input from 6.2 to 4.4 ps at FF, with no swapped cell on its data path. The 103 port registers carry the block's port timing in the hand-off views, which were written from the routed layout before recovery. At TT the gates leak 3.2 uW and the port registers 1.8 uW, under 0.5% of the block's leakage, which the macros dominate.
+Clock buffers, clock gates and port registers keep their flavour. The tree is RVT already, and the 80 SLVT clock gates set the insertion delays from which the port budgets count. In r11, taking them to LVT with the rest moved the hold of that scan input from 6.2 to 4.4 ps at FF, with no swapped cell on its data path. The 103 port registers carry the block's port timing in the hand-off views, which were written from the routed layout before recovery. At TT the gates leak 3.2 uW and the port registers 1.8 uW, under 0.5% of the block's leakage, which the macros dominate.
 
 Verification
 ------------

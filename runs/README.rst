@@ -20,4 +20,5 @@ r11    routed, partial sign-off    2177d34       +25.2     0         +6.8      0
 r12    routed, flow reports        cab7942       +20.0     0         +5.0      0         not run    22,176       r12-timer-to-the-cycle.rst
 r13    routed, flow reports        cab7942+      +14.2     0         +5.7      0         not run    22,176       r13-small-delay-cells.rst
 r14    routed, SIGNOFF PASS        4cdee9c       +35.7     0         +9.7      0         0          22,107       r14-room-rule-signoff.rst
+r15    ECO, partial sign-off       84cdaf8       +15.9     0         +9.7      0         not run    22,107       r15-leakage-recovery-trial.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
