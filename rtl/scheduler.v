@@ -144,7 +144,9 @@ module scheduler #(
   reg  [8:0]  words_left [0:3];
   reg  [9:0]  load_zero;
   reg  [9:0]  load_one;
-  reg  [9:0]  room_words;
+  reg  [9:0]  load_zero_q;
+  reg  [9:0]  load_one_q;
+  wire [9:0]  room_words;
 
   // window records
   reg  [41:0] record_entry [0:7];
@@ -808,12 +810,16 @@ module scheduler #(
   end
 
   // the grant takes the parity that its room was formed for, from the same cycle, and grants wait until the
-  // last one runs there
+  // last one runs there. Both loads are registered and the registered choice selects one, so that the
+  // parity decision does not feed the adders in the same cycle.
   always @(posedge clk) begin
-    room_words <= parity_choice_now ? load_one : load_zero;
+    load_zero_q <= load_zero;
+    load_one_q <= load_one;
     parity_delay <= {parity_delay[1:0], parity_choice_now};
     parity_choice <= parity_delay[2];
   end
+
+  assign room_words = parity_delay[0] ? load_one_q : load_zero_q;
 
   // set context of a new phase, ages phase_b and phase_b + 2
   always @(*) begin
