@@ -141,7 +141,8 @@ module scheduler #(
   reg  [7:0]  words_one;
   reg  [2:0]  engine_zero;
   reg  [2:0]  engine_one;
-  reg  [8:0]  words_left [0:3];
+  reg  [7:0]  left_zero [0:3];
+  reg  [7:0]  left_one [0:3];
   reg  [9:0]  load_zero;
   reg  [9:0]  load_one;
   reg  [9:0]  load_zero_q;
@@ -794,19 +795,24 @@ module scheduler #(
 
   end
 
-  // every word left on a parity, throttled phases included, since an older phase issues first
+  // every word left on a parity, throttled phases included, since an older phase issues first.
+  // Each phase gives its words left less one, so the number of phases is added back, and the terms are
+  // added in pairs to keep the adders shallow.
   always @(*) begin
-    load_zero = 10'd0;
-    load_one = 10'd0;
     for (s = 0; s < 4; s = s + 1) begin
-      words_left[s] = {1'b0, run_second_due[s], ~run_word[s]} + 9'd1;
+      left_zero[s] = 8'd0;
+      left_one[s] = 8'd0;
       if (running[s] && !run_parity[s]) begin
-        load_zero = load_zero + {1'b0, words_left[s]};
+        left_zero[s] = {run_second_due[s], ~run_word[s]};
       end
       if (running[s] && run_parity[s]) begin
-        load_one = load_one + {1'b0, words_left[s]};
+        left_one[s] = {run_second_due[s], ~run_word[s]};
       end
     end
+    load_zero = ({2'd0, left_zero[0]} + {2'd0, left_zero[1]}) + ({2'd0, left_zero[2]} + {2'd0, left_zero[3]})
+                + {7'd0, count_ones(running & ~run_parity)};
+    load_one = ({2'd0, left_one[0]} + {2'd0, left_one[1]}) + ({2'd0, left_one[2]} + {2'd0, left_one[3]})
+               + {7'd0, count_ones(running & run_parity)};
   end
 
   // the grant takes the parity that its room was formed for, from the same cycle, and grants wait until the
