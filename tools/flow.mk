@@ -5,6 +5,10 @@ LAYOUT_VERSION := $(shell laypnr --version 2>&1 | head -n 1)
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTH_SUMMARY = grep -h '\[FLOW-040\]'
 
+# synthesis of one view for the unit sizes (flat, units or parts), reading TOP, RTL_FILES, SDC, UNIT_DIR
+# and UNIT_THREADS from the environment
+SYNTHESIZE_VIEW = gatesyn tools/unit_sizes.tcl
+
 # layout runs one OpenROAD script a stage
 LAYOUT = laypnr -exit -no_splash
 
