@@ -27,7 +27,7 @@ endef
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders model ci FORCE
+.PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders model ci FORCE
 .PHONY: ci-function ci-layout
 .PHONY: scan-shift reset-sim utilization vt-mix leakage own-checks
 .PHONY: cts route final eco picture-final signoff views views-check
@@ -51,6 +51,19 @@ $(B)/synth/$(TOP).v: $(B)/synth/inputs.sha256
 	env TOP=$(TOP) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SDC=$(SDC) \
 	    $(TIME) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# cells and flops of each unit: a flat netlist, one that keeps the units and one that also keeps the
+# decoder's tables and multipliers and the update path's delta table
+UNIT_DIR := $(B)/units
+unit-sizes: $(UNIT_DIR)/unit_sizes.txt
+
+$(UNIT_DIR)/%.v: $(RTL_FILES) $(SDC) $(SETTINGS) tools/unit_sizes.tcl
+	mkdir -p $(@D)
+	env TOP=$(TOP) UNIT_DIR=$(@D) UNIT_THREADS=$(CHECK_THREADS) RTL_FILES="$(RTL_FILES)" SDC=$(SDC) \
+	    $(SYNTHESIZE_VIEW) $* > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+
+$(UNIT_DIR)/unit_sizes.txt: $(UNIT_DIR)/flat.v $(UNIT_DIR)/units.v $(UNIT_DIR)/parts.v scripts/unit_sizes.py
+	$(PYTHON_EXE) scripts/unit_sizes.py $(@D)
 
 # floorplan, power grid and scan swap
 $(B)/floorplan/inputs.sha256: flow/floorplan.tcl $(SETTINGS) $(B)/synth/$(TOP).v FORCE
