@@ -250,6 +250,12 @@ def main(folder):
         sys.exit("unit_sizes: the units do not add up to the netlist that keeps them")
     if sum(update_parts.values()) != update["cells"] or sum(update_flops.values()) != update["flops"]:
         sys.exit("unit_sizes: the parts of the update path do not add up to it")
+    # registers are kept in every view, so the views must agree on them
+    units_decoder = leaf_counts(units, "bch_decoder", units_memo)
+    units_update = leaf_counts(units, "update_path", units_memo)
+    if (units_total["flops"] != flat_total["flops"] or units_decoder["flops"] != decoder["flops"]
+            or units_update["flops"] != update["flops"]):
+        sys.exit("unit_sizes: the views do not hold the same flops")
     if not rows[0][4] or not tables or not multipliers:
         sys.exit("unit_sizes: no decoder, table or multiplier found")
 
