@@ -235,23 +235,25 @@ proc path_label {path_end} {
     format "%s -> %s" [get_full_name $start] [get_full_name [lindex $pins 0]]
 }
 
-# hold that is already below the margin may stay where it is, never fall
-set hold_before {}
-foreach path_end [path_ends min $eco_hold_margin] {
-    dict set hold_before [get_full_name [[$path_end path] pin]] [expr {[$path_end slack] * 1e12}]
+# setup or hold that is already below its margin may stay where it is, never fall
+foreach kind {max min} margin [list $eco_setup_margin $eco_hold_margin] {
+    dict set slack_before $kind {}
+    foreach path_end [path_ends $kind $margin] {
+        dict set slack_before $kind [get_full_name [[$path_end path] pin]] [expr {[$path_end slack] * 1e12}]
+    }
 }
 
 # endpoints below the margins that the swaps made worse
 proc violations {} {
     set found {}
-    foreach path_end [path_ends max $::eco_setup_margin] {
-        lappend found $path_end
-    }
-    foreach path_end [path_ends min $::eco_hold_margin] {
-        set endpoint [get_full_name [[$path_end path] pin]]
-        set slack [expr {[$path_end slack] * 1e12}]
-        if {![dict exists $::hold_before $endpoint] || $slack < [dict get $::hold_before $endpoint] - 0.05} {
-            lappend found $path_end
+    foreach kind {max min} margin [list $::eco_setup_margin $::eco_hold_margin] {
+        set before [dict get $::slack_before $kind]
+        foreach path_end [path_ends $kind $margin] {
+            set endpoint [get_full_name [[$path_end path] pin]]
+            set slack [expr {[$path_end slack] * 1e12}]
+            if {![dict exists $before $endpoint] || $slack < [dict get $before $endpoint] - 0.05} {
+                lappend found $path_end
+            }
         }
     }
     return $found
