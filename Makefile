@@ -29,7 +29,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders model ci FORCE
 .PHONY: ci-function ci-layout
-.PHONY: scan-shift reset-sim utilization vt-mix leakage own-checks
+.PHONY: scan-shift reset-sim utilization vt-mix leakage leakage-recovery own-checks
 .PHONY: cts route final eco picture-final signoff views views-check
 FORCE:
 
@@ -490,12 +490,25 @@ leakage: $(LAYOUT_DEF)
 
 own-checks: scan-shift reset-sim utilization vt-mix leakage bench-decoders
 
-# the whole sign-off of the final layout, then the own checks of what it does not measure;
-# both always run, and either failing fails the target
-signoff: final
+# leakage recovery must leave the TT leakage of LAYOUT_DEF, the recovered layout, below that of the
+# routed layout it started from
+START_OWN = $(OWN)/start
+leakage-recovery: leakage
+	test "$(LAYOUT_DEF)" != "$(B)/final/$(TOP).def" || { echo "LAYOUT_DEF must name the recovered layout"; exit 1; }
+	$(MAKE) vt-mix leakage LAYOUT_DEF=$(B)/final/$(TOP).def OWN=$(START_OWN)
+	python3 scripts/compare_leakage.py $(START_OWN)/leakage/power.json $(OWN)/leakage/power.json
+
+# the whole sign-off of the routed layout and of the layout after leakage recovery, then the own
+# checks of what sign-off does not measure, on the layout that is handed off; every part always runs,
+# and any failing fails the target
+ECO_CONFIG ?= signoff/$(TOP)_eco.toml
+
+signoff: final eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks LAYOUT_DEF=$(B)/final/$(TOP).def || status=1; \
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)-eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks leakage-recovery LAYOUT_DEF=$(B)/eco/$(TOP).def || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 # what every landing must pass, in two lines that run side by side: the testbench's sign-off checks,
