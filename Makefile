@@ -205,91 +205,144 @@ $(ROUTED_PICTURE_OUT): $(B)/picture-final/inputs.sha256
 	    $(VIEWER) -exit -no_splash flow/picture.tcl > $(B)/picture-final/picture.log 2>&1
 	convert $(B)/picture-final/$(TOP).png -resize 800x -colors 64 $@
 
-# hand-off views of the routed block
+# hand-off views of the leakage-recovered layout
 VIEWS_DIR := $(B)/views
+VIEW_LAYOUT := $(B)/eco
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .spef .lef .v _supplies.v $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib))
-FINAL_REPORTS := $(foreach report,$(CLOCKED_REPORTS),$(B)/final/timing_$(report).txt)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _supplies.v $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef) \
+    $(VIEW_CORNERS:%=_%.lib))
+# threads of each views session; make -j 2 views keeps to four
+VIEW_THREADS ?= 2
 
 views: $(VIEW_FILES)
 
 # the route stage writes the SPEF beside the DEF, and each routed report writes it again
 $(B)/final/$(TOP).spef: $(B)/final/$(TOP).def
 
-$(B)/views-copy/inputs.sha256: $(B)/final/$(TOP).gds $(B)/final/$(TOP).spef FORCE | $(FINAL_REPORTS)
+# the kit has one set of extraction rules, so the SPEF of every corner is a copy of the ECO's one extraction
+$(B)/views-copy/inputs.sha256: $(VIEW_LAYOUT)/$(TOP).gds $(VIEW_LAYOUT)/$(TOP).spef FORCE
 	$(call stamp,copy)
 
-$(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).spef &: $(B)/views-copy/inputs.sha256
+$(VIEWS_DIR)/$(TOP).gds $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) &: $(B)/views-copy/inputs.sha256
 	mkdir -p $(VIEWS_DIR)
-	cp $(B)/final/$(TOP).gds $(B)/final/$(TOP).spef $(VIEWS_DIR)/
+	cp $(VIEW_LAYOUT)/$(TOP).gds $(VIEWS_DIR)/
+	for corner in $(VIEW_CORNERS); do cp $(VIEW_LAYOUT)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
 
-$(B)/views-layout/inputs.sha256: flow/views_layout.tcl $(SETTINGS) $(B)/final/$(TOP).def FORCE
+$(B)/views-layout/inputs.sha256: flow/views_layout.tcl $(SETTINGS) $(VIEW_LAYOUT)/$(TOP).def FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supplies.v &: $(B)/views-layout/inputs.sha256
 	mkdir -p $(VIEWS_DIR)
-	env TOP=$(TOP) IN_DEF=$(B)/final/$(TOP).def VIEWS=$(VIEWS_DIR) \
+	env TOP=$(TOP) IN_DEF=$(VIEW_LAYOUT)/$(TOP).def VIEWS=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) \
 	    $(LAYOUT) -log $(B)/views-layout/layout.log flow/views_layout.tcl > /dev/null
 
 # constraints of each mode as sign-off reads them, at the slow corner
-$(B)/views-sdc/inputs.sha256: flow/views_sdc.tcl $(SETTINGS) $(SDC) $(B)/final/$(TOP).def $(B)/final/$(TOP).spef FORCE \
-    | $(FINAL_REPORTS)
+$(B)/views-sdc/inputs.sha256: flow/views_sdc.tcl $(SETTINGS) $(SDC) $(VIEW_LAYOUT)/$(TOP).def $(VIEW_LAYOUT)/$(TOP).spef FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(B)/views-sdc/inputs.sha256
 	mkdir -p $(VIEWS_DIR)
-	env IN_DEF=$(B)/final/$(TOP).def SPEF=$(B)/final/$(TOP).spef SDC=$(SDC) MODE=$* CORNER=SS OUT_SDC=$@ \
-	    $(LAYOUT) -log $(B)/views-sdc/$*.log flow/views_sdc.tcl > /dev/null
+	env IN_DEF=$(VIEW_LAYOUT)/$(TOP).def SPEF=$(VIEW_LAYOUT)/$(TOP).spef SDC=$(SDC) MODE=$* CORNER=SS OUT_SDC=$@ \
+	    THREADS=$(VIEW_THREADS) $(LAYOUT) -log $(B)/views-sdc/$*.log flow/views_sdc.tcl > /dev/null
 
 # a timing model for each corner, each in a session of its own, because a session with several
 # corners loaded gives the fast model the slow clock to output
-$(B)/views-model/inputs.sha256: flow/views_model.tcl $(SETTINGS) $(SDC) $(B)/final/$(TOP).def $(B)/final/$(TOP).spef FORCE \
-    | $(FINAL_REPORTS)
+# the func models carry the scan ports' arcs too, so they serve shift mode: models written in shift mode
+# came out the same but for the clock pins' pulse width (1.1 ps) and minimum period (under 0.01 ps)
+$(B)/views-model/inputs.sha256: flow/views_model.tcl $(SETTINGS) $(SDC) $(VIEW_LAYOUT)/$(TOP).def $(VIEW_LAYOUT)/$(TOP).spef FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(B)/views-model/inputs.sha256
 	mkdir -p $(VIEWS_DIR)
-	env TOP=$(TOP) IN_DEF=$(B)/final/$(TOP).def SPEF=$(B)/final/$(TOP).spef SDC=$(SDC) CORNER=$* OUT_LIB=$@ \
-	    $(LAYOUT) -log $(B)/views-model/$*.log flow/views_model.tcl > /dev/null
+	env TOP=$(TOP) IN_DEF=$(VIEW_LAYOUT)/$(TOP).def SPEF=$(VIEW_LAYOUT)/$(TOP).spef SDC=$(SDC) CORNER=$* OUT_LIB=$@ \
+	    THREADS=$(VIEW_THREADS) $(LAYOUT) -log $(B)/views-model/$*.log flow/views_model.tcl > /dev/null
 
-# the views read back: ports, pin edges, supplies and clocks, then each model's setup and hold at
-# COMPARE_PORTS against flat timing of the routed netlist; FAULT=pin drops a pin from a copy of the
-# abstract, and the check must then fail
+# the views read back: ports, pin edges, supplies and clocks of the abstract and the models, both netlists
+# against the database that they were written from, and every port group's timing in each model against
+# flat timing of the routed netlist; FAULT=pin drops a pin from a copy of the abstract, FAULT=timing shifts
+# one arc of a copy of a model, FAULT=netlist moves one cell's VDD pin to VSS in a copy of the netlist with
+# supplies, and the check must then fail
 VIEW_CHECK = $(OWN)/views
-CHECKED_VIEWS = $(if $(filter pin,$(FAULT)),$(VIEW_CHECK)/pin-fault,$(VIEWS_DIR))
-COMPARE_PORTS ?= flip_ready flip_valid
+VIEW_FAULTS := pin timing netlist
+CHECKED_VIEWS = $(if $(filter $(VIEW_FAULTS),$(FAULT)),$(VIEW_CHECK)/$(FAULT)-fault,$(VIEWS_DIR))
 FAULT_PIN ?= scan_out[7]
-VIEW_TOLERANCE ?= 10
+FAULT_ARC ?= in_valid setup_rising
+FAULT_CORNER ?= SS
+FAULT_SHIFT ?= 5
 VIEW_CLOCKS := $(shell python3 -c 'import json; print(" ".join("%s %g" % (c["port"], c["period_ns"] * 1000) for c in json.load(open("design.json"))["clocks"]))')
 
-views-check: $(VIEW_FILES)
+# port groups with the mode that times them; scan is timed in shift mode, as sign-off times it
+VIEW_GROUPS := ingress func in_*; flip func flip_*; retire func retire_*; register func reg_*; scan shift scan_*
+VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+
+# tolerance of model against flat timing, in ps; at a sharp clock edge the setup and hold arcs are read
+# at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each
+# cell and wire, so what the models leave out is the shape of each clock-to-output arc between its load
+# points, 2.88 and 11.52 or 23.04 fF about the 5 fF load; the slope of the segment below 2.88 fF bounds
+# that to 1.68 ps at SS (scan_out[6]), 1.14 at TT and 0.86 at FF, or 1.76 ps once derated
+VIEW_TOLERANCE ?= 2
+
+# flat timing of the routed netlist, a session for each mode and corner, in the timer that wrote the
+# models, so that the comparison shows what the models leave out and not two timers' delay calculation
+VIEW_FLAT := $(B)/views-flat
+$(VIEW_FLAT)/inputs.sha256: scripts/flat_timing.tcl scripts/port_figures.tcl $(SETTINGS) $(SDC) $(VIEWS_DIR)/$(TOP).v \
+    $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(VIEW_GROUPS))
+
+$(VIEW_FLAT)/%.txt: $(VIEW_FLAT)/inputs.sha256
+	env TOP=$(TOP) VIEWS=$(VIEWS_DIR) SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    PORT_GROUPS="$(VIEW_GROUPS)" CLOCKS="$(VIEW_CLOCKS)" FIGURES=$@ \
+	    $(LAYOUT) -log $(VIEW_FLAT)/$*.log scripts/flat_timing.tcl > /dev/null \
+	    || { grep -v WARNING $(VIEW_FLAT)/$*.log | tail -n 5; exit 1; }
+
+# instances, masters and nets of the layout database
+$(B)/views-database/inputs.sha256: scripts/netlist_db.tcl $(SETTINGS) $(VIEW_LAYOUT)/$(TOP).def FORCE
+	$(call stamp,$(VIEWER))
+
+$(B)/views-database/$(TOP).txt: $(B)/views-database/inputs.sha256
+	env IN_DEF=$(VIEW_LAYOUT)/$(TOP).def OUT=$@ $(VIEWER) -exit -no_splash scripts/netlist_db.tcl > $(@D)/database.log 2>&1 \
+	    || { grep -v WARNING $(@D)/database.log | tail -n 5; exit 1; }
+
+views-check: $(VIEW_FILES) $(VIEW_CHECKS:%=$(VIEW_FLAT)/%.txt) $(B)/views-database/$(TOP).txt
 	rm -rf $(VIEW_CHECK)
 	mkdir -p $(VIEW_CHECK)
 	yosys -q -p 'read_verilog -sv $(RTL_FILES); hierarchy -top $(TOP); tee -q -o $(VIEW_CHECK)/ports.txt portlist $(TOP)' \
 	    > $(VIEW_CHECK)/ports.log 2>&1 || { tail -n 20 $(VIEW_CHECK)/ports.log; exit 1; }
-	if [ "$(FAULT)" = pin ]; then \
+	if [ -n "$(filter $(VIEW_FAULTS),$(FAULT))" ]; then \
 	    mkdir -p $(CHECKED_VIEWS); \
 	    for file in $(VIEW_FILES); do ln -s $(abspath $(VIEWS_DIR))/$$(basename $$file) $(CHECKED_VIEWS)/; done; \
+	fi
+	case "$(FAULT)" in \
+	pin) \
 	    rm $(CHECKED_VIEWS)/$(TOP).lef; \
 	    awk '$$1 == "PIN" && $$2 == "$(FAULT_PIN)" { skip = 1 } !skip { print } skip && $$1 == "END" && $$2 == "$(FAULT_PIN)" { skip = 0 }' \
 	        $(VIEWS_DIR)/$(TOP).lef > $(CHECKED_VIEWS)/$(TOP).lef; \
-	    echo "fault: $(FAULT_PIN) taken out of $(CHECKED_VIEWS)/$(TOP).lef"; \
-	fi
+	    echo "fault: $(FAULT_PIN) taken out of $(CHECKED_VIEWS)/$(TOP).lef";; \
+	timing) \
+	    rm $(CHECKED_VIEWS)/$(TOP)_$(FAULT_CORNER).lib; \
+	    python3 scripts/shift_arc.py $(VIEWS_DIR)/$(TOP)_$(FAULT_CORNER).lib $(CHECKED_VIEWS)/$(TOP)_$(FAULT_CORNER).lib \
+	        $(FAULT_ARC) $(FAULT_SHIFT) | sed 's/^/fault: $(FAULT_CORNER) /';; \
+	netlist) \
+	    rm $(CHECKED_VIEWS)/$(TOP)_supplies.v; \
+	    sed '0,/\.VDD(VDD)/s//.VDD(VSS)/' $(VIEWS_DIR)/$(TOP)_supplies.v > $(CHECKED_VIEWS)/$(TOP)_supplies.v; \
+	    echo "fault: one VDD pin on VSS in $(CHECKED_VIEWS)/$(TOP)_supplies.v";; \
+	esac
 	status=0; \
 	env TOP=$(TOP) VIEWS=$(CHECKED_VIEWS) PORTS=$(VIEW_CHECK)/ports.txt CLOCKS="$(VIEW_CLOCKS)" CORNERS="$(VIEW_CORNERS)" \
 	    $(VIEWER) -exit -no_splash scripts/check_views.tcl > $(VIEW_CHECK)/views.log 2>&1 || status=1; \
 	grep '^ok\|^FAIL\|^views' $(VIEW_CHECK)/views.log; \
-	for corner in $(VIEW_CORNERS); do \
-	    for side in flat model; do \
-	        env TOP=$(TOP) VIEWS=$(CHECKED_VIEWS) SDC=$(SDC) CORNER=$$corner SIDE=$$side PORTS=$(VIEW_CHECK)/ports.txt \
-	            CLOCKS="$(VIEW_CLOCKS)" COMPARE_PORTS="$(COMPARE_PORTS)" TOLERANCE=$(VIEW_TOLERANCE) \
-	            FIGURES=$(VIEW_CHECK)/flat_$$corner.txt WRAPPER=$(VIEW_CHECK)/wrapper.v \
-	            $(VIEWER) -exit -no_splash scripts/view_timing.tcl > $(VIEW_CHECK)/$${side}_$$corner.log 2>&1 \
-	            || { status=1; grep -v WARNING $(VIEW_CHECK)/$${side}_$$corner.log | tail -n 5; break; }; \
-	    done; \
-	    grep -s "^$$corner " $(VIEW_CHECK)/model_$$corner.log; \
+	python3 scripts/check_netlist.py $(B)/views-database/$(TOP).txt $(CHECKED_VIEWS)/$(TOP).v || status=1; \
+	python3 scripts/check_netlist.py --supplies $(B)/views-database/$(TOP).txt $(CHECKED_VIEWS)/$(TOP)_supplies.v || status=1; \
+	for check in $(VIEW_CHECKS); do \
+	    env TOP=$(TOP) VIEWS=$(CHECKED_VIEWS) MODE=$${check%_*} CORNER=$${check#*_} PORTS=$(VIEW_CHECK)/ports.txt \
+	        PORT_GROUPS="$(VIEW_GROUPS)" CLOCKS="$(VIEW_CLOCKS)" TOLERANCE=$(VIEW_TOLERANCE) FLAT=$(VIEW_FLAT)/$$check.txt \
+	        WRAPPER=$(VIEW_CHECK)/wrapper.v TABLE=$(VIEW_CHECK)/figures_$$check.txt \
+	        $(VIEWER) -exit -no_splash scripts/view_timing.tcl > $(VIEW_CHECK)/timing_$$check.log 2>&1 || status=1; \
+	    grep '^ok \|^FAIL ' $(VIEW_CHECK)/timing_$$check.log \
+	        || { status=1; grep -v WARNING $(VIEW_CHECK)/timing_$$check.log | tail -n 5; }; \
 	done; \
+	if [ $$status -eq 0 ]; then echo "views-check: every check passed"; else echo "views-check: FAILED"; fi; \
 	exit $$status
 
 # floorplan and scan targets, held against the placed design

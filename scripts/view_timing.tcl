@@ -1,68 +1,29 @@
 source flow/settings.tcl
+source scripts/port_figures.tcl
 set_thread_count $check_threads
 
 set views $::env(VIEWS)
 set top $::env(TOP)
 set corner $::env(CORNER)
-set clocks $::env(CLOCKS)
-lassign $::env(COMPARE_PORTS) input output
+set mode $::env(MODE)
+set tolerance $::env(TOLERANCE)
 # the load that the constraints put on every output
 set output_load 5
 
-# the worst path's slack, capture period, and arrivals at its first and last point; each search
-# frees the paths of the one before, so the figures are taken at once
-proc worst_path {side direction port} {
-    set path [lindex [find_timing_paths -$direction [get_ports $port] -path_delay $side] 0]
-    if {$path eq ""} {
-        error "no $side path $direction $port"
+# flat figures by port, and the clock that each port's delay is set on
+set flat {}
+set port_clock {}
+set channel [open $::env(FLAT)]
+foreach line [split [read $channel] \n] {
+    set figures [lassign $line group port]
+    if {$group eq ""} continue
+    dict set flat $port {}
+    foreach {name clock value} $figures {
+        dict set flat $port $name $value
+        dict set port_clock $port $clock
     }
-    set points [get_property $path points]
-    return [list [get_property $path slack] [get_property [get_property $path endpoint_clock] period] \
-        [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival]]
 }
-
-# setup and hold at the input, counted from the clock edge at the clk port, and the latest and
-# earliest clock to output; with a zero input delay the port arrival drops out
-proc port_figures {} {
-    global input output
-    lassign [worst_path max from $input] slack period start
-    dict set figures setup [expr {$period - $slack - $start}]
-    lassign [worst_path min from $input] slack period start
-    dict set figures hold [expr {$start - $slack}]
-    dict set figures clock_to_output_max [lindex [worst_path max to $output] end]
-    dict set figures clock_to_output_min [lindex [worst_path min to $output] end]
-    return $figures
-}
-
-if {$::env(SIDE) eq "flat"} {
-
-    # routed netlist and parasitics of the views, timed as the model was written
-    read_lef $tech_lef
-    foreach lef $cell_lefs {
-        read_lef $lef
-    }
-    read_lef $macro_lef
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
-    }
-    read_verilog $views/$top.v
-    link_design $top
-    read_spef $views/$top.spef
-    set ::clock_tree_built 1
-    set ::without_driving_cell 1
-    set SIGNOFF_MODE func
-    read_sdc $::env(SDC)
-    set_propagated_clock [all_clocks]
-    set_load $output_load [get_ports $output]
-
-    # the models leave the clock uncertainty to the top
-    set_clock_uncertainty 0 [all_clocks]
-
-    set channel [open $::env(FIGURES) w]
-    puts $channel [port_figures]
-    close $channel
-    exit
-}
+close $channel
 
 # the model in a wrapper
 read_lef $tech_lef
@@ -90,9 +51,14 @@ close $channel
 read_verilog $::env(WRAPPER)
 link_design view_wrapper
 
-dict for {clock period} $clocks {
-    create_clock -name $clock -period $period [get_ports $clock]
+# clocks of the mode, as its constraints view defines them
+set channel [open $views/${top}_$mode.sdc]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> clock period]} {
+        create_clock -name $clock -period $period [get_ports $clock]
+    }
 }
+close $channel
 
 # the model's arcs count from its internal clock, and its clock tree arcs add the latency only
 # when clocks are propagated
@@ -103,25 +69,77 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-set_input_delay 0 -clock clk [get_ports $input]
-set_output_delay 0 -clock clk [get_ports $output]
-set_load $output_load [get_ports $output]
-set model [port_figures]
-
-# against the flat timing of the routed block
-set channel [open $::env(FIGURES)]
-set flat [read $channel]
-close $channel
-set tolerance $::env(TOLERANCE)
-set worst 0.0
-puts [format "%-6s %-22s %10s %10s %10s" $corner "figure (ps)" flat model difference]
-dict for {name value} $flat {
-    set difference [expr {[dict get $model $name] - $value}]
-    set worst [expr {max($worst, abs($difference))}]
-    puts [format "%-6s %-22s %10.1f %10.1f %10.1f" $corner $name $value [dict get $model $name] $difference]
+# each port on the clock of its flat figures; a port without any gets both clocks, so that an arc
+# of the model that the flat timing lacks still shows
+set groups [group_ports $mode]
+dict for {group ports} $groups {
+    foreach port $ports {
+        set name [get_full_name $port]
+        set clocks [expr {[dict exists $port_clock $name] ? [dict get $port_clock $name] : [all_clocks]}]
+        set add {}
+        foreach clock $clocks {
+            if {[get_property $port direction] eq "input"} {
+                set_input_delay 0 -clock $clock {*}$add $port
+            } else {
+                set_output_delay 0 -clock $clock {*}$add $port
+                set_load $output_load $port
+            }
+            set add -add_delay
+        }
+    }
 }
-if {$worst > $tolerance} {
-    puts [format "%s: the model differs from the flat timing by up to %.1f ps, over %s ps" $corner $worst $tolerance]
+
+# the worst difference of each group, and every figure that only one side has
+set failed 0
+set table [open $::env(TABLE) w]
+puts $table [format "%-8s %-24s %-20s %10s %10s %10s" group port figure flat model difference]
+dict for {group ports} $groups {
+    set worst {}
+    set unmatched {}
+    set count 0
+    foreach port $ports {
+        set name [get_full_name $port]
+        set model [port_figures $port]
+        set flat_figures [expr {[dict exists $flat $name] ? [dict get $flat $name] : {}}]
+        set model_figures {}
+        foreach {figure clock value} $model {
+            dict set model_figures $figure $value
+        }
+        foreach figure [lsort -unique [concat [dict keys $flat_figures] [dict keys $model_figures]]] {
+            if {![dict exists $flat_figures $figure] || ![dict exists $model_figures $figure]} {
+                lappend unmatched "$name $figure in [expr {[dict exists $flat_figures $figure] ? {flat} : {model}}] only"
+                continue
+            }
+            set flat_value [dict get $flat_figures $figure]
+            set model_value [dict get $model_figures $figure]
+            set difference [expr {$model_value - $flat_value}]
+            puts $table [format "%-8s %-24s %-20s %10.1f %10.1f %10.1f" $group $name $figure $flat_value $model_value $difference]
+            incr count
+            if {![llength $worst] || abs($difference) > abs([lindex $worst end])} {
+                set worst [list $name $figure $flat_value $model_value $difference]
+            }
+        }
+    }
+    set pass [expr {![llength $unmatched] && (![llength $worst] || abs([lindex $worst end]) <= $tolerance)}]
+    if {!$pass} {
+        incr failed
+    }
+    set text [format "%-4s %-2s %-5s %-8s %3d ports %4d figures" [expr {$pass ? "ok" : "FAIL"}] $corner $mode $group \
+        [llength $ports] $count]
+    if {[llength $worst]} {
+        lassign $worst name figure flat_value model_value difference
+        append text [format ", worst %s %s: flat %.1f, model %.1f, difference %+.1f ps" $name $figure $flat_value \
+            $model_value $difference]
+    } else {
+        append text ", no arcs on either side"
+    }
+    if {[llength $unmatched]} {
+        append text ", [llength $unmatched] on one side only: [join [lrange $unmatched 0 2] {; }]"
+    }
+    puts $text
+}
+close $table
+if {$failed} {
+    puts "$corner $mode: $failed groups differ from the flat timing by more than $tolerance ps or in their arcs"
     exit 1
 }
-puts [format "%s: the model is within %.1f ps of the flat timing at $input and $output" $corner $worst]
