@@ -6,48 +6,94 @@ Tympanum-FECD (top module ``fecd``) is delivered as one flat, routed ASAP7 block
 Views
 -----
 
-``make views`` writes the views into ``build/flow/views/`` from the routed layout that ``make final`` leaves in ``build/flow/final/``. Each step is redone when the content of its inputs changes, and each layout session runs on the flow's pinned thread count.
+``make views`` writes the views into ``build/flow/views/`` from the leakage-recovered layout that ``make eco`` leaves in ``build/flow/eco/``. That layout has the cells and wires of the routed layout of ``make final``, with some cells swapped to a slower threshold flavour of the same footprint. Each step is redone when the content of its inputs changes, and each layout session runs on ``VIEW_THREADS`` threads (2 by default).
 
-==================  ==============================================================================
-file                contents
-==================  ==============================================================================
-fecd.gds            the merged GDS of the routed block, as streamed by the final stage
-fecd.lef            abstract of the block (class BLOCK), with its signal and supply pins and the obstructions of M1 to M9
-fecd.v              routed netlist, without supply connections
-fecd_supplies.v     routed netlist with the VDD and VSS connections of every cell, for LVS of the top
-fecd.spef           parasitics extracted from the routed layout (one RC corner, as the kit has one set)
-fecd_func.sdc       constraints of func mode, as sign-off reads them
-fecd_shift.sdc      constraints of shift mode, as sign-off reads them
-fecd_SS.lib         timing model at SS (0.63 V, 100 C)
-fecd_TT.lib         timing model at TT
-fecd_FF.lib         timing model at FF
-==================  ==============================================================================
+================================  ==============================================================================
+file                              contents
+================================  ==============================================================================
+fecd.gds                          the merged GDS of the ECO layout, as streamed by the ECO stage
+fecd.lef                          abstract of the block (class BLOCK), with its signal and supply pins and the obstructions of M1 to M9
+fecd.v                            netlist of the ECO layout, without supply connections
+fecd_supplies.v                   netlist of the ECO layout with the VDD and VSS connections of every cell, for LVS of the top
+fecd_SS.spef                      parasitics of the ECO layout for SS
+fecd_TT.spef                      parasitics of the ECO layout for TT
+fecd_FF.spef                      parasitics of the ECO layout for FF
+fecd_func.sdc                     constraints of func mode, as sign-off reads them
+fecd_shift.sdc                    constraints of shift mode, as sign-off reads them
+fecd_SS.lib                       timing model at SS (0.63 V, 100 C)
+fecd_TT.lib                       timing model at TT
+fecd_FF.lib                       timing model at FF
+================================  ==============================================================================
 
-The two SDC files are written after the block's constraints have been read with the mode set, the clocks propagated and the routed parasitics loaded. The port budgets count from the mean clock arrival at the block's registers, so each ``set_input_delay`` and ``set_output_delay`` names a register clock pin as its reference pin. They serve block-level timing with fecd.v and fecd.spef, not the top's own constraints.
+The kit has one set of extraction rules, so the three SPEF files are copies of the one extraction that the ECO stage wrote. The two SDC files are written after the block's constraints have been read with the mode set, the clocks propagated and the ECO parasitics loaded. The port budgets count from the mean clock arrival at the block's registers, so each ``set_input_delay`` and ``set_output_delay`` names a register clock pin as its reference pin. They serve block-level timing with fecd.v and the SPEF files, not the top's own constraints.
 
-Each timing model is written in a session of its own, with only its corner's Liberty files loaded and the routed parasitics read, because a session with several corners loaded gives the fast model the slow clock to output. The models are written in func mode from the block's constraints without ``set_driving_cell``, because the model would otherwise count the driving cell's delay into every arc. The constraints file takes the variable ``without_driving_cell`` for this, and without it reads exactly as before. The models have no shift-mode arcs, since ``scan_en`` is held low in func mode.
+Each timing model is written in a session of its own, with only its corner's Liberty files loaded and the ECO parasitics read, because a session with several corners loaded gives the fast model the slow clock to output. The models are written in func mode from the block's constraints without ``set_driving_cell``, because the model would otherwise count the driving cell's delay into every arc. The constraints file takes the variable ``without_driving_cell`` for this, and without it reads exactly as before.
+
+One model a corner serves both modes. The timer keeps the scan flops' checks at SI while ``scan_en`` is held low, so the models carry setup and hold at ``scan_in`` and clock to output at ``scan_out``. Models written in shift mode came out the same, but for the pulse-width check of the clock pins (1.1 ps) and the minimum period (under 0.01 ps). ``scan_en`` is held by case analysis in both modes and has no arc in the models.
 
 The model's check arcs (setup, hold) already contain the block's 5% on-chip variation derate, and its delay arcs (clock to output) contain none. The top must therefore derate the block instance's delay arcs as it derates its own cells, by 5% early and late. The clock tree of each clock is in the model as its minimum and maximum clock tree path, and the arcs count from the clock pin only when clocks are propagated. Clock uncertainty is left to the top. The model writer drops path exceptions that have ``-through`` or ``-to``. In the block's constraints these are the bounds between ``clk`` and ``reg_clk``, which lie inside the block and have no port arc.
+
+Checks
+~~~~~~
 
 ``make views-check`` reads the views back and fails on any miss:
 
 * every bit of the RTL top's ports is a pin of the LEF and of each model, with the same direction, and neither has other signal pins;
 * every signal pin of the LEF lies on the edge that the floorplan names for it, and VDD and VSS are pins on M8 and M9;
 * ``clk`` and ``reg_clk`` are the only clock pins of each model;
-* at each corner, the model's setup and hold at ``flip_ready`` and its latest and earliest clock to output at ``flip_valid`` are compared with flat timing of fecd.v with fecd.spef, under the same constraints, and a difference over 10 ps fails.
+* fecd.v and fecd_supplies.v hold the same instances as the ECO layout's database, each with the same master, the same port bits with the same directions, and every pin on the same net, where the nets of the two sides are matched one to one by the pins and ports that they join;
+* at each corner, the model's setup and hold at every input and its latest and earliest clock to output at every output of each port group are compared with flat timing of fecd.v with that corner's SPEF, under the same constraints, and a difference over 2 ps fails, as does an arc that only one side has.
 
-``COMPARE_PORTS`` names another input and output, and ``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``, which must fail. On the layout of r08 the models agree with the flat timing within 0.8 ps on setup and clock to output, and are up to 6.8 ps more pessimistic on hold, since ``flip_ready`` now reaches about 200 flops through a buffer tree and the model keeps the largest of their hold times:
+=========  ============================================  ==========  =====
+group      ports                                         clock       mode
+=========  ============================================  ==========  =====
+ingress    ``in_*``                                      clk         func
+flip       ``flip_*``                                    clk         func
+retire     ``retire_*``                                  clk         func
+register   ``reg_*`` but ``reg_clk`` and ``reg_rst_n``   reg_clk     func
+scan       ``scan_in``, ``scan_out``, ``scan_en``        both        shift
+=========  ============================================  ==========  =====
+
+The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. It covers the 232,572 instances, fill and decap cells included, and the 465,144 VDD and VSS pins among 849,932 connected pins and ports.
+
+The flat timing runs in the timer that wrote the models, so that the comparison shows what the models leave out rather than the delay calculation of two timers. It is taken with an ideal clock edge at the clock pins, a sharp input edge and 5 fF on every output. At a sharp edge the setup and hold arcs are read at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each cell and wire. What remains is the shape of each clock-to-output arc between its load points of 2.88 fF and 11.52 or 23.04 fF, which the top interpolates at 5 fF. The slope of each table below 2.88 fF bounds that error to 1.68 ps at SS (``scan_out[6]``), 1.14 ps at TT and 0.86 ps at FF, or 1.76 ps once derated, which sets the tolerance of 2 ps (``VIEW_TOLERANCE``).
+
+``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``. ``FAULT=timing`` shifts every value of the setup arc of ``in_valid`` in a copy of fecd_SS.lib by 5 ps (``FAULT_ARC``, ``FAULT_CORNER``, ``FAULT_SHIFT``), and ``FAULT=netlist`` puts one cell's VDD pin on VSS in a copy of fecd_supplies.v. Each of the three must fail. The timing fault fails as ``FAIL SS func  ingress  142 ports  268 figures, worst in_valid setup: flat 81.0, model 86.0, difference +5.0 ps``.
+
+On the ECO layout every group is within 0.7 ps. The worst difference of each group is always a clock to output:
+
+======  ========  =====  ====================================  =========  ==========  ===============
+corner  group     ports  worst figure                          flat (ps)  model (ps)  difference (ps)
+======  ========  =====  ====================================  =========  ==========  ===============
+SS      ingress   142    latest clock to ``in_ready``          551.4      552.0       +0.6
+SS      flip      98     latest clock to ``flip_data[32]``     525.6      526.2       +0.6
+SS      retire    37     latest clock to ``retire_none``       592.7      593.4       +0.6
+SS      register  75     latest clock to ``reg_rdata[22]``     271.1      271.3       +0.2
+SS      scan      17     latest clock to ``scan_out[5]``       642.4      643.0       +0.7
+TT      ingress   142    earliest clock to ``in_ready``        324.5      324.3       -0.2
+TT      flip      98     latest clock to ``flip_data[75]``     360.9      361.3       +0.4
+TT      retire    37     latest clock to ``retire_block[0]``   378.5      378.9       +0.4
+TT      register  75     latest clock to ``reg_rdata[15]``     189.9      190.1       +0.3
+TT      scan      17     latest clock to ``scan_out[1]``       393.7      394.0       +0.4
+FF      ingress   142    latest clock to ``in_ready``          279.7      279.9       +0.3
+FF      flip      98     latest clock to ``flip_data[32]``     270.7      271.0       +0.3
+FF      retire    37     latest clock to ``retire_block[0]``   280.2      280.6       +0.4
+FF      register  75     latest clock to ``reg_rdata[6]``      137.3      137.4       +0.1
+FF      scan      17     latest clock to ``scan_out[6]``       372.7      373.2       +0.5
+======  ========  =====  ====================================  =========  ==========  ===============
+
+Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``scan_en`` have no arc on either side. Every figure of each group is written to ``build/own/views/figures_MODE_CORNER.txt``. The models give these figures at the flip link, and the other ports are in the same files:
 
 ======  ================  ===============  ====================  ====================
 corner  setup at          hold at          clock to flip_valid,  clock to flip_valid,
         flip_ready (ps)   flip_ready (ps)  latest (ps)           earliest (ps)
 ======  ================  ===============  ====================  ====================
-SS      -93.3             262.2            494.1                 421.4
-TT      -67.9             187.6            349.8                 299.9
-FF      -51.2             148.3            268.9                 231.0
+SS      -70.5             234.9            535.2                 446.7
+TT      -48.9             165.2            367.2                 311.4
+FF      -31.8             128.5            274.0                 234.8
 ======  ================  ===============  ====================  ====================
 
-The flat figures are -93.2, 255.5, 493.3 and 421.7 ps at SS, -67.8, 182.8, 349.4 and 300.0 ps at TT, and -51.1, 144.8, 268.6 and 231.1 ps at FF. These figures are taken with an ideal clock edge at the ``clk`` pin, a sharp input edge and 5 fF on the output. The hold figures are large because the input registers are clocked behind the block's tree (see Clocks).
+The hold figures are large because the input registers are clocked behind the block's tree (see Clocks). OpenROAD's own timer, reading the same netlist and SPEF, gives 6.7 ps less setup and 5.4 ps less hold than the model at ``in_valid`` at SS and 3.8 ps less hold at ``flip_ready``, and agrees within 1 ps at every other port. A top that is timed in another tool should allow for such differences at the block's high-fanout inputs.
 
 Outline and pins
 ----------------
