@@ -143,6 +143,8 @@ module scheduler #(
   reg  [2:0]  engine_one;
   reg  [7:0]  left_zero [0:3];
   reg  [7:0]  left_one [0:3];
+  reg  [2:0]  running_zero;
+  reg  [2:0]  running_one;
   reg  [9:0]  load_zero;
   reg  [9:0]  load_one;
   reg  [9:0]  load_zero_q;
@@ -798,21 +800,27 @@ module scheduler #(
   // every word left on a parity, throttled phases included, since an older phase issues first.
   // Each phase gives its words left less one, so the number of phases is added back, and the terms are
   // added in pairs to keep the adders shallow.
+  // the phase counts are summed in the loop rather than by count_ones, because one elaborator drove the
+  // function's argument from both calls in this block
   always @(*) begin
+    running_zero = 3'd0;
+    running_one = 3'd0;
     for (s = 0; s < 4; s = s + 1) begin
       left_zero[s] = 8'd0;
       left_one[s] = 8'd0;
       if (running[s] && !run_parity[s]) begin
         left_zero[s] = {run_second_due[s], ~run_word[s]};
+        running_zero = running_zero + 3'd1;
       end
       if (running[s] && run_parity[s]) begin
         left_one[s] = {run_second_due[s], ~run_word[s]};
+        running_one = running_one + 3'd1;
       end
     end
     load_zero = ({2'd0, left_zero[0]} + {2'd0, left_zero[1]}) + ({2'd0, left_zero[2]} + {2'd0, left_zero[3]})
-                + {7'd0, count_ones(running & ~run_parity)};
+                + {7'd0, running_zero};
     load_one = ({2'd0, left_one[0]} + {2'd0, left_one[1]}) + ({2'd0, left_one[2]} + {2'd0, left_one[3]})
-               + {7'd0, count_ones(running & run_parity)};
+               + {7'd0, running_one};
   end
 
   // the grant takes the parity that its room was formed for, from the same cycle, and grants wait until the
