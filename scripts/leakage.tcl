@@ -75,7 +75,7 @@ set cell_leakage [tcl::mathop::+ {*}[lmap tag $vt_tags { dict get $sums $tag }]]
 puts [format "TT leakage %.2f uW, standard cells %.2f uW" [expr {$total * 1e6}] [expr {$cell_leakage * 1e6}]]
 foreach tag $vt_tags {
     set sum [dict get $sums $tag]
-    puts [format "  %-20s %7d %10.2f uW %6.2f%% of the total %6.2f%% of the cells" \
+    puts [format "  %-20s %7d %10.2f uW %6.2f%% of the total %6.2f%% of the cells' leakage" \
         [dict get $vt_names $tag] [dict get $counts $tag] [expr {$sum * 1e6}] [expr {100 * $sum / $total}] \
         [expr {$cell_leakage > 0 ? 100 * $sum / $cell_leakage : 0}]]
 }
