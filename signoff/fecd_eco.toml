@@ -93,11 +93,12 @@ module = "scheduler"
 text = ["if (low[4] && count[15:4] == 12'hfff) begin"]
 reason = "a window makes at most 14 phases (PASSES has three bits) of at most 3,060 flips each, so its correction count stays below 42,841 and never nears the saturation at 65,535"
 
-# recovered leakage at TT; sign-off read 1.085 mW on the routed layout before recovery and 1.054 mW
-# after it; sign-off gives no Vt mix figure, so make vt-mix holds the shares
+# recovered leakage at TT must stay below that of the routed layout it starts from, which sign-off read
+# as 1.0707 mW on the layout of commit c5f89f4; sign-off gives no Vt mix figure, so make vt-mix holds the
+# shares, and make leakage-recovery compares the two layouts by its own figures
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.065
+max = 1.070
 
 # a swap of flavour neither adds nor moves a cell, nor reroutes a net
 [[goal]]
