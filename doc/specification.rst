@@ -327,30 +327,30 @@ The core then takes the fewest rows whose estimated utilization is at most 54%, 
 Size
 ~~~~
 
-The units were sized in the architecture (section Units) at about 50,000 cells in all. The counts below are from the RTL of commit ad15ce5 at ``DECODERS`` = 4, synthesized at the slow corner with the flow's libraries, don't-use list and register policy, once flat and once with the modules that the top instantiates kept apart (``make unit-sizes``, which writes build/flow/units/unit_sizes.txt). The flat netlist is the one that the flow places. It has 83,007 standard cells and the eight macros, 83,015 cells in all. Keeping the units apart shares no logic across their borders and adds 491 cells, so the rows below add up to 83,498. Both netlists hold 15,140 flops.
+The units were sized in the architecture (section Units) at about 50,000 cells in all. The counts below are from the RTL of commit c5f89f4 at ``DECODERS`` = 4, synthesized at the slow corner with the flow's libraries, don't-use list and register policy, once flat and once with the modules that the top instantiates kept apart (``make unit-sizes``, which writes build/flow/units/unit_sizes.txt). The flat netlist is the one that the flow places. It has 82,611 standard cells and the eight macros, 82,619 cells in all. Keeping the units apart shares no logic across their borders and adds 624 cells, so the rows below add up to 83,235. Both netlists hold 15,140 flops.
 
 ===================================  =======  =======  ======
 unit                                 planned  counted  flops
 ===================================  =======  =======  ======
 component decoders, 4 instances      24,000   44,908   1,284
-crossing-syndrome update path        9,000    15,809   6,145
-bank muxing, issue, hazard check     4,000    8,204    2,716
-stream scheduler                     4,000    7,203    1,730
-flip FIFO and flip link              4,000    4,441    2,493
-ingress, registers, clock crossing   3,000    2,905    768
+crossing-syndrome update path        9,000    15,778   6,145
+bank muxing, issue, hazard check     4,000    8,160    2,716
+stream scheduler                     4,000    7,119    1,730
+flip FIFO and flip link              4,000    4,350    2,493
+ingress, registers, clock crossing   3,000    2,892    768
 clock gate, synchronizers, top       few      28       4
-all units                            48,000   83,498   15,140
+all units                            48,000   83,235   15,140
 ===================================  =======  =======  ======
 
 One decoder is 11,227 cells with 321 flops, against 6,000 planned. Its ten tables of 1,024 entries are built as logic, because the kit has no ROM: the three logarithm tables, the cubic's roots, D^(-1/2) and the cube root of D in two halves each (run r07 split them for placement), E^(-3/2) and D^(5/2). With the tables and multipliers kept apart the decoder is 11,489 cells, of which the tables take 9,713 (84.5%), the six GF multipliers 1,008 (8.8%) and the registers, linear maps and case decision the other 768.
 
-The update path is 15,809 cells against 9,000. Each of its four queues holds eight word entries of 145 bits (4,640 flops in all), and with their read multiplexers and target masks the queues take 6,877 cells (43.6%). The lanes take 4,812 (30.5%), because each stream turns its row delta into four lane deltas by constant multipliers, scales a column delta by alpha^510, alpha^1530 and alpha^2550, and holds two crossing words with 120-bit lane masks. The two copies of the delta table take 1,103 (7.0%) and the engines' control the other 2,990. In this split a gate belongs to the part whose registers it reads, and a gate that reads several parts belongs to the part that it feeds.
+The update path is 15,778 cells against 9,000. Each of its four queues holds eight word entries of 145 bits (4,640 flops in all), and with their read multiplexers and target masks the queues take 6,885 cells (43.6%). The lanes take 4,809 (30.5%), because each stream turns its row delta into four lane deltas by constant multipliers, scales a column delta by alpha^510, alpha^1530 and alpha^2550, and holds two crossing words with 120-bit lane masks. The two copies of the delta table take 1,109 (7.0%) and the engines' control the other 2,977. In this split a gate belongs to the part whose registers it reads, and a gate that reads several parts belongs to the part that it feeds.
 
-The bank muxing is 8,204 cells against 4,000. It registers the write data and address of all eight banks (1,088 flops), each chosen from the ingress, the write-back and the update engine, and it carries every issued word's 120 syndrome bits through seven decoder stages (840 flops) so that the write-back can zero the corrected lanes.
+The bank muxing is 8,160 cells against 4,000. It registers the write data and address of all eight banks (1,088 flops), each chosen from the ingress, the write-back and the update engine, and it carries every issued word's 120 syndrome bits through seven decoder stages (840 flops) so that the write-back can zero the corrected lanes.
 
-The scheduler is 7,203 cells against 4,000. For each stream it keeps timers, periods, deadlines, limits and slacks of 16 to 19 bits, many of them registered a cycle ahead so that no adder sits on a compare path. It also holds the words left on each parity for the room rule and the queue of eight window records of 42 bits (336 flops).
+The scheduler is 7,119 cells against 4,000. For each stream it keeps timers, periods, deadlines, limits and slacks of 16 to 19 bits, many of them registered a cycle ahead so that no adder sits on a compare path. It also holds the words left on each parity for the room rule and the queue of eight window records of 42 bits (336 flops).
 
-The flip FIFO is 4,441 cells against 4,000, almost all of it its 16 entries of 142 bits (2,272 flops) and the port and skid registers. The ingress, the register block and the register crossing are within their 3,000, and the clock gate and the two reset synchronizers take 28 cells with the buffers and tie cells of the top.
+The flip FIFO is 4,350 cells against 4,000, almost all of it its 16 entries of 142 bits (2,272 flops) and the port and skid registers. The ingress, the register block and the register crossing are within their 3,000, and the clock gate and the two reset synchronizers take 28 cells with the buffers and tie cells of the top.
 
 
 Clock trees
