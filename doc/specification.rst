@@ -327,7 +327,7 @@ The core then takes the fewest rows whose estimated utilization is at most 54%, 
 Size
 ~~~~
 
-The units were sized in the architecture (section Units) at about 50,000 cells in all. The counts below are from the RTL of commit c5f89f4 at ``DECODERS`` = 4, synthesized at the slow corner with the flow's libraries, don't-use list and register policy, once flat and once with the modules that the top instantiates kept apart (``make unit-sizes``, which writes build/flow/units/unit_sizes.txt). The flat netlist is the one that the flow places. It has 82,611 standard cells and the eight macros, 82,619 cells in all. Keeping the units apart shares no logic across their borders and adds 624 cells, so the rows below add up to 83,235. Both netlists hold 15,140 flops.
+The units were sized in the Tympanum-FECD architecture (section Units) at about 50,000 cells in all. The counts below are from the RTL of commit c5f89f4 at ``DECODERS`` = 4, synthesized at the slow corner with the flow's libraries, don't-use list and register policy, once flat and once with the modules that the top instantiates kept apart (``make unit-sizes``, which writes build/flow/units/unit_sizes.txt). The flat netlist is the one that the flow places. It has 82,611 standard cells and the eight macros, 82,619 cells in all. Keeping the units apart shares no logic across their borders and adds 624 cells, so the rows below add up to 83,235. Both netlists hold 15,140 flops.
 
 ===================================  =======  =======  ======
 unit                                 planned  counted  flops
