@@ -208,13 +208,13 @@ $(PICTURE_OUT): $(B)/picture/inputs.sha256
 	    $(VIEWER) -exit -no_splash flow/picture.tcl > $(B)/picture/picture.log 2>&1
 	convert $(B)/picture/$(TOP).png -resize 800x -colors 64 $@
 
-# picture of the routed layout, drawn the same way
-$(B)/picture-final/inputs.sha256: flow/picture.tcl $(SETTINGS) $(B)/final/$(TOP).def FORCE
+# picture of the routed layout after leakage recovery, which is the one handed off, drawn the same way
+$(B)/picture-final/inputs.sha256: flow/picture.tcl $(SETTINGS) $(B)/eco/$(TOP).def FORCE
 	$(call stamp,$(VIEWER))
 
 $(ROUTED_PICTURE_OUT): $(B)/picture-final/inputs.sha256
 	mkdir -p $(dir $@)
-	env IN_DEF=$(B)/final/$(TOP).def PICTURE=$(B)/picture-final/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	env IN_DEF=$(B)/eco/$(TOP).def PICTURE=$(B)/picture-final/$(TOP).png QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER) -exit -no_splash flow/picture.tcl > $(B)/picture-final/picture.log 2>&1
 	convert $(B)/picture-final/$(TOP).png -resize 800x -colors 64 $@
 
