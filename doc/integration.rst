@@ -54,33 +54,33 @@ register   ``reg_*`` but ``reg_clk`` and ``reg_rst_n``   reg_clk     func
 scan       ``scan_in``, ``scan_out``, ``scan_en``        both        shift
 =========  ============================================  ==========  =====
 
-The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. It covers the 232,572 instances, fill and decap cells included, and the 465,144 VDD and VSS pins among 849,932 connected pins and ports.
+The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. In r17 it covered the 228,294 instances, fill and decap cells included, and the 456,588 VDD and VSS pins among 840,303 connected pins and ports.
 
-The flat timing runs in the timer that wrote the models, so that the comparison shows what the models leave out rather than the delay calculation of two timers. It is taken with an ideal clock edge at the clock pins, a sharp input edge and 5 fF on every output. At a sharp edge the setup and hold arcs are read at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each cell and wire. What remains is the shape of each clock-to-output arc between its load points of 2.88 fF and 11.52 or 23.04 fF, which the top interpolates at 5 fF. The slope of each table below 2.88 fF bounds that error to 1.68 ps at SS (``scan_out[6]``), 1.14 ps at TT and 0.86 ps at FF, or 1.76 ps once derated, which sets the tolerance of 2 ps (``VIEW_TOLERANCE``).
+The flat timing runs in the timer that wrote the models, so that the comparison shows what the models leave out rather than the delay calculation of two timers. It is taken with an ideal clock edge at the clock pins, a sharp input edge and 5 fF on every output. At a sharp edge the setup and hold arcs are read at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each cell and wire. What remains is the shape of each clock-to-output arc between its load points of 2.88 fF and 11.52 or 23.04 fF, which the top interpolates at 5 fF. On the recovered layout of r14 the slope of each table below 2.88 fF bounded that error to 1.68 ps at SS (``scan_out[6]``), 1.14 ps at TT and 0.86 ps at FF, or 1.76 ps once derated, which sets the tolerance of 2 ps (``VIEW_TOLERANCE``).
 
 ``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``. ``FAULT=timing`` shifts every value of the setup arc of ``in_valid`` in a copy of fecd_SS.lib by 5 ps (``FAULT_ARC``, ``FAULT_CORNER``, ``FAULT_SHIFT``), and ``FAULT=netlist`` puts one cell's VDD pin on VSS in a copy of fecd_supplies.v. Each of the three must fail. The timing fault fails as ``FAIL SS func  ingress  142 ports  268 figures, worst in_valid setup: flat 81.0, model 86.0, difference +5.0 ps``.
 
-On the ECO layout every group is within 0.7 ps. The worst difference of each group is always a clock to output:
+On the recovered layout of r17 every group is within 1.0 ps. The worst difference of each group is always a clock to output:
 
-======  ========  =====  ====================================  =========  ==========  ===============
-corner  group     ports  worst figure                          flat (ps)  model (ps)  difference (ps)
-======  ========  =====  ====================================  =========  ==========  ===============
-SS      ingress   142    latest clock to ``in_ready``          551.4      552.0       +0.6
-SS      flip      98     latest clock to ``flip_data[32]``     525.6      526.2       +0.6
-SS      retire    37     latest clock to ``retire_none``       592.7      593.4       +0.6
-SS      register  75     latest clock to ``reg_rdata[22]``     271.1      271.3       +0.2
-SS      scan      17     latest clock to ``scan_out[5]``       642.4      643.0       +0.7
-TT      ingress   142    earliest clock to ``in_ready``        324.5      324.3       -0.2
-TT      flip      98     latest clock to ``flip_data[75]``     360.9      361.3       +0.4
-TT      retire    37     latest clock to ``retire_block[0]``   378.5      378.9       +0.4
-TT      register  75     latest clock to ``reg_rdata[15]``     189.9      190.1       +0.3
-TT      scan      17     latest clock to ``scan_out[1]``       393.7      394.0       +0.4
-FF      ingress   142    latest clock to ``in_ready``          279.7      279.9       +0.3
-FF      flip      98     latest clock to ``flip_data[32]``     270.7      271.0       +0.3
-FF      retire    37     latest clock to ``retire_block[0]``   280.2      280.6       +0.4
-FF      register  75     latest clock to ``reg_rdata[6]``      137.3      137.4       +0.1
-FF      scan      17     latest clock to ``scan_out[6]``       372.7      373.2       +0.5
-======  ========  =====  ====================================  =========  ==========  ===============
+======  ========  =====  ==========================================  =========  ==========  ===============
+corner  group     ports  worst figure                                flat (ps)  model (ps)  difference (ps)
+======  ========  =====  ==========================================  =========  ==========  ===============
+SS      ingress   142    latest clock to ``in_ready``                542.8      543.4       +0.5
+SS      flip      98     latest clock to ``flip_mask[3]``            531.9      532.8       +0.9
+SS      retire    37     latest clock to ``retire_uncorrected[5]``   585.2      586.0       +0.9
+SS      register  75     latest clock to ``reg_rdata[27]``           279.8      280.0       +0.2
+SS      scan      17     latest clock to ``scan_out[4]``             651.1      652.1       +1.0
+TT      ingress   142    earliest clock to ``in_ready``              318.7      318.5       -0.2
+TT      flip      98     latest clock to ``flip_data[77]``           373.5      373.8       +0.3
+TT      retire    37     latest clock to ``retire_block[2]``         350.3      350.6       +0.3
+TT      register  75     latest clock to ``reg_rdata[7]``            192.8      193.1       +0.3
+TT      scan      17     latest clock to ``scan_out[6]``             488.6      489.0       +0.4
+FF      ingress   142    latest clock to ``in_ready``                274.6      274.6       +0.0
+FF      flip      98     earliest clock to ``flip_data[56]``         229.2      229.0       -0.2
+FF      retire    37     latest clock to ``retire_corrections[0]``   286.4      286.6       +0.2
+FF      register  75     latest clock to ``reg_rdata[7]``            139.0      139.1       +0.1
+FF      scan      17     latest clock to ``scan_out[5]``             352.8      353.1       +0.3
+======  ========  =====  ==========================================  =========  ==========  ===============
 
 Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``scan_en`` have no arc on either side. Every figure of each group is written to ``build/own/views/figures_MODE_CORNER.txt``. The models give these figures at the flip link, and the other ports are in the same files:
 
@@ -88,24 +88,24 @@ Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]``
 corner  setup at          hold at          clock to flip_valid,  clock to flip_valid,
         flip_ready (ps)   flip_ready (ps)  latest (ps)           earliest (ps)
 ======  ================  ===============  ====================  ====================
-SS      -70.5             234.9            535.2                 446.7
-TT      -48.9             165.2            367.2                 311.4
-FF      -31.8             128.5            274.0                 234.8
+SS      -74.7             241.2            538.6                 441.9
+TT      -49.6             169.2            372.4                 312.1
+FF      -29.1             131.5            279.6                 237.9
 ======  ================  ===============  ====================  ====================
 
-The hold figures are large because the input registers are clocked behind the block's tree (see Clocks). OpenROAD's own timer, reading the same netlist and SPEF, gives 6.7 ps less setup and 5.4 ps less hold than the model at ``in_valid`` at SS and 3.8 ps less hold at ``flip_ready``, and agrees within 1 ps at every other port. A top that is timed in another tool should allow for such differences at the block's high-fanout inputs.
+The hold figures are large because the input registers are clocked behind the block's tree (see Clocks). On the recovered layout of r14, OpenROAD's own timer, reading the same netlist and SPEF, gave 6.7 ps less setup and 5.4 ps less hold than the model at ``in_valid`` at SS and 3.8 ps less hold at ``flip_ready``, and agreed within 1 ps at every other port. A top that is timed in another tool should allow for such differences at the block's high-fanout inputs.
 
 Outline and pins
 ----------------
 
-The block is 309.96 x 154.98 um, with the eight macros in one row along the north edge. Signal pins are 0.024 x 0.084 um shapes on the edges below, and the north edge has none.
+The block is 306.18 x 153.09 um (46,873 um^2), with the eight macros in one row along the north edge. Signal pins are 0.024 x 0.084 um shapes on the edges below, and the north edge has none.
 
 =====  ======  ====  ===============================================  ===============================
 edge   layer   pins  ports                                            extent along the edge
 =====  ======  ====  ===============================================  ===============================
-west   M4      142   ``in_*``                                         y = 2.1 to 66.8 um
-east   M4      98    ``flip_*``                                       y = 22.8 to 41.7 um
-south  M5      133   ``reg_*``, ``retire_*``, ``scan_*``, ``clk``,    x = 0.8 to 309.1 um
+west   M4      142   ``in_*``                                         y = 2.1 to 64.9 um
+east   M4      98    ``flip_*``                                       y = 20.0 to 45.7 um
+south  M5      133   ``reg_*``, ``retire_*``, ``scan_*``, ``clk``,    x = 0.8 to 305.4 um
                      ``rst_n``, ``reg_clk``, ``reg_rst_n``
 =====  ======  ====  ===============================================  ===============================
 
@@ -114,7 +114,7 @@ The block routes its signals on M2 to M7 and its supplies up to M9, and the abst
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8, and fourteen of VDD and fifteen of VSS on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r08 (1.24%, 8.7 mV on VDD) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
+The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen of each on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r17 (1.25%, 8.7 mV on VDD, and 1.53%, 10.7 mV on VSS) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
 
 Clocks
 ------
@@ -126,24 +126,24 @@ clk         941 ps  RVT BUFx12 and BUFx8, SLVT ICGx3 clock gates, a BUFx4 on eac
 reg_clk     4 ns    RVT BUFx12 and BUFx8
 ==========  ======  ========================================================================
 
-Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. The macro clock pins are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The run record of r08 gives these figures of the tree at sign-off:
+Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. The macro clock pins are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. Sign-off of the recovered layout in r17 gives these figures of the tree:
 
 =========================================  ====================================
-figure (r08)                               value
+figure (r17)                               value
 =========================================  ====================================
-mean clock arrival at the port registers   369 ps (SS), 258 ps (TT), 197 ps (FF)
-skew at the port registers, SS             15.1 ps (limit 47.05 ps)
-clock-pin slew at TT                       45.5 ps (limit 60 ps)
+mean clock arrival at the port registers   ``clk`` 356, 249 and 189 ps at SS, TT and FF, ``reg_clk`` 106, 75 and 56 ps
+skew at the port registers, SS             9.9 ps (limit 47.05 ps)
+clock-pin slew at TT                       41.9 ps (limit 60 ps)
 =========================================  ====================================
 
-The models give the insertion delay from each clock pin, at a sharp rising clock edge:
+The models of r17 give the insertion delay from each clock pin, at a sharp rising clock edge:
 
 ======  ======================  ======================
 corner  clk, min to max (ps)    reg_clk, min to max (ps)
 ======  ======================  ======================
-SS      297 to 347              99 to 104
-TT      214 to 247              70 to 74
-FF      167 to 191              54 to 57
+SS      294 to 349              92 to 97
+TT      207 to 252              66 to 69
+FF      158 to 197              50 to 52
 ======  ======================  ======================
 
 The top must treat ``clk`` and ``reg_clk`` of the block as sinks with this insertion delay, so that the block's registers are clocked together with the top's registers that talk to it. Without that, the block's inputs need a hold time of about the insertion delay, as the hold figures under Views show.
@@ -184,7 +184,7 @@ A reset of one domain alone leaves the other working. The interface specificatio
 Scan
 ----
 
-Every flop is a scan flop, stitched into eight chains by location. Chains 0 to 6 hold 2,117 or 2,118 ``clk`` flops each, and chain 7 holds the 64 ``reg_clk`` flops. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. ``scan_en`` high selects the scan inputs and opens every clock gate through its test enable. The chains are shifted in shift mode, with both clocks at 10 ns and ``scan_en`` held high, and the block's shift constraints hold ``scan_en`` at 1 by case analysis. In func mode ``scan_en`` must be held low, and the models have no arcs from it. ``scan_en`` is timed from ``clk`` in the block and reaches the ``reg_clk`` flops under the crossing bound of one ``clk`` period, so the top must settle it well before the first shift edge. ASAP7's scan flop has only an inverted output, so a chain's output can be inverted, and a test program must take each chain's length and polarity from the chain table of the layout, which ``make scan-shift`` writes.
+Every flop is a scan flop, stitched into eight chains by location. Chains 0 to 6 hold 2,153 or 2,154 ``clk`` flops each, and chain 7 holds the 64 ``reg_clk`` flops. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. ``scan_en`` high selects the scan inputs and opens every clock gate through its test enable. The chains are shifted in shift mode, with both clocks at 10 ns and ``scan_en`` held high, and the block's shift constraints hold ``scan_en`` at 1 by case analysis. In func mode ``scan_en`` must be held low, and the models have no arcs from it. ``scan_en`` is timed from ``clk`` in the block and reaches the ``reg_clk`` flops under the crossing bound of one ``clk`` period, so the top must settle it well before the first shift edge. ASAP7's scan flop has only an inverted output, so a chain's output can be inverted, and a test program must take each chain's length and polarity from the chain table of the layout, which ``make scan-shift`` writes.
 
 SRAM macros
 -----------
@@ -194,17 +194,17 @@ The platform contains no layout of fakeram_256x128, only its LEF abstract and a 
 Hold at the top
 ---------------
 
-At FF, the block's own worst hold slack was +9.8 ps in r08 (+24.6 ps at SS and +16.4 ps at TT), after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
+After leakage recovery the block's own worst hold slack in r17 is +9.0 ps at FF, +14.7 ps at TT and +19.4 ps at SS, after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
 
 * balance the block's clock pins against its own registers with the insertion delays of the models, at each corner;
-* repair hold at FF on every path into and out of the block with at least the block's own margin of 10 ps;
-* time the paths across the block's edge with the models and derate their delay arcs as its own cells, or time the block flat with fecd.v and fecd.spef, which is the more exact of the two.
+* repair hold at FF on every path into and out of the block with at least 10 ps of margin, since the block keeps only +9.0 ps inside;
+* time the paths across the block's edge with the models and derate their delay arcs as its own cells, or time the block flat with fecd.v and the SPEF of the corner, which is the more exact of the two.
 
 What was not checked
 --------------------
 
-* The models were compared with flat timing only at ``flip_ready`` and ``flip_valid``, in func mode, at a sharp input edge and 5 fF of load. Other ports, slews and loads were not compared.
+* The models were compared with flat timing at every port, at SS, TT and FF, at a sharp input edge and 5 fF of load, with the flat side timed by the timer that wrote the models. Other slews and loads were not compared, and another timer at the top may differ by a few picoseconds (section Views).
 * The SDC views were not run through sign-off, and no top has yet been timed with them.
 * The abstract was read back and its pins checked, but no top has been placed and routed with it, and its lack of antenna figures is not covered.
-* fecd_supplies.v has not been through LVS, because the macro's layout is missing.
+* fecd_supplies.v was compared with the layout database, which sign-off's LVS holds to the GDS, but it has not been through an LVS of its own, and the macro's layout is missing.
 * The macro's own layout, and its timing at SS and FF.

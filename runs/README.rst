@@ -21,4 +21,6 @@ r12    routed, flow reports        cab7942       +20.0     0         +5.0      0
 r13    routed, flow reports        cab7942+      +14.2     0         +5.7      0         not run    22,176       r13-small-delay-cells.rst
 r14    routed, SIGNOFF PASS        4cdee9c       +35.7     0         +9.7      0         0          22,107       r14-room-rule-signoff.rst
 r15    ECO, partial sign-off       84cdaf8       +15.9     0         +9.7      0         not run    22,107       r15-leakage-recovery-trial.rst
+r16    routed, SIGNOFF PASS        a85c60c       +23.5     0         +2.0      0         0          22,125       r16-placement-bar-attempts.rst
+r17    release, SIGNOFF PASS       5395986       +23.8     0         +9.0      0         0          22,102       r17-release-1.0.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
