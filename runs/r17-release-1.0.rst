@@ -78,7 +78,7 @@ Release run
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS fecd-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The record check compared the run's figures with the rows that ``make signoff`` had just written. The release run, like the others, checked DRC on a draw of 100 of the die's 496 windows of 10 um, not on the whole die. The placement bar's row in signoff/pending is under a key of the project's own, which sign-off does not judge, so it did not hold the release back.
+The record check compared the run's figures with the rows that ``make signoff`` had just written. The release run, like the others, checked DRC on a draw of 100 of the die's 496 windows of 10 um, not on the whole die. Four more draws on the recovered layout (``--only drc --seed`` 2 to 5) also found 0 violations. Counted by the centre of each window's layout, the five draws together covered about 210 different windows, so more than half of the die has not been through the deck. The placement bar's row in signoff/pending is under a key of the project's own, which sign-off does not judge, so it did not hold the release back.
 
 What is still open
 ------------------
