@@ -22,6 +22,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 read_rtl -top $top {*}$::env(RTL_FILES)
+set GRADE $flow_grade
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # the decoder tables leave no slack at 941 ps before placement, so synthesis aims at a tighter setup

@@ -34,6 +34,7 @@ switch $view {
 }
 
 read_rtl -top $top {*}$::env(RTL_FILES)
+set GRADE $flow_grade
 read_sdc -read_dir /opt/signoff $::env(SDC)
 set_clock_uncertainty -setup [expr {28 + $synth_setup_margin}] [get_clocks clk]
 
