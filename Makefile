@@ -16,6 +16,7 @@ include tools/flow.mk
 
 SLOW_LIBS := $(shell echo 'source $(SETTINGS); puts [join $$slow_libs]' | tclsh)
 THREADS := $(shell echo 'source $(SETTINGS); puts $$threads' | tclsh)
+FLOW_GRADE := $(shell echo 'source $(SETTINGS); puts $$flow_grade' | tclsh)
 TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o $(@D)/time.txt
 
 # a stage is redone only when the content of its inputs or the tool's version changes
@@ -107,7 +108,7 @@ $(B)/report/inputs.sha256: flow/report_placed.tcl $(SETTINGS) $(SDC) $(B)/place/
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(B)/place/timing_%.txt: $(B)/report/inputs.sha256
-	env IN_DEF=$(B)/place/$(TOP).def SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	env IN_DEF=$(B)/place/$(TOP).def SDC=$(SDC) GRADE=$(FLOW_GRADE) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    REPORT=$@ $(LAYOUT) -log $(B)/report/$*.log flow/report_placed.tcl | grep 'setup wns'
 
 # clock tree, setup and hold repair
@@ -124,7 +125,7 @@ $(B)/cts-report/inputs.sha256: flow/report_timing.tcl $(SETTINGS) $(SDC) $(B)/ct
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(B)/cts/timing_%.txt: $(B)/cts-report/inputs.sha256
-	env IN_DEF=$(B)/cts/$(TOP).def SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	env IN_DEF=$(B)/cts/$(TOP).def SDC=$(SDC) GRADE=$(FLOW_GRADE) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    REPORT=$@ $(LAYOUT) -log $(B)/cts-report/$*.log flow/report_timing.tcl | grep 'setup wns'
 
 # global and detailed routing, fill; the routed DEF and its SPEF go to final/
@@ -142,7 +143,7 @@ $(B)/final-report/inputs.sha256: flow/report_timing.tcl $(SETTINGS) $(SDC) $(B)/
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(B)/final/timing_%.txt: $(B)/final-report/inputs.sha256
-	env IN_DEF=$(B)/final/$(TOP).def SPEF=$(B)/final/$(TOP).spef SDC=$(SDC) \
+	env IN_DEF=$(B)/final/$(TOP).def SPEF=$(B)/final/$(TOP).spef SDC=$(SDC) GRADE=$(FLOW_GRADE) \
 	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    REPORT=$@ $(LAYOUT) -log $(B)/final-report/$*.log flow/report_timing.tcl | grep 'setup wns'
 
@@ -184,7 +185,7 @@ $(B)/eco-report/inputs.sha256: flow/eco_report.tcl flow/eco_settings.tcl $(SETTI
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(B)/eco/timing_%.txt: $(B)/eco-report/inputs.sha256
-	env IN_DEF=$(B)/eco/$(TOP).def SPEF=$(B)/eco/$(TOP).spef SDC=$(SDC) \
+	env IN_DEF=$(B)/eco/$(TOP).def SPEF=$(B)/eco/$(TOP).spef SDC=$(SDC) GRADE=$(FLOW_GRADE) \
 	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    REPORT=$@ $(LAYOUT) -log $(B)/eco-report/$*.log flow/eco_report.tcl | grep 'setup wns'
 
@@ -256,7 +257,7 @@ $(B)/views-sdc/inputs.sha256: flow/views_sdc.tcl $(SETTINGS) $(SDC) $(VIEW_LAYOU
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(B)/views-sdc/inputs.sha256
 	mkdir -p $(VIEWS_DIR)
-	env IN_DEF=$(VIEW_LAYOUT)/$(TOP).def SPEF=$(VIEW_LAYOUT)/$(TOP).spef SDC=$(SDC) MODE=$* CORNER=SS OUT_SDC=$@ \
+	env IN_DEF=$(VIEW_LAYOUT)/$(TOP).def SPEF=$(VIEW_LAYOUT)/$(TOP).spef SDC=$(SDC) MODE=$* GRADE=standard CORNER=SS OUT_SDC=$@ \
 	    THREADS=$(VIEW_THREADS) $(LAYOUT) -log $(B)/views-sdc/$*.log flow/views_sdc.tcl > /dev/null
 
 # a timing model for each corner, each in a session of its own, because a session with several
@@ -304,7 +305,7 @@ $(VIEW_FLAT)/inputs.sha256: scripts/flat_timing.tcl scripts/port_figures.tcl $(S
 	$(call stamp,$(LAYOUT_VERSION) $(VIEW_GROUPS))
 
 $(VIEW_FLAT)/%.txt: $(VIEW_FLAT)/inputs.sha256
-	env TOP=$(TOP) VIEWS=$(VIEWS_DIR) SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	env TOP=$(TOP) VIEWS=$(VIEWS_DIR) SDC=$(SDC) GRADE=standard MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    PORT_GROUPS="$(VIEW_GROUPS)" CLOCKS="$(VIEW_CLOCKS)" FIGURES=$@ \
 	    $(LAYOUT) -log $(VIEW_FLAT)/$*.log scripts/flat_timing.tcl > /dev/null \
 	    || { grep -v WARNING $(VIEW_FLAT)/$*.log | tail -n 5; exit 1; }

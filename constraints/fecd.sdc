@@ -8,10 +8,24 @@ if {$mode ni {func shift flow}} {
     error "fecd.sdc: unknown mode $mode"
 }
 
+# speed grade: standard at 1.0625 GHz, fast at 1.125 GHz
+set grade standard
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+if {$grade ni {standard fast}} {
+    error "fecd.sdc: unknown grade $grade"
+}
+
 # clocks
 if {$mode eq "shift"} {
     set clk_period 10000
     set reg_clk_period 10000
+} elseif {$grade eq "fast"} {
+    set clk_period 888
+    set reg_clk_period 4000
 } else {
     set clk_period 941
     set reg_clk_period 4000
@@ -55,12 +69,14 @@ set reg_outside [at_mean_arrival reg_clk]
 
 if {$mode eq "shift"} {
     set ingress_share 0.50
-    set flip_share 0.50
     set retire_share 0.50
+    set flip_outside [expr {0.50 * $clk_period}]
 } else {
     set ingress_share 0.45
-    set flip_share 0.65
     set retire_share 0.40
+    # the window buffer's repeaters across the line DSP take 612 ps at either grade, so the flip
+    # link's budget is a time and not a share of the period
+    set flip_outside 612
 }
 set reg_share 0.50
 set scan_share 0.50
@@ -74,9 +90,9 @@ set_output_delay {*}$clk_outside -min 0 [get_ports in_ready]
 
 # flip link, on clk
 set flip_out [get_ports {flip_valid flip_mask[*] flip_data[*]}]
-set_input_delay {*}$clk_outside -max [expr {$flip_share * $clk_period}] [get_ports flip_ready]
+set_input_delay {*}$clk_outside -max $flip_outside [get_ports flip_ready]
 set_input_delay {*}$clk_outside -min 0 [get_ports flip_ready]
-set_output_delay {*}$clk_outside -max [expr {$flip_share * $clk_period}] $flip_out
+set_output_delay {*}$clk_outside -max $flip_outside $flip_out
 set_output_delay {*}$clk_outside -min 0 $flip_out
 
 # retire status, on clk

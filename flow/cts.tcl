@@ -10,6 +10,7 @@ read_corners
 read_def $::env(IN_DEF)
 
 set SIGNOFF_MODE $flow_mode
+set GRADE $flow_grade
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

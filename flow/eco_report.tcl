@@ -14,6 +14,7 @@ read_def $::env(IN_DEF)
 
 set ::clock_tree_built 1
 set SIGNOFF_MODE $::env(MODE)
+set GRADE $::env(GRADE)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl

@@ -12,6 +12,7 @@ foreach lib $slow_libs {
 read_def $::env(IN_DEF)
 
 set SIGNOFF_MODE $flow_mode
+set GRADE $flow_grade
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use

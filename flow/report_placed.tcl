@@ -12,6 +12,7 @@ foreach lib [corner_libs $::env(CORNER)] {
 read_def $::env(IN_DEF)
 
 set SIGNOFF_MODE $::env(MODE)
+set GRADE $::env(GRADE)
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

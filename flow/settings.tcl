@@ -185,6 +185,8 @@ set place_density 0.70
 set place_seed 1
 # the flow times func clocks with scan_en left free, so that repair sees the shift paths too
 set flow_mode flow
+# one layout serves both speed grades, so it is closed at the faster one
+set flow_grade fast
 
 # clock tree
 # the tree is built for the slow corner and hold is repaired at both; the macros' typical view serves each
@@ -205,6 +207,7 @@ proc read_corners {} {
 proc read_clocked_constraints {sdc} {
     set ::clock_tree_built 1
     set ::SIGNOFF_MODE $::flow_mode
+    set ::GRADE $::flow_grade
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     set_false_path -setup -from [get_ports scan_en]

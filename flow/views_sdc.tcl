@@ -16,6 +16,7 @@ read_spef $::env(SPEF)
 # count from the registers' mean clock arrival
 set ::clock_tree_built 1
 set SIGNOFF_MODE $::env(MODE)
+set GRADE $::env(GRADE)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(OUT_SDC)

@@ -23,6 +23,7 @@ read_spef $views/${top}_$corner.spef
 set ::clock_tree_built 1
 set ::without_driving_cell 1
 set SIGNOFF_MODE $mode
+set GRADE $::env(GRADE)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
