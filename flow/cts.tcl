@@ -60,8 +60,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # port budgets against the tree
-read_clocked_constraints $::env(SDC)
+# the constraints pick a register near the mean clock arrival as the ports' reference, so they are read
+# once the tree's wires are estimated; read before, they took one about 50 ps late
 estimate_parasitics -placement
+read_clocked_constraints $::env(SDC)
 
 repair_timing -setup
 unset_dont_use $hold_cells

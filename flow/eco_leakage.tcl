@@ -10,11 +10,11 @@ read_lef $macro_lef
 read_corners
 read_def $::env(IN_DEF)
 
-read_clocked_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 foreach corner $timing_corners {
     read_spef -corner $corner $::env(IN_SPEF)
 }
+read_clocked_constraints $::env(SDC)
 
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)

@@ -12,13 +12,15 @@ foreach lib [corner_libs $::env(CORNER)] {
 }
 read_def $::env(IN_DEF)
 
+source $platform_dir/setRC.tcl
+read_spef $::env(SPEF)
+
+# constraints after the parasitics, so the port budgets' reference register is found on real wires
 set ::clock_tree_built 1
 set SIGNOFF_MODE $::env(MODE)
 set GRADE $::env(GRADE)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-read_spef $::env(SPEF)
 
 # worst slew at the register and macro clock pins
 set clock_slew 0.0

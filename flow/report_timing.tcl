@@ -11,11 +11,6 @@ foreach lib [corner_libs $::env(CORNER)] {
 }
 read_def $::env(IN_DEF)
 
-set ::clock_tree_built 1
-set SIGNOFF_MODE $::env(MODE)
-set GRADE $::env(GRADE)
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,6 +23,14 @@ if {[info exists ::env(SPEF)]} {
 } else {
     estimate_parasitics -placement
 }
+
+# the port budgets count from a register near the mean clock arrival, which the constraints pick
+# from the arrivals as they stand, so they are read once the wires are known
+set ::clock_tree_built 1
+set SIGNOFF_MODE $::env(MODE)
+set GRADE $::env(GRADE)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # worst slew at the register and macro clock pins
 set clock_slew 0.0

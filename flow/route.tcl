@@ -34,7 +34,9 @@ check_overflow $reports/congestion.rpt
 
 # repair on the global routes
 # the placement estimate left hold at FF up to 12 ps short of the extracted figure
+# the ports' reference register is picked again on the routed clock wires
 estimate_parasitics -global_routing
+read_clocked_constraints $::env(SDC)
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use $hold_cells
@@ -47,6 +49,7 @@ foreach {layer adjustment} $incremental_layer_adjustments {
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 check_overflow $reports/congestion.rpt
 estimate_parasitics -global_routing
+read_clocked_constraints $::env(SDC)
 foreach corner $timing_corners {
     puts [format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
