@@ -214,12 +214,15 @@ proc read_clocked_constraints {sdc} {
 }
 
 set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
-set clock_buffers [list BUFx12_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt]
+# the tree is built in LVT, whose buffers are about a fifth faster than RVT ones, to shorten the insertion
+# delay that 5% OCV acts on; SLVT would gain a little more at ten times the leakage
+set clock_vt L
+set clock_root_buffer BUFx12_ASAP7_75t_$clock_vt
+set clock_buffers [list BUFx12_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt]
 set clock_max_skew 25
 set clock_max_slew 70
 set macro_clock_pin clk
-set macro_clock_buffer BUFx4_ASAP7_75t_$primary_vt
+set macro_clock_buffer BUFx4_ASAP7_75t_$clock_vt
 set clock_gate_pattern {^ICGx1_}
 # a gate's clock arrives some 200 ps ahead of its flops, which leaves its enable less time than their
 # data, and the SLVT gate needs about 20 ps less setup there than the RVT one
