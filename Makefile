@@ -223,8 +223,10 @@ $(ROUTED_PICTURE_OUT): $(B)/picture-final/inputs.sha256
 VIEWS_DIR := $(B)/views
 VIEW_LAYOUT := $(B)/eco
 VIEW_MODES := func shift
+VIEW_GRADES := standard fast
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _supplies.v $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef) \
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_GRADES:%=_$(mode)_%.sdc))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _supplies.v $(VIEW_SDCS) $(VIEW_CORNERS:%=_%.spef) \
     $(VIEW_CORNERS:%=_%.lib))
 # threads of each views session; make -j 2 views keeps to four
 VIEW_THREADS ?= 2
@@ -251,13 +253,15 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supplies.v &: 
 	env TOP=$(TOP) IN_DEF=$(VIEW_LAYOUT)/$(TOP).def VIEWS=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) \
 	    $(LAYOUT) -log $(B)/views-layout/layout.log flow/views_layout.tcl > /dev/null
 
-# constraints of each mode as sign-off reads them, at the slow corner
+# constraints of each mode and grade as sign-off reads them, at the slow corner; shift runs at 10 ns
+# in either grade, and is written for both so that each grade has a whole set
 $(B)/views-sdc/inputs.sha256: flow/views_sdc.tcl $(SETTINGS) $(SDC) $(VIEW_LAYOUT)/$(TOP).def $(VIEW_LAYOUT)/$(TOP).spef FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(B)/views-sdc/inputs.sha256
 	mkdir -p $(VIEWS_DIR)
-	env IN_DEF=$(VIEW_LAYOUT)/$(TOP).def SPEF=$(VIEW_LAYOUT)/$(TOP).spef SDC=$(SDC) MODE=$* GRADE=standard CORNER=SS OUT_SDC=$@ \
+	env IN_DEF=$(VIEW_LAYOUT)/$(TOP).def SPEF=$(VIEW_LAYOUT)/$(TOP).spef SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) \
+	    GRADE=$(word 2,$(subst _, ,$*)) CORNER=SS OUT_SDC=$@ \
 	    THREADS=$(VIEW_THREADS) $(LAYOUT) -log $(B)/views-sdc/$*.log flow/views_sdc.tcl > /dev/null
 
 # a timing model for each corner, each in a session of its own, because a session with several
@@ -288,7 +292,7 @@ VIEW_CLOCKS := $(shell python3 -c 'import json; print(" ".join("%s %g" % (c["por
 
 # port groups with the mode that times them; scan is timed in shift mode, as sign-off times it
 VIEW_GROUPS := ingress func in_*; flip func flip_*; retire func retire_*; register func reg_*; scan shift scan_*
-VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach grade,$(VIEW_GRADES),$(VIEW_CORNERS:%=$(mode)_$(grade)_%)))
 
 # tolerance of model against flat timing, in ps; at a sharp clock edge the setup and hold arcs are read
 # at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each
@@ -297,16 +301,16 @@ VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 # that to 1.68 ps at SS (scan_out[6]), 1.14 at TT and 0.86 at FF, or 1.76 ps once derated
 VIEW_TOLERANCE ?= 2
 
-# flat timing of the routed netlist, a session for each mode and corner, in the timer that wrote the
-# models, so that the comparison shows what the models leave out and not two timers' delay calculation
+# flat timing of the routed netlist, a session for each mode, grade and corner, in the timer that wrote
+# the models, so that the comparison shows what the models leave out and not two timers' delay calculation
 VIEW_FLAT := $(B)/views-flat
 $(VIEW_FLAT)/inputs.sha256: scripts/flat_timing.tcl scripts/port_figures.tcl $(SETTINGS) $(SDC) $(VIEWS_DIR)/$(TOP).v \
     $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(VIEW_GROUPS))
 
 $(VIEW_FLAT)/%.txt: $(VIEW_FLAT)/inputs.sha256
-	env TOP=$(TOP) VIEWS=$(VIEWS_DIR) SDC=$(SDC) GRADE=standard MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	    PORT_GROUPS="$(VIEW_GROUPS)" CLOCKS="$(VIEW_CLOCKS)" FIGURES=$@ \
+	env TOP=$(TOP) VIEWS=$(VIEWS_DIR) SDC=$(SDC) MODE=$(word 1,$(subst _, ,$*)) GRADE=$(word 2,$(subst _, ,$*)) \
+	    CORNER=$(word 3,$(subst _, ,$*)) PORT_GROUPS="$(VIEW_GROUPS)" CLOCKS="$(VIEW_CLOCKS)" FIGURES=$@ \
 	    $(LAYOUT) -log $(VIEW_FLAT)/$*.log scripts/flat_timing.tcl > /dev/null \
 	    || { grep -v WARNING $(VIEW_FLAT)/$*.log | tail -n 5; exit 1; }
 
@@ -349,7 +353,8 @@ views-check: $(VIEW_FILES) $(VIEW_CHECKS:%=$(VIEW_FLAT)/%.txt) $(B)/views-databa
 	python3 scripts/check_netlist.py $(B)/views-database/$(TOP).txt $(CHECKED_VIEWS)/$(TOP).v || status=1; \
 	python3 scripts/check_netlist.py --supplies $(B)/views-database/$(TOP).txt $(CHECKED_VIEWS)/$(TOP)_supplies.v || status=1; \
 	for check in $(VIEW_CHECKS); do \
-	    env TOP=$(TOP) VIEWS=$(CHECKED_VIEWS) MODE=$${check%_*} CORNER=$${check#*_} PORTS=$(VIEW_CHECK)/ports.txt \
+	    set -- $$(echo $$check | tr _ ' '); \
+	    env TOP=$(TOP) VIEWS=$(CHECKED_VIEWS) MODE=$$1 GRADE=$$2 CORNER=$$3 PORTS=$(VIEW_CHECK)/ports.txt \
 	        PORT_GROUPS="$(VIEW_GROUPS)" CLOCKS="$(VIEW_CLOCKS)" TOLERANCE=$(VIEW_TOLERANCE) FLAT=$(VIEW_FLAT)/$$check.txt \
 	        WRAPPER=$(VIEW_CHECK)/wrapper.v TABLE=$(VIEW_CHECK)/figures_$$check.txt \
 	        $(VIEWER) -exit -no_splash scripts/view_timing.tcl > $(VIEW_CHECK)/timing_$$check.log 2>&1 || status=1; \

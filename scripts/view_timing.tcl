@@ -6,6 +6,7 @@ set views $::env(VIEWS)
 set top $::env(TOP)
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set grade $::env(GRADE)
 set tolerance $::env(TOLERANCE)
 # the load that the constraints put on every output
 set output_load 5
@@ -51,8 +52,8 @@ close $channel
 read_verilog $::env(WRAPPER)
 link_design view_wrapper
 
-# clocks of the mode, as its constraints view defines them
-set channel [open $views/${top}_$mode.sdc]
+# clocks of the mode and grade, as its constraints view defines them
+set channel [open $views/${top}_${mode}_$grade.sdc]
 foreach line [split [read $channel] \n] {
     if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> clock period]} {
         create_clock -name $clock -period $period [get_ports $clock]
@@ -124,8 +125,8 @@ dict for {group ports} $groups {
     if {!$pass} {
         incr failed
     }
-    set text [format "%-4s %-2s %-5s %-8s %3d ports %4d figures" [expr {$pass ? "ok" : "FAIL"}] $corner $mode $group \
-        [llength $ports] $count]
+    set text [format "%-4s %-2s %-8s %-5s %-8s %3d ports %4d figures" [expr {$pass ? "ok" : "FAIL"}] $corner $grade $mode \
+        $group [llength $ports] $count]
     if {[llength $worst]} {
         lassign $worst name figure flat_value model_value difference
         append text [format ", worst %s %s: flat %.1f, model %.1f, difference %+.1f ps" $name $figure $flat_value \
@@ -140,6 +141,6 @@ dict for {group ports} $groups {
 }
 close $table
 if {$failed} {
-    puts "$corner $mode: $failed groups differ from the flat timing by more than $tolerance ps or in their arcs"
+    puts "$corner $grade $mode: $failed groups differ from the flat timing by more than $tolerance ps or in their arcs"
     exit 1
 }
