@@ -31,6 +31,9 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 
 set channel [open $::env(FIGURES) w]
+foreach clock [all_clocks] {
+    puts $channel [list clock [get_name $clock] [get_property $clock period]]
+}
 dict for {group ports} [group_ports $mode] {
     foreach port $ports {
         puts $channel [list $group [get_full_name $port] {*}[port_figures $port]]

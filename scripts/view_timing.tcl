@@ -11,13 +11,18 @@ set tolerance $::env(TOLERANCE)
 # the load that the constraints put on every output
 set output_load 5
 
-# flat figures by port, and the clock that each port's delay is set on
+# flat figures by port, the clock that each port's delay is set on, and the periods
 set flat {}
 set port_clock {}
+set flat_periods {}
 set channel [open $::env(FLAT)]
 foreach line [split [read $channel] \n] {
     set figures [lassign $line group port]
     if {$group eq ""} continue
+    if {$group eq "clock"} {
+        dict set flat_periods $port [lindex $figures 0]
+        continue
+    }
     dict set flat $port {}
     foreach {name clock value} $figures {
         dict set flat $port $name $value
@@ -53,10 +58,12 @@ read_verilog $::env(WRAPPER)
 link_design view_wrapper
 
 # clocks of the mode and grade, as its constraints view defines them
+set view_periods {}
 set channel [open $views/${top}_${mode}_$grade.sdc]
 foreach line [split [read $channel] \n] {
     if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> clock period]} {
         create_clock -name $clock -period $period [get_ports $clock]
+        dict set view_periods $clock $period
     }
 }
 close $channel
@@ -90,8 +97,26 @@ dict for {group ports} $groups {
     }
 }
 
-# the worst difference of each group, and every figure that only one side has
+# the port figures do not move with the period, so a view with the other grade's clocks would pass them;
+# its periods are held to those of the flat timing
 set failed 0
+set mismatched {}
+foreach clock [lsort -unique [concat [dict keys $flat_periods] [dict keys $view_periods]]] {
+    if {![dict exists $flat_periods $clock] || ![dict exists $view_periods $clock]
+        || abs([dict get $flat_periods $clock] - [dict get $view_periods $clock]) > 0.01} {
+        lappend mismatched $clock
+    }
+}
+set text [join [lmap {clock period} $view_periods { format "%s %g" $clock $period }] {, }]
+if {![dict size $flat_periods] || [llength $mismatched]} {
+    incr failed
+    puts [format "FAIL %-2s %-8s %-5s clocks   view %s, flat %s" $corner $grade $mode $text \
+        [join [lmap {clock period} $flat_periods { format "%s %g" $clock $period }] {, }]]
+} else {
+    puts [format "ok   %-2s %-8s %-5s clocks   %s, as in the flat timing" $corner $grade $mode $text]
+}
+
+# the worst difference of each group, and every figure that only one side has
 set table [open $::env(TABLE) w]
 puts $table [format "%-8s %-24s %-20s %10s %10s %10s" group port figure flat model difference]
 dict for {group ports} $groups {
@@ -141,6 +166,6 @@ dict for {group ports} $groups {
 }
 close $table
 if {$failed} {
-    puts "$corner $grade $mode: $failed groups differ from the flat timing by more than $tolerance ps or in their arcs"
+    puts "$corner $grade $mode: $failed of [expr {[dict size $groups] + 1}] checks failed against the flat timing"
     exit 1
 }
