@@ -268,6 +268,8 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(B)/views-sdc/inputs.sha256
 # corners loaded gives the fast model the slow clock to output
 # the func models carry the scan ports' arcs too, so they serve shift mode: models written in shift mode
 # came out the same but for the clock pins' pulse width (1.1 ps) and minimum period (under 0.01 ps)
+# they are written at the standard grade and serve the fast one too: models written at the fast grade,
+# with the crossing and reset bounds at 888 ps, were the same to the byte
 $(B)/views-model/inputs.sha256: flow/views_model.tcl $(SETTINGS) $(SDC) $(VIEW_LAYOUT)/$(TOP).def $(VIEW_LAYOUT)/$(TOP).spef FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 

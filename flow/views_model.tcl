@@ -17,6 +17,7 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 set ::without_driving_cell 1
 set SIGNOFF_MODE func
+set GRADE standard
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
