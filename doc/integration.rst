@@ -18,18 +18,33 @@ fecd_supplies.v                   netlist of the ECO layout with the VDD and VSS
 fecd_SS.spef                      parasitics of the ECO layout for SS
 fecd_TT.spef                      parasitics of the ECO layout for TT
 fecd_FF.spef                      parasitics of the ECO layout for FF
-fecd_func.sdc                     constraints of func mode, as sign-off reads them
-fecd_shift.sdc                    constraints of shift mode, as sign-off reads them
+fecd_func_standard.sdc            constraints of func mode at the standard grade, as sign-off reads them
+fecd_func_fast.sdc                constraints of func mode at the fast grade, as sign-off reads them
+fecd_shift_standard.sdc           constraints of shift mode at the standard grade, as sign-off reads them
+fecd_shift_fast.sdc               constraints of shift mode at the fast grade, as sign-off reads them
 fecd_SS.lib                       timing model at SS (0.63 V, 100 C)
 fecd_TT.lib                       timing model at TT
 fecd_FF.lib                       timing model at FF
 ================================  ==============================================================================
 
-The kit has one set of extraction rules, so the three SPEF files are copies of the one extraction that the ECO stage wrote. The two SDC files are written after the block's constraints have been read with the mode set, the clocks propagated and the ECO parasitics loaded. The port budgets count from the mean clock arrival at the block's registers, so each ``set_input_delay`` and ``set_output_delay`` names a register clock pin as its reference pin. They serve block-level timing with fecd.v and the SPEF files, not the top's own constraints.
+The kit has one set of extraction rules, so the three SPEF files are copies of the one extraction that the ECO stage wrote. The SDC files are written after the block's constraints have been read with the mode and speed grade set, the clocks propagated and the ECO parasitics loaded. A top takes the func and shift files of its grade:
+
+=======================  ========  =====  ======  =======
+file                     grade     mode   clk     reg_clk
+=======================  ========  =====  ======  =======
+fecd_func_standard.sdc   standard  func   941 ps  4 ns
+fecd_func_fast.sdc       fast      func   888 ps  4 ns
+fecd_shift_standard.sdc  standard  shift  10 ns   10 ns
+fecd_shift_fast.sdc      fast      shift  10 ns   10 ns
+=======================  ========  =====  ======  =======
+
+Shift mode runs at 10 ns in both grades, so the two shift files have the same content. They are written for each grade so that every grade has a whole set. In func the flip link's input and output delays, which are its budget outside the block, are 612 ps at both grades, because the window buffer's repeaters outside the block take that time whatever the clock. The ingress, retire, register and scan budgets are shares of the grade's periods.
+
+The port budgets count from the mean clock arrival at the block's registers, so each ``set_input_delay`` and ``set_output_delay`` names a register clock pin as its reference pin. The SDC files serve block-level timing with fecd.v and the SPEF files, not the top's own constraints.
 
 Each timing model is written in a session of its own, with only its corner's Liberty files loaded and the ECO parasitics read, because a session with several corners loaded gives the fast model the slow clock to output. The models are written in func mode from the block's constraints without ``set_driving_cell``, because the model would otherwise count the driving cell's delay into every arc. The constraints file takes the variable ``without_driving_cell`` for this, and without it reads exactly as before.
 
-One model a corner serves both modes. The timer keeps the scan flops' checks at SI while ``scan_en`` is held low, so the models carry setup and hold at ``scan_in`` and clock to output at ``scan_out``. Models written in shift mode came out the same, but for the pulse-width check of the clock pins (1.1 ps) and the minimum period (under 0.01 ps). ``scan_en`` is held by case analysis in both modes and has no arc in the models.
+One model a corner serves both modes and both grades. The timer keeps the scan flops' checks at SI while ``scan_en`` is held low, so the models carry setup and hold at ``scan_in`` and clock to output at ``scan_out``. Models written in shift mode came out the same, but for the pulse-width check of the clock pins (1.1 ps) and the minimum period (under 0.01 ps). ``scan_en`` is held by case analysis in both modes and has no arc in the models. The models are written at the standard grade, and models written at the fast grade came out the same.
 
 The model's check arcs (setup, hold) already contain the block's 5% on-chip variation derate, and its delay arcs (clock to output) contain none. The top must therefore derate the block instance's delay arcs as it derates its own cells, by 5% early and late. The clock tree of each clock is in the model as its minimum and maximum clock tree path, and the arcs count from the clock pin only when clocks are propagated. Clock uncertainty is left to the top. The model writer drops path exceptions that have ``-through`` or ``-to``. In the block's constraints these are the bounds between ``clk`` and ``reg_clk``, which lie inside the block and have no port arc.
 
@@ -42,7 +57,8 @@ Checks
 * every signal pin of the LEF lies on the edge that the floorplan names for it, and VDD and VSS are pins on M8 and M9;
 * ``clk`` and ``reg_clk`` are the only clock pins of each model;
 * fecd.v and fecd_supplies.v hold the same instances as the ECO layout's database, each with the same master, the same port bits with the same directions, and every pin on the same net, where the nets of the two sides are matched one to one by the pins and ports that they join;
-* at each corner, the model's setup and hold at every input and its latest and earliest clock to output at every output of each port group are compared with flat timing of fecd.v with that corner's SPEF, under the same constraints, and a difference over 2 ps fails, as does an arc that only one side has.
+* at each corner and grade, the model's setup and hold at every input and its latest and earliest clock to output at every output of each port group are compared with flat timing of fecd.v with that corner's SPEF, under the block's constraints at that grade, and a difference over 2 ps fails, as does an arc that only one side has;
+* the model is clocked as the SDC file of its mode and grade defines, and the clock periods of that file must be those of the flat timing.
 
 =========  ============================================  ==========  =====
 group      ports                                         clock       mode
@@ -54,11 +70,13 @@ register   ``reg_*`` but ``reg_clk`` and ``reg_rst_n``   reg_clk     func
 scan       ``scan_in``, ``scan_out``, ``scan_en``        both        shift
 =========  ============================================  ==========  =====
 
+The port figures do not depend on the clock period, so both grades are compared against the same models, and the clock periods are what tell the SDC files of the two grades apart.
+
 The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. In r17 it covered the 228,294 instances, fill and decap cells included, and the 456,588 VDD and VSS pins among 840,303 connected pins and ports.
 
 The flat timing runs in the timer that wrote the models, so that the comparison shows what the models leave out rather than the delay calculation of two timers. It is taken with an ideal clock edge at the clock pins, a sharp input edge and 5 fF on every output. At a sharp edge the setup and hold arcs are read at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each cell and wire. What remains is the shape of each clock-to-output arc between its load points of 2.88 fF and 11.52 or 23.04 fF, which the top interpolates at 5 fF. On the recovered layout of r14 the slope of each table below 2.88 fF bounded that error to 1.68 ps at SS (``scan_out[6]``), 1.14 ps at TT and 0.86 ps at FF, or 1.76 ps once derated, which sets the tolerance of 2 ps (``VIEW_TOLERANCE``).
 
-``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``. ``FAULT=timing`` shifts every value of the setup arc of ``in_valid`` in a copy of fecd_SS.lib by 5 ps (``FAULT_ARC``, ``FAULT_CORNER``, ``FAULT_SHIFT``), and ``FAULT=netlist`` puts one cell's VDD pin on VSS in a copy of fecd_supplies.v. Each of the three must fail. The timing fault fails as ``FAIL SS func  ingress  142 ports  268 figures, worst in_valid setup: flat 81.0, model 86.0, difference +5.0 ps``.
+``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``. ``FAULT=timing`` shifts every value of the setup arc of ``in_valid`` in a copy of fecd_SS.lib by 5 ps (``FAULT_ARC``, ``FAULT_CORNER``, ``FAULT_SHIFT``), and ``FAULT=netlist`` puts one cell's VDD pin on VSS in a copy of fecd_supplies.v. Each of the three must fail. The timing fault fails in the ingress group at SS at both grades, and in r17 it failed as ``FAIL SS func  ingress  142 ports  268 figures, worst in_valid setup: flat 81.0, model 86.0, difference +5.0 ps``.
 
 On the recovered layout of r17 every group is within 1.0 ps. The worst difference of each group is always a clock to output:
 
@@ -82,7 +100,7 @@ FF      register  75     latest clock to ``reg_rdata[7]``            139.0      
 FF      scan      17     latest clock to ``scan_out[5]``             352.8      353.1       +0.3
 ======  ========  =====  ==========================================  =========  ==========  ===============
 
-Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``scan_en`` have no arc on either side. Every figure of each group is written to ``build/own/views/figures_MODE_CORNER.txt``. The models give these figures at the flip link, and the other ports are in the same files:
+Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``scan_en`` have no arc on either side. Every figure of each group is written to ``build/own/views/figures_MODE_GRADE_CORNER.txt``. The models give these figures at the flip link, and the other ports are in the same files:
 
 ======  ================  ===============  ====================  ====================
 corner  setup at          hold at          clock to flip_valid,  clock to flip_valid,
