@@ -34,3 +34,8 @@ SIM_PARAMETER = -G$(1)=$(2)
 
 # options that start the design under test from random two-state values in place of X
 RANDOM_START = --two-state=random:$(SIM_SEED) --two-state-module $(TOP)
+
+# ports of the top $(2) of the files $(1) into the port list $(3), and its parameters with their defaults
+# into the JSON $(4), as the lockstep comparison reads them
+READ_PORTS = yosys -q -p "read_verilog -sv $(1); hierarchy -top $(2); tee -q -o $(3) portlist $(2); \
+    select -module $(2); write_json -selected $(4)"
