@@ -28,7 +28,7 @@ endef
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders model ci FORCE
+.PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders lockstep model ci FORCE
 .PHONY: ci-function ci-layout
 .PHONY: scan-shift reset-sim utilization vt-mix leakage leakage-recovery own-checks
 .PHONY: cts route final eco picture-final signoff views views-check
@@ -431,6 +431,63 @@ bench-decoders:
 	    result=$$(tail -n 1 $$log); echo "DECODERS=$$count $$run: $$result"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; done; exit $$status
+
+# the present RTL in lockstep with release 1.0's RTL: every bench run drives a generated fecd that holds both
+# designs, gives the testbench the present design's outputs and compares every output of both at each edge of
+# both clocks in four states, ending the run at the first difference; a run passes with BENCH PASS as its last
+# line and no difference. FAULT=decoder gives a copy of the present RTL one register more in a decoder stage,
+# and the check must then fail
+RELEASE_COMMIT := 2d7a32a
+LOCKSTEP_OUT := build/lockstep
+LOCKSTEP_DIR = $(LOCKSTEP_OUT)/$(if $(FAULT),$(FAULT)-fault,present)
+# runs side by side, each on one thread, since a run gains nothing from more
+LOCKSTEP_JOBS ?= 4
+LOCKSTEP_THREADS ?= 1
+LOCKSTEP_TIMEOUT ?= 900
+
+lockstep: CHECK_THREADS = $(LOCKSTEP_THREADS)
+lockstep:
+	@git cat-file -e '$(RELEASE_COMMIT)^{commit}' 2>/dev/null || { \
+	    echo "lockstep: FAILED, release 1.0's commit $(RELEASE_COMMIT) is not in this clone, so there is nothing to"; \
+	    echo "compare the present RTL with; a shallow clone needs its history fetched (git fetch --unshallow)"; \
+	    exit 1; }
+	rm -rf $(LOCKSTEP_DIR)
+	mkdir -p $(LOCKSTEP_DIR)/release $(LOCKSTEP_DIR)/runs
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(LOCKSTEP_DIR)/release
+	$(call READ_PORTS,$(RTL_FILES),$(TOP),$(LOCKSTEP_DIR)/present_ports.txt,$(LOCKSTEP_DIR)/present_top.json) \
+	    > $(LOCKSTEP_DIR)/present_ports.log 2>&1 || { tail -n 20 $(LOCKSTEP_DIR)/present_ports.log; exit 1; }
+	$(call READ_PORTS,$$(echo $(LOCKSTEP_DIR)/release/rtl/*.v),$(TOP),$(LOCKSTEP_DIR)/release_ports.txt,$(LOCKSTEP_DIR)/release_top.json) \
+	    > $(LOCKSTEP_DIR)/release_ports.log 2>&1 || { tail -n 20 $(LOCKSTEP_DIR)/release_ports.log; exit 1; }
+	$(PYTHON_EXE) scripts/lockstep.py --design design.json --fault '$(FAULT)' --out $(LOCKSTEP_DIR)/design \
+	    --present-ports $(LOCKSTEP_DIR)/present_ports.txt --present-json $(LOCKSTEP_DIR)/present_top.json \
+	    --release-ports $(LOCKSTEP_DIR)/release_ports.txt --release-json $(LOCKSTEP_DIR)/release_top.json \
+	    --release-dir $(LOCKSTEP_DIR)/release/rtl $(RTL_FILES)
+	{ echo -v $(KIT_SEQ_MODELS); echo -I tb; printf '%s\n' $(BENCH_FILES); cat $(LOCKSTEP_DIR)/design/design.f; \
+	    echo tb/fakeram_256x128.v; } > $(LOCKSTEP_DIR)/files.f
+	@start=$$(date +%s); \
+	printf '%s\n' $(BENCH_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I RUN sh -c ' \
+	    log=$(LOCKSTEP_DIR)/runs/$$(echo RUN | tr -d "+=,").log; \
+	    timeout $(LOCKSTEP_TIMEOUT) $(call SIMULATE,fecd_tb,$(LOCKSTEP_DIR)/files.f) $$(echo RUN | tr , " ") \
+	        +period_ns=0.941 > $$log 2>&1; \
+	    echo $$? > $$log.status'; \
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(LOCKSTEP_DIR)/runs/$$(echo $$run | tr -d '+=,').log; status=$$(cat $$log.status); \
+	    mismatch=$$(grep -m 1 -o 'LOCKSTEP MISMATCH.*' $$log); last=$$(tail -n 1 $$log); \
+	    if [ -n "$$mismatch" ]; then result="FAIL, $$mismatch"; \
+	    elif [ "$$status" = 124 ]; then result="FAIL, time-out after $(LOCKSTEP_TIMEOUT) s"; \
+	    elif [ "$$status" != 0 ] || [ "$$last" != "BENCH PASS" ]; then result="FAIL, exit $$status: $$last"; \
+	    else result=pass; fi; \
+	    echo "$$run: $$result"; \
+	    [ "$$result" = pass ] || failed=$$((failed + 1)); \
+	done; \
+	runs=$$(echo $(BENCH_RUNS) | wc -w); seconds=$$(( $$(date +%s) - start )); \
+	if [ $$failed -eq 0 ]; then \
+	    echo "lockstep: all $$runs runs in lockstep with release 1.0's RTL ($(RELEASE_COMMIT)) at every output, $$seconds s"; \
+	else \
+	    echo "lockstep: FAILED, $$failed of $$runs runs not in lockstep with release 1.0's RTL ($(RELEASE_COMMIT)), $$seconds s"; \
+	    exit 1; \
+	fi
 
 # model checks of the update protocol, outside CI
 MURPHI_OUT := build/murphi
