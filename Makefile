@@ -599,7 +599,7 @@ leakage: $(LAYOUT_DEF)
 	    || { grep -v WARNING $(OWN)/leakage/leakage.log | tail -n 20; exit 1; }
 	sed -n '/^TT leakage/,/^instances add up/p' $(OWN)/leakage/leakage.log
 
-own-checks: scan-shift reset-sim utilization vt-mix leakage bench-decoders
+own-checks: scan-shift reset-sim utilization vt-mix leakage bench-decoders lockstep
 
 # leakage recovery must leave the TT leakage of LAYOUT_DEF, the recovered layout, below that of the
 # routed layout it started from
@@ -622,14 +622,15 @@ signoff: final eco
 	$(MAKE) views-check || status=1; \
 	exit $$status
 
-# what every landing must pass, in two lines that run side by side: the testbench's sign-off checks,
-# and the flow to placement with its checks
+# what every landing must pass, in two lines that run side by side: the testbench's sign-off checks with the
+# lockstep comparison against release 1.0's RTL, and the flow to placement with its checks
 CI_MUTANT_JOBS ?= 8
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
 	$(MAKE) test
+	$(MAKE) lockstep
 	$(MAKE) coverage
 	$(MAKE) mutants MUTANT_JOBS=$(CI_MUTANT_JOBS)
 
