@@ -1,19 +1,3 @@
-"""Build the lockstep comparison of the present RTL against release 1.0's RTL.
-
-Writes into OUT:
-  present/   a copy of the present RTL with its top renamed TOP_present (and, with --fault decoder,
-             one register more in a decoder stage)
-  release/   release 1.0's RTL with every module renamed release_NAME
-  TOP.sv     a module TOP with the ports and parameters of the present top, read from the port list
-             and the JSON that the Makefile writes from the RTL; it drives both designs from its
-             inputs, gives the present design's outputs to the testbench and compares every output
-             of both at each edge of every clock, ending the run at the first difference
-  design.f   the files above, for the simulator
-
-The check needs the same ports and parameters on both tops, so a port or parameter that only one of
-them has stops it here with both lists named.
-"""
-
 import argparse
 import json
 import re
