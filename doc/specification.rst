@@ -376,6 +376,26 @@ register port   50% of 4 ns  2 ns in and out              2 ns
 
 The paths that set the floorplan are the SRAM read through the bank mux to the lane registers, the issue hazard check into the macros' address pins, the update writes to any bank, and the flip link, which has only its port register, so the flip FIFO's output register sits at the east pins.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is offered at two speed grades from one layout, standard at 1.0625 GHz (941 ps) and fast at 1.125 GHz (888 ps), with the same function to the cycle. The constraints take the grade as a variable beside the mode (``GRADE``, ``standard`` or ``fast``). The layout is closed at 888 ps, its leakage is recovered with the margins taken at 888 ps, and it is signed off at both periods. Clock, mode and port names are the same at both grades.
+
+==============  =============================  =============================  ==========================================
+interface       standard, 941 ps               fast, 888 ps                   left inside at 888 ps
+==============  =============================  =============================  ==========================================
+ingress         423 ps in and out (45%)        400 ps in and out (45%)        60 ps for a combinational in_ready
+flip link       612 ps in and out              612 ps in and out              248 ps from flip_ready to the load enables
+retire status   376 ps out (40%)               355 ps out (40%)               505 ps from the clock for the output flops
+register port   2 ns in and out (50% of 4 ns)  2 ns in and out (50% of 4 ns)  2 ns
+scan shift      10 ns, 50%                     10 ns, 50%                     5 ns
+crossing bound  941 ps                         888 ps
+==============  =============================  =============================  ==========================================
+
+The ingress and retire status budgets belong to synchronous neighbours that are closed at the same grade, so they stay shares of the period. The flip link's budget is a time, because the window buffer lies across the line DSP and its repeaters take 612 ps at either clock. As a share it would be 65% at 941 ps (611.7 ps, which 612 ps meets) and 69% at 888 ps (612.7 ps, which is not what the repeaters take). At 888 ps ``flip_ready`` therefore has 888 - 612 - 28 = 248 ps to its load enables, against 301 ps at 941 ps, and each flip output 248 ps from its clock.
+
+A 50 Gb/s block lasts 4,896 ns, which is 5,202 cycles at 941 ps and 5,513 at 888 ps (5,508 at exactly 1.125 GHz). Four streams at PASSES 2 and p = 3e-3 need a PERIOD of at least 5,145 (section Admission), so the sustained load at 50 Gb/s is admitted with a margin of 1.1% at the standard grade and 7.2% at the fast one. The testbench keeps its blocks on the 5,202-cycle grid at both grades, so at 888 ps its workload carries 244,800 / (5,202 x 0.888 ns) = 53.0 Gb/s a stream at the 1.1% margin. That 5,202-cycle load is the stricter one and is the load that is signed off at both grades. The 5,513-cycle load of 50 Gb/s at 888 ps is not run.
+
 Leakage recovery
 ----------------
 
