@@ -203,3 +203,43 @@ These were found by the testbench and by reading the RTL after the freeze, and e
      - low
      - The owed timer boundary is made first and takes the disable, and the beat is discarded (specification, section Enable and disable).
      - ``test=timer`` (its owed_disable part: five drain records in time, STATUS neither active nor draining)
+
+Review of the speed grade 1.125 GHz
+-----------------------------------
+
+The plan for the fast grade was reviewed from the requirements, the plan with its section on the speed grade, the draft limits of the fast grade and the released specification, interface and constraints. The budgets at 888 ps in both modes, the crossing and reset bounds and the sign-off of two grades were recomputed and found sound. The rows below continue the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 30
+     - The testbench cannot show that an RTL change keeps every cycle at the ports, because it compares flips as sets per phase. One register added after the stage-2 table and one after stage 4 keep the write-back on an odd cycle, as at five and six decoders, and every run still passes with every flip and record 2 cycles later.
+     - medium
+     - Each changed RTL runs in lockstep with release 1.0's RTL under the testbench's runs, with every output port compared in every cycle. A change that must move a cycle is an architecture change, with the specification, a fresh review and a row here.
+     - ``make lockstep`` over every testbench run (workload, stalls, resets, stress and the rest), seen failing with one register added in a decoder stage (``FAULT=decoder``)
+   * - 31
+     - A catch-all row in the list of open items would let every miss of the fast grade read SIGNOFF OPEN under one reason. At 888 ps the path from ``flip_ready`` to the skid register (+17.9 ps at 941 ps on one release-1.0 layout) falls to about -36 ps.
+     - medium
+     - The project's list (tb/pending) names each open item with its own key and figure, and never carries a bare catch-all row.
+     - the sign-off verdict of each grade with its pending rows
+   * - 32
+     - A flip budget of 69% is 612.7 ps at 888 ps, not the 612 ps that the window buffer's repeaters take, and a constraint written to 612 ps would fail a port check of 69% by 0.7 ps.
+     - low
+     - The flip link's budget is a time, 612 ps in and out in func at both grades (specification, section Speed grades).
+     - sign-off's sdc and slack checks of ``fecd_fast``
+   * - 33
+     - The plan's cycle counts mixed 888 ps and 1.125 GHz, and used 5,203 where the specification uses 5,202. The fast grade's testbench keeps the 5,202-cycle grid, so it carries 53.0 Gb/s at the old margin and does not measure the new one.
+     - low
+     - 5,513 cycles at 888 ps (5,508 at 1.125 GHz) with about 7% of margin, and the signed-off load is the 5,202-cycle one (specification, section Speed grades).
+     - ``test=workload`` under ``fecd_fast`` (53.0 Gb/s a stream)
+   * - 34
+     - The leakage goal of the recovered layout (at most 1.070 mW) belongs to the release-1.0 routed layout. Closing at 888 ps adds fast cells, and recovery at the 888 ps margins holds more of them back, so the recovered layout is likely to be above it.
+     - low
+     - The goal is derived again from the new routed layout, and each grade's leakage is reported against release 1.0's 1.0511 mW.
+     - ``make leakage-recovery`` and the recovered layout's sign-off goals
