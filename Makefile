@@ -31,7 +31,7 @@ endef
 .PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders lockstep model ci FORCE
 .PHONY: ci-function ci-layout
 .PHONY: scan-shift reset-sim utilization vt-mix leakage leakage-recovery own-checks
-.PHONY: cts route final eco picture-final signoff views views-check
+.PHONY: cts route final eco picture-final signoff views views-check slack-by-unit
 FORCE:
 
 synth: $(B)/synth/$(TOP).v
@@ -197,6 +197,15 @@ $(B)/eco/$(TOP).gds: $(B)/eco-gds/inputs.sha256
 	    /usr/bin/time -f '%e s wall, %M kB peak' -o $(B)/eco-gds/time.txt \
 	    $(PYTHON_EXE) flow/gds.py > $(B)/eco-gds/gds.log 2>&1 || { tail -n 20 $(B)/eco-gds/gds.log; exit 1; }
 	tail -n 3 $(B)/eco-gds/gds.log
+
+# worst setup slack into each unit of a routed layout at SS in func, at the flow's grade unless SLACK_GRADE is given
+SLACK_LAYOUT ?= $(B)/final
+SLACK_GRADE ?= $(FLOW_GRADE)
+slack-by-unit: $(SLACK_LAYOUT)/$(TOP).def
+	mkdir -p $(OWN)/slack
+	env IN_DEF=$< SPEF=$(SLACK_LAYOUT)/$(TOP).spef SDC=$(SDC) GRADE=$(SLACK_GRADE) MODE=func CORNER=SS \
+	    REPORT=$(OWN)/slack/units_$(SLACK_GRADE).txt $(LAYOUT) -log $(OWN)/slack/units_$(SLACK_GRADE).log scripts/slack_by_unit.tcl > /dev/null
+	cat $(OWN)/slack/units_$(SLACK_GRADE).txt
 
 # picture of the placed layout
 # the viewer leaves out cells under a few pixels, so the layout is drawn large and then shrunk
@@ -616,15 +625,17 @@ leakage-recovery: leakage
 	$(MAKE) vt-mix leakage LAYOUT_DEF=$(B)/final/$(TOP).def OWN=$(START_OWN)
 	python3 scripts/compare_leakage.py $(START_OWN)/leakage/power.json $(OWN)/leakage/power.json
 
-# the whole sign-off of the routed layout and of the layout after leakage recovery, then the own
-# checks of what sign-off does not measure, on the layout that is handed off; every part always runs,
-# and any failing fails the target
+# the whole sign-off of the routed layout and of the layout after leakage recovery at the standard grade,
+# and of the recovered layout at the fast grade, then the own checks of what sign-off does not measure, on
+# the layout that is handed off; every part always runs, and any failing fails the target
 ECO_CONFIG ?= signoff/$(TOP)_eco.toml
+FAST_CONFIG ?= signoff/$(TOP)_fast.toml
 
 signoff: final eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)-eco $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(FAST_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)-fast $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks leakage-recovery LAYOUT_DEF=$(B)/eco/$(TOP).def || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
