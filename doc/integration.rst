@@ -1,7 +1,7 @@
 Tympanum-FECD integration
 =========================
 
-Tympanum-FECD (top module ``fecd``) is delivered as one flat, routed ASAP7 block with eight fakeram_256x128 SRAM macros. It has two clocks, ``clk`` at 941 ps and ``reg_clk`` at 4 ns, and two constraint modes, func and shift. The ports and registers are defined in the interface specification, and the clocking, resets, scan and floorplan in the Tympanum-FECD specification. This document gives what a chip top needs in order to place, route and time the block.
+Tympanum-FECD (top module ``fecd``) is delivered as one flat, routed ASAP7 block with eight fakeram_256x128 SRAM macros. It has two clocks, ``clk`` and ``reg_clk`` at 4 ns, two constraint modes, func and shift, and two speed grades of one layout, standard with ``clk`` at 941 ps and fast with ``clk`` at 888 ps. The ports and registers are defined in the interface specification, and the clocking, resets, scan and floorplan in the Tympanum-FECD specification. This document gives what a chip top needs in order to place, route and time the block.
 
 Views
 -----
@@ -137,12 +137,12 @@ The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 
 Clocks
 ------
 
-==========  ======  ========================================================================
-clock       period  tree
-==========  ======  ========================================================================
-clk         941 ps  RVT BUFx12 and BUFx8, SLVT ICGx3 clock gates, a BUFx4 on each macro's clock pin
-reg_clk     4 ns    RVT BUFx12 and BUFx8
-==========  ======  ========================================================================
+==========  =====================================  =====================================================================
+clock       period                                 tree
+==========  =====================================  =====================================================================
+clk         941 ps (standard) or 888 ps (fast)     LVT BUFx12 and BUFx8, SLVT ICGx3 clock gates, an LVT BUFx4 on each macro's clock pin
+reg_clk     4 ns                                   LVT BUFx12 and BUFx8
+==========  =====================================  =====================================================================
 
 Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. The macro clock pins are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. Sign-off of the recovered layout in r17 gives these figures of the tree:
 
@@ -169,26 +169,26 @@ The top must treat ``clk`` and ``reg_clk`` of the block as sinks with this inser
 Port budgets
 ------------
 
-The budgets are fractions of the clock period, counted from the mean clock arrival at the block's registers, as the Tympanum-FECD specification derives them in its section Timing. Every ``-min`` delay is 0. Outside the block the top must meet the share given here, and inside the block the remainder is met at every corner.
+The budgets are counted from the mean clock arrival at the block's registers, as the Tympanum-FECD specification derives them in its sections Timing and Speed grades. The flip link's budget is a time, 612 ps at both grades, because the window buffer's repeaters take that time whatever the clock, and the others are shares of their clock's period. Every ``-min`` delay is 0. Outside the block the top must meet the budget given here, and inside the block the remainder is met at every corner.
 
-=======================================  ========  ========  ================  =================
-ports                                    clock     func      shift (10 ns)     outside, func
-=======================================  ========  ========  ================  =================
-``in_*`` in and ``in_ready`` out         clk       45%       50%               423.5 ps
-``flip_ready`` in, ``flip_*`` out        clk       65%       50%               611.7 ps
-``retire_*`` out                         clk       40%       50%               376.4 ps
-``reg_*`` in and out                     reg_clk   50%       50%               2,000 ps
-``scan_in``, ``scan_out`` 0 to 6         clk       50%       50%               470.5 ps
-``scan_in[7]``, ``scan_out[7]``          reg_clk   50%       50%               2,000 ps
-``scan_en``                              clk       50%       50%               470.5 ps
-=======================================  ========  ========  ================  =================
+=======================================  ========  ========  =============  ===============  ===============
+ports                                    clock     func      shift (10 ns)  outside, 941 ps  outside, 888 ps
+=======================================  ========  ========  =============  ===============  ===============
+``in_*`` in and ``in_ready`` out         clk       45%       50%            423.5 ps         399.6 ps
+``flip_ready`` in, ``flip_*`` out        clk       612 ps    50%            612 ps           612 ps
+``retire_*`` out                         clk       40%       50%            376.4 ps         355.2 ps
+``reg_*`` in and out                     reg_clk   50%       50%            2,000 ps         2,000 ps
+``scan_in``, ``scan_out`` 0 to 6         clk       50%       50%            470.5 ps         444.0 ps
+``scan_in[7]``, ``scan_out[7]``          reg_clk   50%       50%            2,000 ps         2,000 ps
+``scan_en``                              clk       50%       50%            470.5 ps         444.0 ps
+=======================================  ========  ========  =============  ===============  ===============
 
-The block's constraints assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output, with 28 ps of setup and 8 ps of hold uncertainty. ``flip_ready`` has the tightest path of the block, since it drives the load enables of the flip port's registers (about 200 flops) in the 301 ps that its budget leaves. It should come straight from a flop placed near the block's east edge.
+The block's constraints assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output, with 28 ps of setup and 8 ps of hold uncertainty. ``flip_ready`` has the tightest path of the block, since it drives the load enables of the flip port's registers (about 200 flops) in the 248 ps that its budget leaves at 888 ps (301 ps at 941 ps). It should come straight from a flop placed near the block's east edge.
 
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each is taken through a two-flop synchronizer in its own domain and then used synchronously, so it needs no timing relation to either clock. The block bounds the path from each reset port to its synchronizer by 941 ps. The resets must be held low for at least these lengths:
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each is taken through a two-flop synchronizer in its own domain and then used synchronously, so it needs no timing relation to either clock. The block bounds the path from each reset port to its synchronizer by one ``clk`` period, 941 ps at the standard grade and 888 ps at the fast one. The resets must be held low for at least these lengths:
 
 ===========  =======================================
 reset        minimum low time

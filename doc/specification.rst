@@ -356,9 +356,9 @@ The flip FIFO is 4,350 cells against 4,000, almost all of it its 16 entries of 1
 Clock trees
 -----------
 
-Each clock has one tree of RVT BUFx12 and BUFx8, built for the slow corner with at most 25 ps of skew and 70 ps of slew, and estimated on M5, whose resistance per micron is under half the platform's default. The tree builder would give the eight macros a tree of their own, clocked well ahead of the flops, and every macro input would then need hold buffers for the difference. Each macro clock pin therefore gets a BUFx4 of its own before the tree is built, so that it is a branch of the register tree balanced against the flops. Clock gates are SLVT ICGx3, because a gate's clock arrives ahead of its flops and the stronger gate shortens its branch.
+Each clock has one tree of LVT BUFx12 and BUFx8, built for the slow corner with at most 25 ps of skew and 70 ps of slew, and estimated on M5, whose resistance per micron is under half the platform's default. The tree is LVT because 5% OCV acts on the part of the insertion delay that launch and capture do not share, which is nearly all of it. At 888 ps the RVT tree of release 1.0 had an insertion delay of 384 to 427 ps at SS with 42 ps of skew by the tree builder, and the LVT tree 304 to 323 ps with 19 ps (run r19). SLVT buffers would be a little faster at ten times the leakage. The tree builder would give the eight macros a tree of their own, clocked well ahead of the flops, and every macro input would then need hold buffers for the difference. Each macro clock pin therefore gets a BUFx4 of its own before the tree is built, so that it is a branch of the register tree balanced against the flops. Clock gates are SLVT ICGx3, because a gate's clock arrives ahead of its flops and the stronger gate shortens its branch.
 
-After the tree the constraints are read again with the tree built, so that the port budgets count from the mean clock arrival at the registers. Setup is repaired at SS, and hold at SS and FF with a margin of 10 ps, once after the tree and again on the global routes. Setup from ``scan_en`` is not repaired against the core clock, because ``scan_en`` is held low in func and shifts at 10 ns.
+After the tree the constraints are read again with the tree built and its wires estimated, so that the port budgets count from the mean clock arrival at the registers. The constraints take a register near the mean arrival as the ports' reference, picked from the arrivals as they stand when they are read, so every session reads them after its parasitics. Read before, they took a register about 50 ps late, the flip outputs looked 70 ps better than they were, and hold repair slowed 94 of their output buffers (run r18). Setup is repaired at SS, and hold at SS and FF with a margin of 10 ps, once after the tree and again on the global routes. Setup from ``scan_en`` is not repaired against the core clock, because ``scan_en`` is held low in func and shifts at 10 ns.
 
 Timing
 ------
@@ -416,7 +416,7 @@ hold at SS and FF  up to 3.6 ps better at the endpoints under 15 ps,            
 
 The setup margin is the largest difference seen with 3 ps to spare, so sign-off's setup stays positive wherever the flow reads 20 ps. Slower cells widen the difference a little: after recovery it reached 17.6 ps at the endpoints that sign-off puts under 30 ps. Both margins are checked with the constraints' full uncertainties. A slack already below its margin before recovery may stay where it is but must not fall, and no cell on its paths changes flavour. In r11 that was the hold of the scan input of ``u_bank_mux.gen_bank[6].port_wd[89]`` at 6.2 ps at FF, and on the routed layout of commit ad15ce5 the setup of ``flip_ready`` to the skid registers at 17.9 ps at SS.
 
-Clock buffers, clock gates and port registers keep their flavour. The tree is RVT already, and the 80 SLVT clock gates set the insertion delays from which the port budgets count. In r11, taking them to LVT with the rest moved the hold of that scan input from 6.2 to 4.4 ps at FF, with no swapped cell on its data path. The 103 port registers carry the block's port timing in the hand-off views, which were written from the routed layout before recovery. At TT the gates leak 3.2 uW and the port registers 1.8 uW, under 0.5% of the block's leakage, which the macros dominate.
+Clock buffers, clock gates and port registers keep their flavour. The LVT tree and the 80 SLVT clock gates set the insertion delays from which the port budgets count. In r11, taking them to LVT with the rest moved the hold of that scan input from 6.2 to 4.4 ps at FF, with no swapped cell on its data path. The port registers (108 in run r19) keep theirs because the port paths set the fast grade, where the flip link leaves 248 ps inside the block. In release 1.0 the gates leaked 3.2 uW and the port registers 1.8 uW at TT, under 0.5% of the block's leakage, which the macros dominate.
 
 Verification
 ------------
