@@ -394,12 +394,13 @@ equivalence: $(EQUIV_NETLIST) $(B)/synth/$(TOP).v
 	    $(VIEWER) -exit -no_splash scripts/equivalence_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	$(check_equivalence)
 
-# lock, design description and testbench on the RTL; mutants join once every bench run passes,
+# lock, design description and testbench on the RTL, at both grades; mutants join once every bench run passes,
 # because until then the mutant check spends a quarter of an hour finding that out
 SIGNOFF_OUT ?= build/signoff
 test:
 	python3 model/fecd_model.py --self-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(TOP)_fast.toml --only design,bench --out $(SIGNOFF_OUT)/function-fast
 
 # each mutant repeats every run, so the check takes most of the cores
 MUTANT_JOBS ?= 12
