@@ -160,7 +160,7 @@ def wrapper(top, parameters, ports, clocks):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="lockstep comparison of the present RTL with release 1.0's RTL")
     parser.add_argument("--design", required=True, type=Path, help="design.json, for the top and its clocks")
     parser.add_argument("--present-ports", required=True)
     parser.add_argument("--present-json", required=True)
