@@ -72,32 +72,32 @@ scan       ``scan_in``, ``scan_out``, ``scan_en``        both        shift
 
 The port figures do not depend on the clock period, so both grades are compared against the same models, and the clock periods are what tell the SDC files of the two grades apart.
 
-The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. In r17 it covered the 228,294 instances, fill and decap cells included, and the 456,588 VDD and VSS pins among 840,303 connected pins and ports.
+The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. In r20 it covered the 228,365 instances, fill and decap cells included, and the 456,730 VDD and VSS pins among 840,399 connected pins and ports.
 
 The flat timing runs in the timer that wrote the models, so that the comparison shows what the models leave out rather than the delay calculation of two timers. It is taken with an ideal clock edge at the clock pins, a sharp input edge and 5 fF on every output. At a sharp edge the setup and hold arcs are read at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each cell and wire. What remains is the shape of each clock-to-output arc between its load points of 2.88 fF and 11.52 or 23.04 fF, which the top interpolates at 5 fF. On the recovered layout of r14 the slope of each table below 2.88 fF bounded that error to 1.68 ps at SS (``scan_out[6]``), 1.14 ps at TT and 0.86 ps at FF, or 1.76 ps once derated, which sets the tolerance of 2 ps (``VIEW_TOLERANCE``).
 
 ``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``. ``FAULT=timing`` shifts every value of the setup arc of ``in_valid`` in a copy of fecd_SS.lib by 5 ps (``FAULT_ARC``, ``FAULT_CORNER``, ``FAULT_SHIFT``), and ``FAULT=netlist`` puts one cell's VDD pin on VSS in a copy of fecd_supplies.v. Each of the three must fail. The timing fault fails in the ingress group at SS at both grades, and in r17 it failed as ``FAIL SS func  ingress  142 ports  268 figures, worst in_valid setup: flat 81.0, model 86.0, difference +5.0 ps``.
 
-On the recovered layout of r17 every group is within 1.0 ps. The worst difference of each group is always a clock to output:
+On the recovered layout of r20 every group is within 0.9 ps at both grades, and the two grades give the same figures. The worst difference of each group is always a clock to output:
 
 ======  ========  =====  ==========================================  =========  ==========  ===============
 corner  group     ports  worst figure                                flat (ps)  model (ps)  difference (ps)
 ======  ========  =====  ==========================================  =========  ==========  ===============
-SS      ingress   142    latest clock to ``in_ready``                542.8      543.4       +0.5
-SS      flip      98     latest clock to ``flip_mask[3]``            531.9      532.8       +0.9
-SS      retire    37     latest clock to ``retire_uncorrected[5]``   585.2      586.0       +0.9
-SS      register  75     latest clock to ``reg_rdata[27]``           279.8      280.0       +0.2
-SS      scan      17     latest clock to ``scan_out[4]``             651.1      652.1       +1.0
-TT      ingress   142    earliest clock to ``in_ready``              318.7      318.5       -0.2
-TT      flip      98     latest clock to ``flip_data[77]``           373.5      373.8       +0.3
-TT      retire    37     latest clock to ``retire_block[2]``         350.3      350.6       +0.3
-TT      register  75     latest clock to ``reg_rdata[7]``            192.8      193.1       +0.3
-TT      scan      17     latest clock to ``scan_out[6]``             488.6      489.0       +0.4
-FF      ingress   142    latest clock to ``in_ready``                274.6      274.6       +0.0
-FF      flip      98     earliest clock to ``flip_data[56]``         229.2      229.0       -0.2
-FF      retire    37     latest clock to ``retire_corrections[0]``   286.4      286.6       +0.2
-FF      register  75     latest clock to ``reg_rdata[7]``            139.0      139.1       +0.1
-FF      scan      17     latest clock to ``scan_out[5]``             352.8      353.1       +0.3
+SS      ingress   142    latest clock to ``in_ready``                508.1      508.2       +0.1
+SS      flip      98     latest clock to ``flip_data[17]``           403.0      403.1       +0.1
+SS      retire    37     latest clock to ``retire_missed``           532.0      532.6       +0.6
+SS      register  75     latest clock to ``reg_rdata[25]``           227.6      227.8       +0.2
+SS      scan      17     latest clock to ``scan_out[4]``             553.1      554.1       +0.9
+TT      ingress   142    latest clock to ``in_ready``                362.0      362.2       +0.3
+TT      flip      98     latest clock to ``flip_data[33]``           324.1      324.5       +0.4
+TT      retire    37     latest clock to ``retire_corrections[12]``  321.2      321.7       +0.4
+TT      register  75     latest clock to ``reg_rdata[11]``           155.1      155.2       +0.1
+TT      scan      17     latest clock to ``scan_out[5]``             391.3      391.6       +0.3
+FF      ingress   142    latest clock to ``in_ready``                279.2      279.6       +0.4
+FF      flip      98     latest clock to ``flip_data[56]``           243.3      243.8       +0.4
+FF      retire    37     latest clock to ``retire_none``             281.0      281.3       +0.3
+FF      register  75     latest clock to ``reg_rdata[12]``           115.6      115.7       +0.1
+FF      scan      17     latest clock to ``scan_out[5]``             300.7      301.2       +0.5
 ======  ========  =====  ==========================================  =========  ==========  ===============
 
 Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``scan_en`` have no arc on either side. Every figure of each group is written to ``build/own/views/figures_MODE_GRADE_CORNER.txt``. The models give these figures at the flip link, and the other ports are in the same files:
@@ -106,9 +106,9 @@ Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]``
 corner  setup at          hold at          clock to flip_valid,  clock to flip_valid,
         flip_ready (ps)   flip_ready (ps)  latest (ps)           earliest (ps)
 ======  ================  ===============  ====================  ====================
-SS      -74.7             241.2            538.6                 441.9
-TT      -49.6             169.2            372.4                 312.1
-FF      -29.1             131.5            279.6                 237.9
+SS      -65.4             206.4            447.3                 373.4
+TT      -55.3             160.3            322.8                 275.1
+FF      -42.0             133.3            253.4                 217.6
 ======  ================  ===============  ====================  ====================
 
 The hold figures are large because the input registers are clocked behind the block's tree (see Clocks). On the recovered layout of r14, OpenROAD's own timer, reading the same netlist and SPEF, gave 6.7 ps less setup and 5.4 ps less hold than the model at ``in_valid`` at SS and 3.8 ps less hold at ``flip_ready``, and agreed within 1 ps at every other port. A top that is timed in another tool should allow for such differences at the block's high-fanout inputs.
@@ -132,7 +132,7 @@ The block routes its signals on M2 to M7 and its supplies up to M9, and the abst
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen of each on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r17 (1.25%, 8.7 mV on VDD, and 1.53%, 10.7 mV on VSS) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
+The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen of each on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r20 (1.24%, 8.7 mV on VDD, and 1.52%, 10.7 mV on VSS) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
 
 Clocks
 ------
@@ -144,24 +144,24 @@ clk         941 ps (standard) or 888 ps (fast)     LVT BUFx12 and BUFx8, SLVT IC
 reg_clk     4 ns                                   LVT BUFx12 and BUFx8
 ==========  =====================================  =====================================================================
 
-Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. The macro clock pins are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. Sign-off of the recovered layout in r17 gives these figures of the tree:
+Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. The macro clock pins are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The tree is the same at both grades. Sign-off of the recovered layout in r20 gives these figures of the tree:
 
 =========================================  ====================================
-figure (r17)                               value
+figure (r20)                               value
 =========================================  ====================================
-mean clock arrival at the port registers   ``clk`` 356, 249 and 189 ps at SS, TT and FF, ``reg_clk`` 106, 75 and 56 ps
-skew at the port registers, SS             9.9 ps (limit 47.05 ps)
-clock-pin slew at TT                       41.9 ps (limit 60 ps)
+mean clock arrival at the port registers   ``clk`` 298, 218 and 174 ps at SS, TT and FF, ``reg_clk`` 60, 44 and 35 ps
+skew at the port registers, SS             13.8 ps (limit 44.4 ps at 888 ps, 47.05 ps at 941 ps)
+clock-pin slew at TT                       39.6 ps (limit 60 ps)
 =========================================  ====================================
 
-The models of r17 give the insertion delay from each clock pin, at a sharp rising clock edge:
+The models of r20 give the insertion delay from each clock pin, at a sharp clock edge:
 
 ======  ======================  ======================
 corner  clk, min to max (ps)    reg_clk, min to max (ps)
 ======  ======================  ======================
-SS      294 to 349              92 to 97
-TT      207 to 252              66 to 69
-FF      158 to 197              50 to 52
+SS      246 to 307              51 to 62
+TT      185 to 224              38 to 44
+FF      148 to 179              31 to 34
 ======  ======================  ======================
 
 The top must treat ``clk`` and ``reg_clk`` of the block as sinks with this insertion delay, so that the block's registers are clocked together with the top's registers that talk to it. Without that, the block's inputs need a hold time of about the insertion delay, as the hold figures under Views show.
@@ -212,17 +212,17 @@ The platform contains no layout of fakeram_256x128, only its LEF abstract and a 
 Hold at the top
 ---------------
 
-After leakage recovery the block's own worst hold slack in r17 is +9.0 ps at FF, +14.7 ps at TT and +19.4 ps at SS, after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
+After leakage recovery the block's own worst hold slack in r20 is +8.6 ps at FF, +15.5 ps at TT and +24.5 ps at SS, at both grades, after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
 
 * balance the block's clock pins against its own registers with the insertion delays of the models, at each corner;
-* repair hold at FF on every path into and out of the block with at least 10 ps of margin, since the block keeps only +9.0 ps inside;
+* repair hold at FF on every path into and out of the block with at least 10 ps of margin, since the block keeps only +8.6 ps inside;
 * time the paths across the block's edge with the models and derate their delay arcs as its own cells, or time the block flat with fecd.v and the SPEF of the corner, which is the more exact of the two.
 
 What was not checked
 --------------------
 
 * The models were compared with flat timing at every port, at SS, TT and FF, at a sharp input edge and 5 fF of load, with the flat side timed by the timer that wrote the models. Other slews and loads were not compared, and another timer at the top may differ by a few picoseconds (section Views).
-* The SDC views were not run through sign-off, and no top has yet been timed with them.
+* The SDC views were not run through sign-off, and no top has yet been timed with them. Their port budgets are not compared with anything, only their clock periods with the flat timing of their grade.
 * The abstract was read back and its pins checked, but no top has been placed and routed with it, and its lack of antenna figures is not covered.
 * fecd_supplies.v was compared with the layout database, which sign-off's LVS holds to the GDS, but it has not been through an LVS of its own, and the macro's layout is missing.
 * The macro's own layout, and its timing at SS and FF.
