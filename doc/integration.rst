@@ -76,7 +76,7 @@ The database is the ECO stage's DEF, from which the netlists were written, read 
 
 The flat timing runs in the timer that wrote the models, so that the comparison shows what the models leave out rather than the delay calculation of two timers. It is taken with an ideal clock edge at the clock pins, a sharp input edge and 5 fF on every output. At a sharp edge the setup and hold arcs are read at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each cell and wire. What remains is the shape of each clock-to-output arc between its load points of 2.88 fF and 11.52 or 23.04 fF, which the top interpolates at 5 fF. On the recovered layout of r14 the slope of each table below 2.88 fF bounded that error to 1.68 ps at SS (``scan_out[6]``), 1.14 ps at TT and 0.86 ps at FF, or 1.76 ps once derated, which sets the tolerance of 2 ps (``VIEW_TOLERANCE``).
 
-``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``. ``FAULT=timing`` shifts every value of the setup arc of ``in_valid`` in a copy of fecd_SS.lib by 5 ps (``FAULT_ARC``, ``FAULT_CORNER``, ``FAULT_SHIFT``), and ``FAULT=netlist`` puts one cell's VDD pin on VSS in a copy of fecd_supplies.v. Each of the three must fail. The timing fault fails in the ingress group at SS at both grades, and in r17 it failed as ``FAIL SS func  ingress  142 ports  268 figures, worst in_valid setup: flat 81.0, model 86.0, difference +5.0 ps``.
+``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``. ``FAULT=timing`` shifts every value of the setup arc of ``in_valid`` in a copy of fecd_SS.lib by 5 ps (``FAULT_ARC``, ``FAULT_CORNER``, ``FAULT_SHIFT``), and ``FAULT=netlist`` puts one cell's VDD pin on VSS in a copy of fecd_supplies.v. Each of the three must fail. The timing fault fails in the ingress group at SS at both grades, and in r20 it failed as ``FAIL SS standard func  ingress  142 ports  268 figures, worst in_valid setup: flat 131.1, model 136.1, difference +5.0 ps``, with the same line for the fast grade.
 
 On the recovered layout of r20 every group is within 0.9 ps at both grades, and the two grades give the same figures. The worst difference of each group is always a clock to output:
 
