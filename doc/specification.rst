@@ -414,7 +414,7 @@ hold at SS and FF  up to 3.6 ps better at the endpoints under 15 ps,            
                    up to 6.1 ps better at those under 60 ps
 =================  ===========================================================  ======
 
-The setup margin is the largest difference seen with 3 ps to spare, so sign-off's setup stays positive wherever the flow reads 20 ps. Slower cells widen the difference a little: after recovery it reached 17.6 ps at the endpoints that sign-off puts under 30 ps. Both margins are checked with the constraints' full uncertainties. A slack already below its margin before recovery may stay where it is but must not fall, and no cell on its paths changes flavour. In r11 that was the hold of the scan input of ``u_bank_mux.gen_bank[6].port_wd[89]`` at 6.2 ps at FF, and on the routed layout of commit ad15ce5 the setup of ``flip_ready`` to the skid registers at 17.9 ps at SS.
+The setup margin is the largest difference seen with 3 ps to spare, so sign-off's setup stays positive wherever the flow reads 20 ps. Slower cells widen the difference a little: after recovery it reached 17.6 ps at the endpoints that sign-off puts under 30 ps. Both margins are checked with the constraints' full uncertainties, at the fast grade's 888 ps, so the recovered layout keeps them at both grades. A slack already below its margin before recovery may stay where it is but must not fall, and no cell on its paths changes flavour. In r11 that was the hold of the scan input of ``u_bank_mux.gen_bank[6].port_wd[89]`` at 6.2 ps at FF, and on the routed layout of commit ad15ce5 the setup of ``flip_ready`` to the skid registers at 17.9 ps at SS.
 
 Clock buffers, clock gates and port registers keep their flavour. The LVT tree and the 80 SLVT clock gates set the insertion delays from which the port budgets count. In r11, taking them to LVT with the rest moved the hold of that scan input from 6.2 to 4.4 ps at FF, with no swapped cell on its data path. The port registers (108 in run r19) keep theirs because the port paths set the fast grade, where the flip link leaves 248 ps inside the block. In release 1.0 the gates leaked 3.2 uW and the port registers 1.8 uW at TT, under 0.5% of the block's leakage, which the macros dominate.
 
