@@ -363,13 +363,13 @@ After the tree the constraints are read again with the tree built and its wires 
 Timing
 ------
 
-The slow corner is SS, 0.63 V, 100 C with 5% OCV on cells and nets, and hold is also checked at FF. The fakeram macros have a typical view only and carry a 10% derate, which makes their 218 ps clock to output 240 ps. Setup uncertainty is 28 ps and hold uncertainty 8 ps.
+The slow corner is SS, 0.63 V, 100 C with 5% OCV on cells and nets, and hold is also checked at FF. The table gives the standard grade, and the section Speed grades gives both. The fakeram macros have a typical view only and carry a 10% derate, which makes their 218 ps clock to output 240 ps. Setup uncertainty is 28 ps and hold uncertainty 8 ps.
 
 ==============  ===========  ===========================  =========================================
 interface       budget       outside the block            left inside
 ==============  ===========  ===========================  =========================================
 ingress         45% of clk   423 ps in, 423 ps out        in_ready from a flop: 941 - 2 x 423 - 28 = 66 ps would remain for a combinational path
-flip link       65% of clk   612 ps in and out            301 ps from flip_ready to two load enables
+flip link       612 ps       612 ps in and out            301 ps from flip_ready to two load enables
 retire status   40% of clk   376 ps out                   537 ps from the clock for the output flops
 register port   50% of 4 ns  2 ns in and out              2 ns
 ==============  ===========  ===========================  =========================================
