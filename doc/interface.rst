@@ -9,7 +9,7 @@ Ports
 =====================  ===  =====  =========  ===============================================================
 port                   dir  width  clock      meaning
 =====================  ===  =====  =========  ===============================================================
-clk                    in   1                 core clock, 941 ps
+clk                    in   1                 core clock, 941 ps, or 888 ps at the fast grade
 rst_n                  in   1      async      core reset, active low
 reg_clk                in   1                 register port clock, 4 ns
 reg_rst_n              in   1      async      register port reset, active low

@@ -1,7 +1,7 @@
 Tympanum-FECD specification
 ===========================
 
-Tympanum-FECD (top module ``fecd``) is the multi-stream staircase FEC decoder of a flexible-rate muxponder. One instance serves one 200G line port and decodes up to four client streams through one shared array of component decoders, four in the closed block and up to six by the top parameter ``DECODERS``. It sits between the line-side syndrome generator, which sends the syndromes of every received codeword, and the window buffer, which holds the received bits and applies the bit flips that the block sends back. The block is closed as one flat ASAP7 block at 1.0625 GHz with eight 256x128 single-port SRAM macros.
+Tympanum-FECD (top module ``fecd``) is the multi-stream staircase FEC decoder of a flexible-rate muxponder. One instance serves one 200G line port and decodes up to four client streams through one shared array of component decoders, four in the closed block and up to six by the top parameter ``DECODERS``. It sits between the line-side syndrome generator, which sends the syndromes of every received codeword, and the window buffer, which holds the received bits and applies the bit flips that the block sends back. The block is closed as one flat ASAP7 block with eight 256x128 single-port SRAM macros, offered at 1.0625 GHz and at 1.125 GHz from one layout (section Speed grades).
 
 The ports and registers are specified in the interface specification. This document gives the code, the window and its passes, the micro-architecture that the results depend on, the clocking and resets, the floorplan and the budgets.
 
@@ -293,7 +293,7 @@ Clocks and resets
 =========  ======  ========  ==========================================
 clock      period  source    logic
 =========  ======  ========  ==========================================
-clk        941 ps  port      everything but the register port
+clk        941 ps  port      everything but the register port (888 ps at the fast grade)
 reg_clk    4 ns    port      register port and its side of the crossing
 =========  ======  ========  ==========================================
 
