@@ -25,4 +25,5 @@ r16    routed, SIGNOFF PASS        a85c60c       +23.5     0         +2.0      0
 r17    release, SIGNOFF PASS       5395986       +23.8     0         +9.0      0         0          22,102       r17-release-1.0.rst
 r18    routed, flow reports        89c25c4       -8.2      -8.2      +8.2      0         not run    22,110       r18-fast-grade-first-flow.rst
 r19    ECO, partial sign-off       32ea1cb       +15.4     0         +8.6      0         not run    22,110       r19-fast-grade-closed.rst
+r20    release, SIGNOFF PASS       a9ca7be       +15.4     0         +8.6      0         0          22,110       r20-release-1.1.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
