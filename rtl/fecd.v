@@ -267,6 +267,7 @@ module fecd #(
     for (gb = 0; gb < 8; gb = gb + 1) begin : gen_bank
       syndrome_ram u_ram (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (ram_ce[gb]),
         .we_in   (ram_we[gb]),
         .addr_in (ram_addr[8*gb +: 8]),
