@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/scan_chains.tcl
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -25,25 +26,17 @@ set block [ord::get_db_block]
 buffer_ports
 
 # macro clocks
-# the tree builder gives macros a tree of their own, clocked well ahead of the flops, and hold repair
-# then pays for the difference at every macro input; behind a buffer of its own each macro clock pin is
-# a gated branch, which the builder hangs on the register tree and balances against the flops
-set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
-set index 0
+# each macro clock pin is driven by a clock gate of its own, which the builder hangs on the register tree
+# and balances against the flops; a macro on the root net would get a tree of its own, clocked well ahead
+# of the flops, and hold repair would pay for the difference at every macro input
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
-    set pin [$inst findITerm $macro_clock_pin]
-    set clock_net [$pin getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $pin disconnect
-    $pin connect $net
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $net
-    set box [$pin getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    incr index
+    set driver [lindex [lmap iterm [[[$inst findITerm $macro_clock_pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set iterm } else continue
+    }] 0]
+    if {$driver eq "" || ![regexp $clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+        error "[$inst getName]: the clock pin is not driven by a clock gate"
+    }
 }
 
 # clock gates
@@ -58,6 +51,57 @@ detailed_placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# chains again, by leaf
+# stitched by location before the tree, neighbours often hang on different leaf buffers, and hold repair
+# then pays for the skew between them at the scan input; in the order of the leaf buffers, and by location
+# within each leaf, most neighbours share a leaf
+set domains [scan_domains $block]
+set flop_clock {}
+set leaf_flops {}
+set leaf_clock {}
+dict for {clock flops} $domains {
+    foreach inst $flops {
+        dict set flop_clock $inst $clock
+        set from [driver [[$inst findITerm CLK] getNet]]
+        if {![string match *dbITerm $from]} {
+            error "[$inst getName]: the clock pin hangs on no leaf buffer"
+        }
+        set leaf [$from getInst]
+        dict lappend leaf_flops $leaf $inst
+        dict set leaf_clock $leaf $clock
+    }
+}
+set synchronizers [synchronizer_stages $flop_clock]
+set band_height [expr {round($leaf_band * [$block getDbUnitsPerMicron])}]
+set chains {}
+foreach clock [lsort -unique [dict values $chain_clocks]] {
+    set order {}
+    set here {0 0}
+    set clock_leaves [dict keys [dict filter $leaf_clock value $clock]]
+    foreach leaf [serpentine $clock_leaves $band_height] {
+        set rest [dict get $leaf_flops $leaf]
+        while {[llength $rest]} {
+            set best 0
+            set best_distance inf
+            foreach inst $rest index [lsearch -all $rest *] {
+                lassign [center $inst] x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            set inst [lindex $rest $best]
+            lappend order $inst
+            set here [center $inst]
+            set rest [lreplace $rest $best $best]
+        }
+    }
+    puts "$clock: [llength $order] scan flops on [llength $clock_leaves] leaves"
+    set chains [dict merge $chains [cut_chains $clock $order $synchronizers]]
+}
+connect_chains $block $chains
 
 # port budgets against the tree
 # the constraints pick a register near the mean clock arrival as the ports' reference, so they are read

@@ -171,6 +171,8 @@ set scan_flop_pattern {^SDF[HL]x[0-9]_ASAP7_75t_}
 set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 reg_clk}
 set async_inputs {rst_n reg_rst_n}
 set stitch_band 10.0
+# leaf buffers are ordered in wider bands, since each stands for a cluster of flops
+set leaf_band 20.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
@@ -222,7 +224,6 @@ set clock_buffers [list BUFx12_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt]
 set clock_max_skew 25
 set clock_max_slew 70
 set macro_clock_pin clk
-set macro_clock_buffer BUFx4_ASAP7_75t_$clock_vt
 set clock_gate_pattern {^ICGx1_}
 # a gate's clock arrives some 200 ps ahead of its flops, which leaves its enable less time than their
 # data, and the SLVT gate needs about 20 ps less setup there than the RVT one
