@@ -89,7 +89,7 @@ $(B)/scan/$(TOP).def: $(B)/scan/inputs.sha256
 	    $(TIME) $(LAYOUT) -log $(@D)/scan_swap.log flow/scan_swap.tcl > /dev/null
 
 # first placement and scan stitching, then timing-driven placement
-$(B)/stitch/inputs.sha256: flow/scan_stitch.tcl $(SETTINGS) $(B)/scan/$(TOP).def FORCE
+$(B)/stitch/inputs.sha256: flow/scan_stitch.tcl flow/scan_chains.tcl $(SETTINGS) $(B)/scan/$(TOP).def FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(B)/stitch/$(TOP).def: $(B)/stitch/inputs.sha256
@@ -112,7 +112,7 @@ $(B)/place/timing_%.txt: $(B)/report/inputs.sha256
 	    REPORT=$@ $(LAYOUT) -log $(B)/report/$*.log flow/report_placed.tcl | grep 'setup wns'
 
 # clock tree, setup and hold repair
-$(B)/cts/inputs.sha256: flow/cts.tcl $(SETTINGS) $(SDC) $(B)/place/$(TOP).def FORCE
+$(B)/cts/inputs.sha256: flow/cts.tcl flow/scan_chains.tcl $(SETTINGS) $(SDC) $(B)/place/$(TOP).def FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 
 $(B)/cts/$(TOP).def: $(B)/cts/inputs.sha256
