@@ -30,7 +30,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders lockstep model ci FORCE
 .PHONY: ci-function ci-layout
-.PHONY: scan-shift reset-sim utilization vt-mix leakage leakage-recovery own-checks
+.PHONY: scan-shift reset-sim utilization vt-mix hold-cells leakage leakage-recovery own-checks
 .PHONY: cts route final eco picture-final signoff views views-check slack-by-unit
 FORCE:
 
@@ -601,12 +601,18 @@ reset-sim: $(NETLIST_DIR)/$(TOP).v $(OWN)/cells/models.f
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# utilization, Vt mix and TT leakage of the layout
+# utilization, Vt mix, hold cells and TT leakage of the layout
 utilization: $(LAYOUT_DEF)
 	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/utilization.tcl
 
 vt-mix: $(LAYOUT_DEF)
 	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/vt_mix.tcl
+
+hold-cells: $(LAYOUT_DEF)
+	mkdir -p $(OWN)/hold
+	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/hold_cells.tcl > $(OWN)/hold/hold_cells.log 2>&1 \
+	    || { tail -n 20 $(OWN)/hold/hold_cells.log; exit 1; }
+	sed -n '/^hold cells/,$$p' $(OWN)/hold/hold_cells.log
 
 # the Liberty files warn by the thousand, so only the figures are shown
 leakage: $(LAYOUT_DEF)
