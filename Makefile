@@ -30,7 +30,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders lockstep model ci FORCE
 .PHONY: ci-function ci-layout
-.PHONY: scan-shift reset-sim utilization vt-mix hold-cells leakage leakage-recovery own-checks
+.PHONY: power-groups scan-shift reset-sim utilization vt-mix hold-cells leakage leakage-recovery own-checks
 .PHONY: cts route final eco picture-final signoff views views-check slack-by-unit
 FORCE:
 
@@ -401,6 +401,14 @@ test:
 	python3 model/fecd_model.py --self-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 	signoff run signoff/$(TOP)_fast.toml --only design,bench --out $(SIGNOFF_OUT)/function-fast
+
+# workload power of sign-off runs by group, side by side
+POWER_RUNS ?= $(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)-eco $(SIGNOFF_OUT)/$(TOP)-fast
+POWER_CSV ?= $(SIGNOFF_OUT)/power_groups.csv
+
+power-groups:
+	mkdir -p $(dir $(POWER_CSV))
+	python3 scripts/power_groups.py $(POWER_RUNS) --csv $(POWER_CSV)
 
 # each mutant repeats every run, so the check takes most of the cores
 MUTANT_JOBS ?= 12
