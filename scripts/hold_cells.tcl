@@ -18,6 +18,11 @@ proc is_hold {inst} {
     regexp {^hold[0-9]+$} [$inst getName]
 }
 
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    expr {double([$master getWidth]) * [$master getHeight] / $::micron / $::micron}
+}
+
 proc loads {inst} {
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} {
@@ -30,14 +35,14 @@ proc loads {inst} {
 foreach kind {scan macro other} {
     dict set chains $kind 0
     dict set cells $kind 0
+    dict set areas $kind 0.0
 }
 set total 0
 set area 0.0
 foreach inst [$block getInsts] {
     if {![is_hold $inst]} continue
     incr total
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    set area [expr {$area + [cell_area $inst]}]
     set ends_here 1
     set kind other
     foreach iterm [loads $inst] {
@@ -56,6 +61,7 @@ foreach inst [$block getInsts] {
     set cell $inst
     while {$cell ne "NULL" && [is_hold $cell]} {
         incr length
+        dict set areas $kind [expr {[dict get $areas $kind] + [cell_area $cell]}]
         set from [driver [[$cell findITerm A] getNet]]
         set cell [expr {[string match *dbITerm $from] ? [$from getInst] : "NULL"}]
     }
@@ -66,5 +72,6 @@ foreach inst [$block getInsts] {
 puts [format "hold cells %d, %.1f um2, in %d chains" $total $area \
     [expr {[dict get $chains scan] + [dict get $chains macro] + [dict get $chains other]}]]
 foreach kind {scan macro other} label {"at scan inputs" "at macro inputs" "elsewhere"} {
-    puts [format "%-16s %5d chains %6d cells" $label [dict get $chains $kind] [dict get $cells $kind]]
+    puts [format "%-16s %5d chains %6d cells %7.1f um2" $label [dict get $chains $kind] [dict get $cells $kind] \
+        [dict get $areas $kind]]
 }
