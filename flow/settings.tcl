@@ -67,13 +67,12 @@ set flop_pattern {^DFF[HL]QNx[0-9]_ASAP7_75t_}
 set scan_flop_growth 0.0729
 # the clock tree, port buffers and setup repair grew the scanned logic by 4.7%
 set logic_growth 0.047
-# hold cells on register paths, most of them on the short scan paths between neighbouring flops, took
-# 496 and 538 um^2 at this outline, less 88 um^2 at the macro inputs, whose fakeram needs about 50 ps of
-# hold at every corner
-set hold_area_per_flop 0.028
+# hold cells, on the layout of run r21 with the chains stitched again by leaf: 44.6 um^2 on register
+# paths, and 96.1 um^2 at the macro inputs, whose fakeram needs about 50 ps of hold at every corner
+set hold_area_per_flop 0.003
 set macro_count 8
 set macro_inputs 138
-set hold_area_per_macro_input 0.080
+set hold_area_per_macro_input 0.087
 
 # macros
 set macro_halo 2.0
