@@ -106,6 +106,7 @@ module fecd #(
   regs u_regs (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .xreq           (xreq),
     .access_write   (access_write),
     .access_addr    (access_addr),

@@ -1,6 +1,7 @@
 module regs (
   input             clk,
   input             reset,
+  input             scan_en,
 
   input             xreq,
   input             access_write,
@@ -30,6 +31,8 @@ module regs (
 
   wire        xreq_sync;
   wire        perform;
+  wire        access_clk;
+  wire        count_clk;
   wire [5:0]  word_index;
   reg  [31:0] read_data;
   reg  [15:0] period_value [0:3];
@@ -57,8 +60,15 @@ module regs (
     end
   end
 
-  // host registers
-  always @(posedge clk) begin
+  // host registers, with the read data on the same gate
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (perform || reset),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always @(posedge access_clk) begin
     if (reset) begin
       ctrl_enable <= 4'd0;
       passes <= 3'd2;
@@ -83,7 +93,14 @@ module regs (
   assign period = {period_value[3], period_value[2], period_value[1], period_value[0]};
 
   // window record counters
-  always @(posedge clk) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (retire_valid || reset),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk) begin
     if (reset) begin
       for (s = 0; s < 4; s = s + 1) begin
         retired_count[s] <= 16'd0;
@@ -133,7 +150,7 @@ module regs (
     endcase
   end
 
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (perform) begin
       rdata_hold <= read_data;
     end
