@@ -204,6 +204,7 @@ module fecd #(
   ) u_scheduler (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .ctrl_enable        (ctrl_enable),
     .passes             (passes),
     .period             (period),

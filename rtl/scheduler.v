@@ -4,6 +4,7 @@ module scheduler #(
 ) (
   input              clk,
   input              reset,
+  input              scan_en,
 
   input      [3:0]   ctrl_enable,
   input      [2:0]   passes,
@@ -109,6 +110,8 @@ module scheduler #(
   reg  [16:0] limit_now [0:3];
   reg  [17:0] room_alone [0:3];
   reg  [3:0]  fits;
+  wire        window_load;
+  wire        window_clk;
 
   // registered eligibility and urgency
   reg  [3:0]  eligible_q;
@@ -692,10 +695,6 @@ module scheduler #(
         unretired[s] <= 5'd0;
         timer[s] <= 17'd0;
         phases[s] <= 4'd0;
-        passes_window[s] <= 3'd2;
-        period_window[s] <= PERIOD_RESET;
-        deadline_window[s] <= {2'd0, PERIOD_RESET};
-        period_extended[s] <= {1'b0, PERIOD_RESET} + {3'd0, PERIOD_RESET[15:2]};
         corrections[s] <= 16'd0;
         uncorrected[s] <= 9'd0;
         hold[s] <= 2'd0;
@@ -711,14 +710,6 @@ module scheduler #(
           phases[s] <= 4'd0;
           corrections[s] <= 16'd0;
           uncorrected[s] <= 9'd0;
-          passes_window[s] <= passes == 3'd0 ? 3'd1 : passes;
-          period_window[s] <= period_delayed[s];
-          if (restart_fire[s] || (active[s] && ctrl_enable[s])) begin
-            deadline_window[s] <= period_deadline[s];
-          end else begin
-            deadline_window[s] <= {2'd0, period_delayed[s]};
-          end
-          period_extended[s] <= period_allowance[s];
           hold[s] <= 2'd3;
           if (boundary_fire[s]) begin
             newest[s] <= newest[s] + 3'd1;
@@ -753,6 +744,40 @@ module scheduler #(
             corrections[s] <= add_flips(corrections[s], stream_flips[s]);
             uncorrected[s] <= uncorrected[s] + {6'd0, stream_failures[s]};
           end
+        end
+      end
+    end
+  end
+
+  // window limits, loaded only at a boundary, restart or refill
+  assign window_load = row0_boundary || row0_restart || row0_refill || timer_boundary;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always @(posedge window_clk) begin
+    if (reset) begin
+      for (s = 0; s < 4; s = s + 1) begin
+        passes_window[s] <= 3'd2;
+        period_window[s] <= PERIOD_RESET;
+        deadline_window[s] <= {2'd0, PERIOD_RESET};
+        period_extended[s] <= {1'b0, PERIOD_RESET} + {3'd0, PERIOD_RESET[15:2]};
+      end
+    end else begin
+      for (s = 0; s < 4; s = s + 1) begin
+        if (boundary_fire[s] || restart_fire[s] || refill_fire[s]) begin
+          passes_window[s] <= passes == 3'd0 ? 3'd1 : passes;
+          period_window[s] <= period_delayed[s];
+          if (restart_fire[s] || (active[s] && ctrl_enable[s])) begin
+            deadline_window[s] <= period_deadline[s];
+          end else begin
+            deadline_window[s] <= {2'd0, period_delayed[s]};
+          end
+          period_extended[s] <= period_allowance[s];
         end
       end
     end
