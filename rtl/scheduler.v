@@ -161,6 +161,10 @@ module scheduler #(
   reg  [3:0]  record_count;
   reg         record_staged;
   reg  [41:0] record_stage;
+  wire        record_load;
+  wire        stage_clk;
+  wire        entry_clk;
+  wire        retire_clk;
 
   reg  [3:0]  drained;
   reg  [3:0]  settled;
@@ -943,13 +947,14 @@ module scheduler #(
   assign phase_parity = run_parity;
 
   // window record at a boundary of a window that held a block
-  assign record_room = record_count + {3'd0, record_staged} + {3'd0, row0_boundary || row0_refill || timer_boundary} < 4'd8;
+  assign record_load = row0_boundary || row0_refill || timer_boundary;
+  assign record_room = record_count + {3'd0, record_staged} + {3'd0, record_load} < 4'd8;
 
   // one boundary at most a cycle makes a record, so its stream is taken straight from the decision
   assign record_stream = timer_boundary ? timer_stream : row_stream;
 
   always @(*) begin
-    record_push = (row0_boundary || row0_refill || timer_boundary) && unretired[record_stream] != 5'd0;
+    record_push = record_load && unretired[record_stream] != 5'd0;
     record_limit = {passes_window[record_stream], 1'b0};
     record_new[41:40] = record_stream;
     record_new[39:37] = newest[record_stream] + 3'd4;
@@ -985,13 +990,27 @@ module scheduler #(
     end
   end
 
-  always @(posedge clk) begin
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (record_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
     if (record_push) begin
       record_stage <= record_new;
     end
   end
 
-  always @(posedge clk) begin
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (record_staged || reset),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always @(posedge entry_clk) begin
     if (record_staged) begin
       record_entry[record_write] <= record_stage;
     end
@@ -1022,7 +1041,14 @@ module scheduler #(
     end
   end
 
-  always @(posedge clk) begin
+  clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (record_ready || reset),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  always @(posedge retire_clk) begin
     if (record_ready) begin
       retire_stream <= record_head[41:40];
       retire_block <= record_head[39:37];
