@@ -243,3 +243,38 @@ The plan for the fast grade was reviewed from the requirements, the plan with it
      - low
      - The goal is derived again from the new routed layout, and each grade's leakage is reported against release 1.0's 1.0511 mW.
      - ``make leakage-recovery`` and the recovered layout's sign-off goals
+
+Review of the power recovery
+----------------------------
+
+The power recovery after release 1.1 (specification, section Power) was reviewed by tracing a read with no stall, a stall in the read cycle, a stall in the issue cycle and a write-back with the macro clock gated. The macro is clocked exactly when its access enable was set on the edge before, and ``rd_out`` is used only in the cycle after its read or from the capture register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 35
+     - The register block does not change only on a register write. It holds the retire and miss counters, which count on ``retire_valid``, and a read-data register loaded on every access. With one gate opened by a write, a retire leaves RETIRED0 one short and the next read at 0x50 differs from release 1.0 at ``reg_rdata``, a read returns the previous read's data, and a gated request synchronizer never lets ``reg_ack`` rise.
+     - medium
+     - The configuration registers and the read-data register gate on an access, the counters on ``retire_valid``, and the request synchronizer and acknowledge stay on the free clock.
+     - ``make lockstep`` over every testbench run, the register run (``test=config``) and the workload's retires among them
+   * - 36
+     - Resets are synchronous, so a gate enabled only by its stage's valid or load condition stays closed through a reset. After PASSES = 1 and CTRL = 0x1 are written and ``rst_n`` is held low for 16 cycles with no access open, the gated registers keep 0x1 and 1, where release 1.0 has 0 and 2, and stream 0 takes a block that release 1.0 discards. In a four-state run, gated scheduler state starts X and stays X through reset.
+     - medium
+     - Every new gate's enable includes the reset of its domain, and each valid bit stays on the free clock.
+     - ``make lockstep`` in four states over every testbench run, the reset run (``test=resets``) among them, and ``make reset-sim`` on the netlist from X and from random values
+   * - 37
+     - Gating the bank mux's delay line and the decoders stage by stage saves at most about 1 mW, because a stage holds a valid word in about 79% of cycles, and it splits the 984 plain flop-to-flop bits of that line across gates on different leaf buffers, where hold repair would add about 1,000 cells.
+     - low
+     - The delay line and the decoders stay on the pipeline gate. The saving is taken from the scheduler's window registers and record queue and from the register block, with each enable from flops and off the paths that set the 888 ps grade.
+     - power by group before and after on the workload (``make power-groups``), and hold cells before and after (``make hold-cells``)
+   * - 38
+     - The saving of the second stitch was given as 1.4% of the core. Its 350 um^2 is 1.4% of the cells and 0.8% of the core.
+     - low
+     - Corrected. The die follows the floorplan's estimate at 54% and stays under the specification's outline.
+     - ``make utilization`` and sign-off's die area goal

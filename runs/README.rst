@@ -26,4 +26,7 @@ r17    release, SIGNOFF PASS       5395986       +23.8     0         +9.0      0
 r18    routed, flow reports        89c25c4       -8.2      -8.2      +8.2      0         not run    22,110       r18-fast-grade-first-flow.rst
 r19    ECO, partial sign-off       32ea1cb       +15.4     0         +8.6      0         not run    22,110       r19-fast-grade-closed.rst
 r20    release, SIGNOFF PASS       a9ca7be       +15.4     0         +8.6      0         0          22,110       r20-release-1.1.rst
+r21    ECO, power check            f328d0a       +15.3     0         +10.3     0         not run    22,123       r21-macro-clock-gates.rst
+r22    ECO, partial sign-off       88dd330       +18.1     0         +9.2      0         not run    22,123       r22-outline-follows.rst
+r23    ECO, power check            b4ef35f       +10.7     0         +7.5      0         not run    22,118       r23-register-clock-gates.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
