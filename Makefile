@@ -30,7 +30,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders lockstep model ci FORCE
 .PHONY: ci-function ci-layout
-.PHONY: power-groups scan-shift reset-sim utilization vt-mix hold-cells leakage leakage-recovery own-checks
+.PHONY: power-groups scan-shift reset-sim utilization vt-mix hold-cells macro-clock leakage leakage-recovery own-checks
 .PHONY: cts route final eco picture-final signoff views views-check slack-by-unit
 FORCE:
 
@@ -621,6 +621,16 @@ hold-cells: $(LAYOUT_DEF)
 	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/hold_cells.tcl > $(OWN)/hold/hold_cells.log 2>&1 \
 	    || { tail -n 20 $(OWN)/hold/hold_cells.log; exit 1; }
 	sed -n '/^hold cells/,$$p' $(OWN)/hold/hold_cells.log
+
+# the clock arrival at each macro's clock pin on LAYOUT_DEF with the SPEF beside it, at SS and FF
+macro-clock: $(LAYOUT_DEF)
+	mkdir -p $(OWN)/macro-clock
+	for corner in SS FF; do \
+	    env IN_DEF=$< SPEF=$(<D)/$(TOP).spef SDC=$(SDC) CORNER=$$corner \
+	        timeout $(CHECK_TIMEOUT) $(VIEWER) -exit -no_splash scripts/macro_clock.tcl > $(OWN)/macro-clock/$$corner.log 2>&1 \
+	        || { grep -v WARNING $(OWN)/macro-clock/$$corner.log | tail -n 20; exit 1; }; \
+	    grep 'clock arrival' $(OWN)/macro-clock/$$corner.log; \
+	done
 
 # the Liberty files warn by the thousand, so only the figures are shown
 leakage: $(LAYOUT_DEF)
