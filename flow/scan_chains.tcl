@@ -61,62 +61,18 @@ proc cut_chains {clock order synchronizers} {
     return $chains
 }
 
-# the net that feeds a chain's first SI, behind any port buffers; before the first stitch, the port's own net
-proc chain_start {block port} {
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [$port getName]]
-        $port connect $net
-    }
-    set start $net
-    while {$net ne "NULL"} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return $net
-            }
-            set inst [$iterm getInst]
-            if {[regexp $::repeater_pattern [[$inst getMaster] getName]]} {
-                set next [[$inst findITerm Y] getNet]
-            }
-        }
-        set net $next
-    }
-    return $start
-}
-
-# the repeater at the head of the path from a chain's last QN to scan_out, or "" where none leads there
-proc chain_end {port} {
-    set net [$port getNet]
-    while {$net ne "NULL"} {
-        set from [driver $net]
-        if {![string match *dbITerm $from]} break
-        set inst [$from getInst]
-        if {![regexp $::repeater_pattern [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm A] getNet]
-        set from [driver $net]
-        if {[string match *dbITerm $from] && [regexp $::scan_flop_pattern [[[$from getInst] getMaster] getName]]} {
-            return $inst
-        }
-    }
-    return ""
-}
-
-# scan_in feeds the first SI, each QN the next SI, and the last QN drives scan_out. At the first stitch a
-# buffer takes the place of the RTL's tie at scan_out; after that the path to scan_out, with the buffers
-# that repair and the port buffering put on it, moves to the new end. Every end is found before any
-# chain is rewired, because a chain's old ends may sit in another chain by then.
+# scan_in feeds the first SI, each QN the next SI, and the last QN drives scan_out through a buffer,
+# which takes the place of the RTL's tie cell at the first stitch and is moved to the new end after
 proc connect_chains {block chains} {
     set buffer_master [[ord::get_db] findMaster $::scan_out_buffer]
-    set starts {}
-    set ends {}
     dict for {chain flops} $chains {
-        dict set starts $chain [chain_start $block [$block findBTerm "scan_in\[$chain\]"]]
-        dict set ends $chain [chain_end [$block findBTerm "scan_out\[$chain\]"]]
-    }
-    dict for {chain flops} $chains {
-        set net [dict get $starts $chain]
+        set in_port [$block findBTerm "scan_in\[$chain\]"]
+        set out_port [$block findBTerm "scan_out\[$chain\]"]
+        set net [$in_port getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $in_port connect $net
+        }
         foreach flop $flops {
             set si [$flop findITerm SI]
             $si disconnect
@@ -127,9 +83,8 @@ proc connect_chains {block chains} {
                 [$flop findITerm QN] connect $net
             }
         }
-        set head [dict get $ends $chain]
-        if {$head eq ""} {
-            set out_port [$block findBTerm "scan_out\[$chain\]"]
+        set buffer [$block findInst "scan_out_buffer_$chain"]
+        if {$buffer eq "NULL"} {
             set out_net [$out_port getNet]
             if {[llength [$out_net getBTerms]] > 1} {
                 $out_port disconnect
@@ -140,39 +95,15 @@ proc connect_chains {block chains} {
                     $iterm disconnect
                 }
             }
-            set head [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-            [$head findITerm Y] connect $out_net
+            set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+            [$buffer findITerm Y] connect $out_net
         }
         lassign [center [lindex $flops end]] x y
-        $head setLocation $x $y
-        $head setPlacementStatus PLACED
-        [$head findITerm A] disconnect
-        [$head findITerm A] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
         puts "chain $chain: [llength $flops] flops on [dict get $::chain_clocks $chain]"
     }
 }
 
-# repeaters that the stitch left driving nothing, such as the RTL's buffers from the tie to scan_out and
-# port buffers of a chain's old start
-proc remove_idle_repeaters {block} {
-    set removed 0
-    while 1 {
-        set idle {}
-        foreach inst [$block getInsts] {
-            if {![regexp $::repeater_pattern [[$inst getMaster] getName]]} continue
-            set net [[$inst findITerm Y] getNet]
-            if {$net ne "NULL" && ([llength [$net getBTerms]]
-                                   || [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]])} continue
-            lappend idle $inst $net
-        }
-        if {![llength $idle]} break
-        foreach {inst net} $idle {
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL" && ![llength [$net getITerms]]} {
-                odb::dbNet_destroy $net
-            }
-            incr removed
-        }
-    }
-    puts "$removed repeaters without a load removed"
-}

@@ -32,7 +32,6 @@ foreach clock [lsort -unique [dict values $chain_clocks]] {
     set chains [dict merge $chains [cut_chains $clock [serpentine [dict get $domains $clock] $band_height] $synchronizers]]
 }
 connect_chains $block $chains
-remove_idle_repeaters $block
 
 # tie cells left without a load
 foreach inst [$block getInsts] {
