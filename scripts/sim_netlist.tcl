@@ -9,7 +9,8 @@ read_def $::env(IN_DEF)
 
 set block [ord::get_db_block]
 
-# loads of a net through repeaters, each with the inversions on its way
+# loads of a net through repeaters, each with the inversions on its way; a repeater whose output
+# is on no net carries nothing further
 proc loads_with_parity {net parity} {
     set found {}
     set queue [list $net $parity]
@@ -21,7 +22,10 @@ proc loads_with_parity {net parity} {
             set master [[$inst getMaster] getName]
             if {[regexp $::repeater_pattern $master]} {
                 set inverts [regexp {^(INV|CKINV)} $master]
-                lappend queue [[$inst findITerm Y] getNet] [expr {$parity ^ $inverts}]
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out [expr {$parity ^ $inverts}]
+                }
             } else {
                 lappend found $iterm $parity
             }
@@ -40,7 +44,8 @@ proc reaches_port {net parity port} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[$iterm isInputSignal] && [regexp $::repeater_pattern $master]} {
+            if {[$iterm isInputSignal] && [regexp $::repeater_pattern $master]
+                && [[$inst findITerm Y] getNet] ne "NULL"} {
                 lappend queue [[$inst findITerm Y] getNet] [expr {$parity ^ [regexp {^(INV|CKINV)} $master]}]
             }
         }
