@@ -30,4 +30,5 @@ r21    ECO, power check            f328d0a       +15.3     0         +10.3     0
 r22    ECO, partial sign-off       88dd330       +18.1     0         +9.2      0         not run    22,123       r22-outline-follows.rst
 r23    ECO, power check            b4ef35f       +10.7     0         +7.5      0         not run    22,118       r23-register-clock-gates.rst
 r24    release, own checks fail    359af7b       +17.9     0         +9.3      0         0          22,118       r24-release-attempt.rst
+r25    routed, sign-off fails      8e600a6       +10.6     0         +8.2      0         0          22,118       r25-chain-ends-rewired.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
