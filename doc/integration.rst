@@ -134,17 +134,24 @@ Supplies
 
 The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen of each on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r20 (1.24%, 8.7 mV on VDD, and 1.52%, 10.7 mV on VSS) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
 
+Power
+-----
+
+On the testbench's workload at TT, sign-off reads the recovered layout at 67.73 mW at 941 ps and 69.32 mW at 888 ps (run r24), against 86.88 and 89.61 mW in release 1.1. Of each, 40 mW is an assumed 5 mW a macro and about 7.1 to 7.4 mW the macros' Liberty power. The specification, section Power, gives the split by group.
+
+The macro figures are estimates on fakeram_256x128's Liberty view, which charges its clock pin on every edge. The block clocks each macro only in the cycles that access it, through a clock gate in front of its clock pin, which saves about 17 mW at 941 ps on that model. With a compiled SRAM that gates itself on its enable, the gates would save only the clock pin's load and the branch to it, and the macros' share would follow that SRAM's own model. The top's power analysis should use the real macro's model with the top's own activity.
+
 Clocks
 ------
 
 ==========  =====================================  =====================================================================
 clock       period                                 tree
 ==========  =====================================  =====================================================================
-clk         941 ps (standard) or 888 ps (fast)     LVT BUFx12 and BUFx8, SLVT ICGx3 clock gates, an LVT BUFx4 on each macro's clock pin
+clk         941 ps (standard) or 888 ps (fast)     LVT BUFx12 and BUFx8, SLVT ICGx3 clock gates, one on each macro's clock pin
 reg_clk     4 ns                                   LVT BUFx12 and BUFx8
 ==========  =====================================  =====================================================================
 
-Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. The macro clock pins are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The tree is the same at both grades. Sign-off of the recovered layout in r20 gives these figures of the tree:
+Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. Each macro clock pin is driven by a clock gate of its own, which opens only in the cycles that access the macro, and the gated macro clocks are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The tree is the same at both grades. Sign-off of the recovered layout in r20 gives these figures of the tree:
 
 =========================================  ====================================
 figure (r20)                               value
@@ -202,12 +209,14 @@ A reset of one domain alone leaves the other working. The interface specificatio
 Scan
 ----
 
-Every flop is a scan flop, stitched into eight chains by location. Chains 0 to 6 hold 2,153 or 2,154 ``clk`` flops each, and chain 7 holds the 64 ``reg_clk`` flops. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. ``scan_en`` high selects the scan inputs and opens every clock gate through its test enable. The chains are shifted in shift mode, with both clocks at 10 ns and ``scan_en`` held high, and the block's shift constraints hold ``scan_en`` at 1 by case analysis. In func mode ``scan_en`` must be held low, and the models have no arcs from it. ``scan_en`` is timed from ``clk`` in the block and reaches the ``reg_clk`` flops under the crossing bound of one ``clk`` period, so the top must settle it well before the first shift edge. ASAP7's scan flop has only an inverted output, so a chain's output can be inverted, and a test program must take each chain's length and polarity from the chain table of the layout, which ``make scan-shift`` writes.
+Every flop is a scan flop, stitched into eight chains in the order of the clock tree's leaf buffers and by location within each leaf. Chains 0 to 6 hold 2,153 or 2,154 ``clk`` flops each, and chain 7 holds the 64 ``reg_clk`` flops. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. ``scan_en`` high selects the scan inputs and opens every clock gate through its test enable, the eight macro clock gates included, so the macros are clocked on every shift edge. The chains are shifted in shift mode, with both clocks at 10 ns and ``scan_en`` held high, and the block's shift constraints hold ``scan_en`` at 1 by case analysis. In func mode ``scan_en`` must be held low, and the models have no arcs from it. ``scan_en`` is timed from ``clk`` in the block and reaches the ``reg_clk`` flops under the crossing bound of one ``clk`` period, so the top must settle it well before the first shift edge. ASAP7's scan flop has only an inverted output, so a chain's output can be inverted, and a test program must take each chain's length and polarity from the chain table of the layout, which ``make scan-shift`` writes.
 
 SRAM macros
 -----------
 
 The platform contains no layout of fakeram_256x128, only its LEF abstract and a typical-only Liberty view. The block's GDS therefore holds the eight macros as empty cells, and DRC and LVS of the block treat them as black boxes. Before tape-out the top must merge the real macro layout in place of the empty cell and run DRC and LVS with it. The block's timing at SS and FF uses the macro's typical view with a 10% derate on its delays and checks, so the timing figures and the models at those corners are estimates on the macro paths. Power and IR drop rest on an assumed 5 mW a macro.
+
+Each macro's clock passes through a clock gate in the block, enabled by the macro's registered ``ce_in`` and opened by ``scan_en``, so the macro sees a clock edge only in a cycle that accesses it, and ``rd_out`` holds the last read in between. A real macro in place of fakeram_256x128 must accept a clock that stops between accesses. The block reads ``rd_out`` only in the cycle after a read, so the macro need not hold its output in between.
 
 Hold at the top
 ---------------

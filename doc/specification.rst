@@ -313,16 +313,18 @@ The register crossing is a four-phase handshake. The register side holds address
 Scan
 ----
 
-Every flop is a scan flop in the layout. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the ``reg_clk`` flops, so every chain has one clock. ``scan_en`` opens every clock gate through its test enable. The RTL declares the scan ports and ties ``scan_out`` low, and the chains are stitched by location after a first global placement.
+Every flop is a scan flop in the layout. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the ``reg_clk`` flops, so every chain has one clock. ``scan_en`` opens every clock gate through its test enable, the macro clock gates included. The RTL declares the scan ports and ties ``scan_out`` low.
+
+The chains are stitched twice. After a first global placement they are cut from one serpentine order by location, so that the timing-driven placement sees short scan paths. After the clock tree they are stitched again in the order of the leaf buffers, with each leaf's flops in nearest-neighbour order, and cut into the same balanced chains (2,153 or 2,154 flops in chains 0 to 6, and 64 in chain 7). A scan path between flops of one leaf sees almost no skew and needs no hold cell. Stitched only by location, neighbours often hung on different leaf buffers, and 4,126 of the 5,245 hold-cell chains of release 1.1's layout ended at a scan input. No chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------
 
 The core is a 2:1 rectangle at 54% utilization, counted as cells, taps and macros over the core on the final layout. The eight macros (16.72 x 84 um each) stand in one row along the north edge, unrotated, banks 0 to 7 from west to east. Their pins are all on one edge, so the even bank of each stream is mirrored to face east and the odd bank faces west, across a pin channel of about 13 um where the stream's write muxes, read mux stage and hold buffers sit. The band below the row holds the decoders in its middle, the update path and issue logic near the macros' feet, the ingress at the west end, the flip FIFO and the flip port registers at the east end, and the register block and retire logic at the south edge by their pins. Signals route on M2 to M7 (M1 carries only the cells' own shapes and rails), and the power grid ends in M8 and M9 straps, which are the block's supply pins.
 
-The outline is sized at the floorplan from the synthesized netlist, before the layout adds its cells. The final area is estimated as the synthesized logic with each flop grown by its scan twin (0.0729 um^2), grown again by 4.7% for the clock tree, port buffers and setup repair, plus 0.028 um^2 of hold cells a flop and 0.080 um^2 a macro input, plus the taps and the macros. The growth and the macro inputs' share were measured on the final layout of run r09, in which the synthesized 11,006 um^2 of logic and 15,040 flops became 12,676 um^2 of cells and the 1,104 macro inputs took 88 um^2 of hold cells. The hold cells on register paths, mostly on the short scan paths between neighbouring flops, vary from layout to layout. They took 571 um^2 in r09, on the larger core of r08, and 408 and 449 um^2 in runs r11 and r12 on the present outline, whose mean over 15,254 flops gives the figure a flop. For the netlist of r12 the estimate is 24,814 um^2 of cells, taps and macros, against 24,813 um^2 measured, partly because r12 is one of the two layouts that set it.
+The outline is sized at the floorplan from the synthesized netlist, before the layout adds its cells. The final area is estimated as the synthesized logic with each flop grown by its scan twin (0.0729 um^2), grown again by 4.7% for the clock tree, port buffers and setup repair, plus 0.003 um^2 of hold cells a flop and 0.087 um^2 a macro input, plus the taps and the macros. The growth was measured on the final layout of run r09, in which the synthesized 11,006 um^2 of logic and 15,040 flops became 12,676 um^2 of cells. The hold cells were measured on run r21, the first layout whose chains were stitched again after the tree (section Scan), where the register paths took 44.6 um^2 over 15,140 flops and the 1,104 macro inputs 96.1 um^2. Stitched by location alone, the register paths had taken 408 to 571 um^2 (0.028 um^2 a flop), mostly on scan paths between neighbours on different leaf buffers. The hold cells vary from layout to layout. On the released layout (run r23, rebuilt by r26) they took 41.5 um^2 on register paths and 98.5 um^2 at the macro inputs, whose gated clocks arrive at 256.6 to 268.2 ps at SS (``make macro-clock``, with the early derate), against 278.9 to 286.0 ps behind release 1.1's buffers, so more of the macros' hold is paid in cells. For that netlist the estimate is 24,369 um^2 of cells, taps and macros, against 24,324 um^2 measured (53.77% of the core).
 
-The core then takes the fewest rows whose estimated utilization is at most 54%, with the die twice as wide as high and the core 1.08 um inside it. For the netlist of r12 that is 560 rows, a core of 304.56 x 151.20 um and a die of 306.72 x 153.36 um (47,039 um^2), while the specification's outline, 54% of r08's final 24,908 um^2, allows at most 47,120 um^2. A row more or less moves the die by about 165 um^2.
+The core then takes the fewest rows whose estimated utilization is at most 54%, with the die twice as wide as high and the core 1.08 um inside it. For the released netlist that is 555 rows, a core of 301.86 x 149.85 um and a die of 304.02 x 152.01 um (46,214 um^2), while the specification's outline, 54% of r08's final 24,908 um^2, allows at most 47,120 um^2. A row more or less moves the die by about 165 um^2. Release 1.1's die, sized with the old hold-cell figure, was 306.18 x 153.09 um (46,873 um^2).
 
 Size
 ~~~~
@@ -356,7 +358,7 @@ The flip FIFO is 4,350 cells against 4,000, almost all of it its 16 entries of 1
 Clock trees
 -----------
 
-Each clock has one tree of LVT BUFx12 and BUFx8, built for the slow corner with at most 25 ps of skew and 70 ps of slew, and estimated on M5, whose resistance per micron is under half the platform's default. The tree is LVT because 5% OCV acts on the part of the insertion delay that launch and capture do not share, which is nearly all of it. At 888 ps the RVT tree of release 1.0 had an insertion delay of 384 to 427 ps at SS with 42 ps of skew by the tree builder, and the LVT tree 304 to 323 ps with 19 ps (run r19). SLVT buffers would be a little faster at ten times the leakage. The tree builder would give the eight macros a tree of their own, clocked well ahead of the flops, and every macro input would then need hold buffers for the difference. Each macro clock pin therefore gets a BUFx4 of its own before the tree is built, so that it is a branch of the register tree balanced against the flops. Clock gates are SLVT ICGx3, because a gate's clock arrives ahead of its flops and the stronger gate shortens its branch.
+Each clock has one tree of LVT BUFx12 and BUFx8, built for the slow corner with at most 25 ps of skew and 70 ps of slew, and estimated on M5, whose resistance per micron is under half the platform's default. The tree is LVT because 5% OCV acts on the part of the insertion delay that launch and capture do not share, which is nearly all of it. At 888 ps the RVT tree of release 1.0 had an insertion delay of 384 to 427 ps at SS with 42 ps of skew by the tree builder, and the LVT tree 304 to 323 ps with 19 ps (run r19). SLVT buffers would be a little faster at ten times the leakage. The tree builder would give the eight macros a tree of their own, clocked well ahead of the flops, and every macro input would then need hold buffers for the difference. Each macro clock pin is therefore driven by the macro's own clock gate (section Power), so that it is a gated branch of the register tree balanced against the flops, and the tree stage stops if a macro clock pin is driven by anything else. Clock gates are SLVT ICGx3, because a gate's clock arrives ahead of its flops and the stronger gate shortens its branch.
 
 After the tree the constraints are read again with the tree built and its wires estimated, so that the port budgets count from the mean clock arrival at the registers. The constraints take a register near the mean arrival as the ports' reference, picked from the arrivals as they stand when they are read, so every session reads them after its parasitics. Read before, they took a register about 50 ps late, the flip outputs looked 70 ps better than they were, and hold repair slowed 94 of their output buffers (run r18). Setup is repaired at SS, and hold at SS and FF with a margin of 10 ps, once after the tree and again on the global routes. Setup from ``scan_en`` is not repaired against the core clock, because ``scan_en`` is held low in func and shifts at 10 ns.
 
@@ -396,6 +398,74 @@ The ingress and retire status budgets belong to synchronous neighbours that are 
 
 A 50 Gb/s block lasts 4,896 ns, which is 5,202 cycles at 941 ps and 5,513 at 888 ps (5,508 at exactly 1.125 GHz). Four streams at PASSES 2 and p = 3e-3 need a PERIOD of at least 5,145 (section Admission), so the sustained load at 50 Gb/s is admitted with a margin of 1.1% at the standard grade and 7.2% at the fast one. The testbench keeps its blocks on the 5,202-cycle grid at both grades, so at 888 ps its workload carries 244,800 / (5,202 x 0.888 ns) = 53.0 Gb/s a stream at the 1.1% margin. That 5,202-cycle load is the stricter one and is the load that is signed off at both grades. The 5,513-cycle load of 50 Gb/s at 888 ps is not run.
 
+Power
+-----
+
+The block's power on the workload at TT is set by the eight macros. Sign-off adds an assumed 5 mW a macro (40 mW in all) to what the Liberty views give, and the design cannot move that share. The rest is recovered by three measures: a clock gate in front of each macro, clock gates on registers that load rarely, and a second stitch of the scan chains that removes most hold cells. Each measure keeps every cycle at the ports, and the lockstep comparison with release 1.0's RTL holds the RTL to that (section Verification).
+
+The table gives the recovered layout, which is handed off, at both grades, for release 1.1 (run r20) and release 1.2 (run r24, whose layout r26 rebuilt byte for byte).
+
+==================================  ===========  ===========  ===========  ===========
+group (mW, TT)                      941 ps, 1.1  941 ps, 1.2  888 ps, 1.1  888 ps, 1.2
+==================================  ===========  ===========  ===========  ===========
+macros, Liberty view                24.40        7.05         25.79        7.41
+macros, assumed 5 mW each           40.00        40.00        40.00        40.00
+clock tree                          3.95         3.36         4.19         3.56
+clock gates                         0.08         0.11         0.08         0.12
+hold cells                          0.15         0.09         0.16         0.09
+flops, decoders                     2.29         2.33         2.42         2.47
+flops, bank muxing and issue        2.90         2.92         3.07         3.09
+flops, scheduler                    2.22         1.45         2.35         1.53
+flops, update path                  1.02         1.03         1.08         1.09
+flops, flip FIFO                    0.56         0.55         0.59         0.58
+flops, ingress                      0.30         0.30         0.32         0.32
+flops, register block               0.30         0.00         0.32         0.00
+flops, register port                0.02         0.02         0.02         0.02
+other buffers and inverters         3.07         2.94         3.25         3.12
+logic                               5.63         5.57         5.96         5.90
+total                               86.88        67.73        89.61        69.32
+limit                                            70.0                      72.0
+==================================  ===========  ===========  ===========  ===========
+
+By sign-off's own groups, release 1.2 gives 47.05 mW in macros, 8.60 in sequential cells, 8.60 in combinational cells and 3.48 in the clock network at 941 ps, and 47.41, 9.11, 9.11 and 3.68 mW at 888 ps. Leakage is about 1.06 mW of each total. The routed layout before leakage recovery reads 67.85 mW at 941 ps, against 87.01 mW in release 1.1.
+
+The figures are sign-off's, on the testbench's workload run at the grade's period, from its table of instances (``make power-groups``). A flop is counted in the unit of its instance name. Logic and buffers lose their hierarchy in synthesis, so they are given for the block as a whole.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The macro's Liberty view charges 1.345 pJ on each edge of its clock pin, rising and falling, whatever ``ce_in`` holds, which was 2.86 mW a macro at 941 ps and 22.9 mW for the eight. In the workload each macro is accessed in about a quarter of the cycles. Each macro is therefore clocked through an ICG of its own in the SRAM wrapper, enabled by ``ce_in``, which comes straight from the bank port's access-enable register, and opened by ``scan_en`` through its test enable. The enable is launched on the edge before the access and has most of a period to reach the gate. The gate also takes the place of the buffer that each macro clock pin had in front of the tree (section Clock trees).
+
+Behind a closed gate the macro sees no edge, so ``rd_out`` holds the data of the last read. The testbench's SRAM model drove ``rd_out`` to X after an edge without access, and such edges no longer reach it. The design uses ``rd_out`` only in the cycle after its read, in the lane registers, or in the capture register in the first cycle of a hold, so both models give the same result.
+
+The saving rests on the macro's model. A compiled SRAM that gates its own clock on its enable would charge little on an idle edge, and the gate would then save only the clock pin's load and the branch to it. The macro figures of this section are therefore estimates on fakeram_256x128's Liberty view.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+A flop behind no gate, or behind one that is mostly open, took 1.3 to 1.8 uW on the workload, and one behind a mostly closed gate 0.1 to 0.3 uW. Six gates were added in front of registers that load rarely:
+
+=========================  =====================================================================  ============================================================  =====
+gate                       enable                                                                 registers                                                     flops
+=========================  =====================================================================  ============================================================  =====
+u_regs.u_access_gate       ``perform`` or reset                                                   CTRL, PASSES and PERIOD registers, read-data register         103
+u_regs.u_count_gate        ``retire_valid`` or reset                                              retire and miss counters                                      128
+u_scheduler.u_window_gate  ``row0_boundary``, ``row0_restart``, ``row0_refill``,                  window registers (passes, period, deadline, extended period)  216
+                           ``timer_boundary`` or reset
+u_scheduler.u_stage_gate   ``row0_boundary``, ``row0_refill``, ``timer_boundary`` or reset        window record stage                                           42
+u_scheduler.u_entry_gate   ``record_staged`` or reset                                             window record queue, 8 entries                                336
+u_scheduler.u_retire_gate  ``record_ready`` or reset                                              retire port registers                                         36
+=========================  =====================================================================  ============================================================  =====
+
+Resets are synchronous, so every new gate's enable includes the reset of its domain, and a register behind a gate is cleared exactly as before. Valid bits, counts and pointers stay on the free clock. Each register keeps its own load condition behind its gate, and the enable is true whenever that condition or the reset is. The configuration registers gate on any access (``perform``) and not on a write alone, because the direction and address come across the register crossing and may feed only the registers that sample them on the synchronized request. The request synchronizer and ``xack`` stay on the free clock.
+
+Every enable is a flop or an OR of flops, and none comes from the grant, issue or room paths that set the fast grade, because a gate's clock arrives about 200 ps ahead of its flops. The bank mux's delay line and the decoders stay behind the pipeline gate. A stage holds a valid word in about 79% of cycles, so gating them stage by stage would save at most about 1 mW, and it would put the two ends of the line's 984 plain flop-to-flop bits behind gates on different leaf buffers, where each bit needs hold cells.
+
+Hold cells
+~~~~~~~~~~
+
+Release 1.1's layout held 6,068 hold cells (483.0 um^2), and 4,126 of their 5,245 chains ended at a scan input, between neighbours in a chain that hung on different leaf buffers. With the chains stitched again after the tree (section Scan), the released layout holds 1,623 (140.0 um^2), of which 215 in 192 chains at scan inputs, 1,124 at the macro inputs, whose fakeram needs about 50 ps of hold at every corner, and 284 elsewhere (``make hold-cells``). The floorplan's estimate follows (section Floorplan), and with it the die, from 46,873 to 46,214 um^2 at the same 54% utilization.
+
 Leakage recovery
 ----------------
 
@@ -416,7 +486,7 @@ hold at SS and FF  up to 3.6 ps better at the endpoints under 15 ps,            
 
 The setup margin is the largest difference seen with 3 ps to spare, so sign-off's setup stays positive wherever the flow reads 20 ps. Slower cells widen the difference a little: after recovery it reached 17.6 ps at the endpoints that sign-off puts under 30 ps. Both margins are checked with the constraints' full uncertainties, at the fast grade's 888 ps, so the recovered layout keeps them at both grades. A slack already below its margin before recovery may stay where it is but must not fall, and no cell on its paths changes flavour. In r11 that was the hold of the scan input of ``u_bank_mux.gen_bank[6].port_wd[89]`` at 6.2 ps at FF, and on the routed layout of commit ad15ce5 the setup of ``flip_ready`` to the skid registers at 17.9 ps at SS.
 
-Clock buffers, clock gates and port registers keep their flavour. The LVT tree and the 80 SLVT clock gates set the insertion delays from which the port budgets count. In r11, taking them to LVT with the rest moved the hold of that scan input from 6.2 to 4.4 ps at FF, with no swapped cell on its data path. The port registers (108 in run r19) keep theirs because the port paths set the fast grade, where the flip link leaves 248 ps inside the block. In release 1.0 the gates leaked 3.2 uW and the port registers 1.8 uW at TT, under 0.5% of the block's leakage, which the macros dominate.
+Clock buffers, clock gates and port registers keep their flavour. The LVT tree and the SLVT clock gates (94 from release 1.2, 80 before) set the insertion delays from which the port budgets count. In r11, taking them to LVT with the rest moved the hold of that scan input from 6.2 to 4.4 ps at FF, with no swapped cell on its data path. The port registers (108 in run r19) keep theirs because the port paths set the fast grade, where the flip link leaves 248 ps inside the block. In release 1.0 the gates leaked 3.2 uW and the port registers 1.8 uW at TT, under 0.5% of the block's leakage, which the macros dominate.
 
 Verification
 ------------
