@@ -3,16 +3,16 @@ r22: the outline follows the hold cells
 
 With most hold cells gone, the floorplan's estimate of 0.028 um^2 of hold cells a flop overstated the final area by about 370 um^2. Commit 88dd330 sets it to 0.003 um^2 a flop and 0.087 um^2 a macro input, as measured in r21, and the floorplan took 555 rows in place of 560: a die of 304.02 x 152.01 um (46,214 um^2) against release 1.1's 306.18 x 153.09 um (46,873 um^2), at an estimated 53.9% utilization.
 
-======================================  ===================  ===================
-figure (flow, 888 ps)                   r21                  r22
-======================================  ===================  ===================
-die                                     46,873 um^2          46,214 um^2
-clk insertion delay, tree builder       329.9 to 350.3 ps    291.1 to 317.6 ps
-clk skew, tree builder                  20.5 ps              26.5 ps
-setup at SS, routed                     +14.4 ps             +18.5 ps
-setup at SS, recovered                  +15.3 ps             +20.0 ps
-hold at FF, recovered                   +10.3 ps             +9.3 ps
-======================================  ===================  ===================
+=================================  =================  =================
+figure (flow, 888 ps)              r21                r22
+=================================  =================  =================
+die                                46,873 um^2        46,214 um^2
+clk insertion delay, tree builder  329.9 to 350.3 ps  291.1 to 317.6 ps
+clk skew, tree builder             20.5 ps            26.5 ps
+setup at SS, routed                +14.4 ps           +18.5 ps
+setup at SS, recovered             +15.3 ps           +20.0 ps
+hold at FF, recovered              +10.3 ps           +9.3 ps
+=================================  =================  =================
 
 Sign-off's timing groups on the recovered layout at the fast grade (``--only structure,crossings,clocks,macros,slack,electrical,sdc,constrained,exceptions``) passed every item:
 

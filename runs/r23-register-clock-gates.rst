@@ -5,32 +5,32 @@ In r21's power table the scheduler's flops took 2.22 mW and the register block's
 
 The flow of commit b4ef35f ran from synthesis to the recovered layout on r22's outline.
 
-======================================  ===================  ===================
-figure (flow, 888 ps)                   r22                  r23
-======================================  ===================  ===================
-clk insertion delay, tree builder       291.1 to 317.6 ps    305.6 to 331.1 ps
-clk skew, tree builder                  26.5 ps              25.5 ps
-clock gates                             88                   94
-hold cells, final                       not counted          1,623 (140.0 um^2)
-setup at SS, routed                     +18.5 ps             +11.8 ps
-setup at SS, recovered                  +20.0 ps             +10.7 ps
-hold at FF, recovered                   +9.3 ps              +7.5 ps
-clock-pin slew at TT, recovered         40.5 ps              50.2 ps
-======================================  ===================  ===================
+=================================  =================  ==================
+figure (flow, 888 ps)              r22                r23
+=================================  =================  ==================
+clk insertion delay, tree builder  291.1 to 317.6 ps  305.6 to 331.1 ps
+clk skew, tree builder             26.5 ps            25.5 ps
+clock gates                        88                 94
+hold cells, final                  not counted        1,623 (140.0 um^2)
+setup at SS, routed                +18.5 ps           +11.8 ps
+setup at SS, recovered             +20.0 ps           +10.7 ps
+hold at FF, recovered              +9.3 ps            +7.5 ps
+clock-pin slew at TT, recovered    40.5 ps            50.2 ps
+=================================  =================  ==================
 
 The recovered layout's worst setup at SS is now the flip output ``flip_data[59]`` (+10.7 ps), whose output buffer hold repair made an HB3 on the global routes (1 of 176, against 11 in r22), followed by ``flip_ready`` to ``u_flip_fifo.skid_data`` (+15.1 ps). The flow's reference register for the port budgets was ``u_regs.retired_count[3][10]``, behind one of the new gates.
 
 Sign-off's power check alone:
 
-===========================  ==========  ==========  ==========  ==========
-group (mW)                   r21, 941    r23, 941    r21, 888    r23, 888
-===========================  ==========  ==========  ==========  ==========
-flops, scheduler             2.22        1.45        2.35        1.53
-flops, register block        0.30        0.00        0.32        0.00
-clock tree                   3.66        3.37        3.88        3.56
-clock gates                  0.10        0.11        0.11        0.12
-total                        69.21       67.85       70.76       69.32
-===========================  ==========  ==========  ==========  ==========
+=====================  ========  ========  ========  ========
+group (mW)             r21, 941  r23, 941  r21, 888  r23, 888
+=====================  ========  ========  ========  ========
+flops, scheduler       2.22      1.45      2.35      1.53
+flops, register block  0.30      0.00      0.32      0.00
+clock tree             3.66      3.37      3.88      3.56
+clock gates            0.10      0.11      0.11      0.12
+total                  69.21     67.85     70.76     69.32
+=====================  ========  ========  ========  ========
 
 The register gates took 1.07 mW from the flops at 941 ps, and the tree another 0.29 mW, because the tree buffers behind the new gates switch only when their gate opens. That is more than the 0.7 mW expected. At 941 ps the routed layout reads 67.85 mW against at most 70.0, and at 888 ps the recovered layout 69.32 mW against at most 72.0.
 
