@@ -403,7 +403,7 @@ Power
 
 The block's power on the workload at TT is set by the eight macros. Sign-off adds an assumed 5 mW a macro (40 mW in all) to what the Liberty views give, and the design cannot move that share. The rest is recovered by three measures: a clock gate in front of each macro, clock gates on registers that load rarely, and a second stitch of the scan chains that removes most hold cells. Each measure keeps every cycle at the ports, and the lockstep comparison with release 1.0's RTL holds the RTL to that (section Verification).
 
-The table gives the recovered layout, which is handed off, at both grades, for release 1.1 (run r20) and release 1.2 (run r24, whose layout r26 rebuilt byte for byte).
+The table gives the recovered layout, which is handed off, at both grades, for release 1.1 (run r20) and release 1.2 (run r26).
 
 ==================================  ===========  ===========  ===========  ===========
 group (mW, TT)                      941 ps, 1.1  941 ps, 1.2  888 ps, 1.1  888 ps, 1.2
