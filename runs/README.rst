@@ -31,4 +31,5 @@ r22    ECO, partial sign-off       88dd330       +18.1     0         +9.2      0
 r23    ECO, power check            b4ef35f       +10.7     0         +7.5      0         not run    22,118       r23-register-clock-gates.rst
 r24    release, own checks fail    359af7b       +17.9     0         +9.3      0         0          22,118       r24-release-attempt.rst
 r25    routed, sign-off fails      8e600a6       +10.6     0         +8.2      0         0          22,118       r25-chain-ends-rewired.rst
+r26    release, SIGNOFF PASS       3c80fc9       +17.9     0         +9.3      0         0          22,118       r26-release-1.2.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
