@@ -16,7 +16,7 @@ UNITS = [
     ("bank muxing, issue, hazard check", r"^u_bank_mux$", 4000),
     ("stream scheduler", r"^u_scheduler$", 4000),
     ("ingress, registers, crossing", r"^u_(ingress|regs|reg_port)$", 3000),
-    ("clock gate, synchronizers, top", r"^(u_reset_sync|u_reg_reset_sync|)$", None),
+    ("clock gates, synchronizers, top", r"^(u_reset_sync|u_reg_reset_sync|gen_bank\[\d\]\.u_ram|)$", None),
 ]
 
 # registers of the update path, by part; the rest is its control
@@ -79,8 +79,19 @@ def parse(path):
     return modules
 
 
+# cell area by master, from the synthesis reports of the views
+AREAS = {}
+
+
+def read_areas(path):
+    for line in Path(path).read_text().splitlines():
+        row = re.match(r"^\s*(\d+)\s+([\d.]+)\s+(\S+_ASAP7_\S+)$", line)
+        if row:
+            AREAS[row.group(3)] = float(row.group(2)) / int(row.group(1))
+
+
 def leaf_counts(modules, name, memo):
-    """Cells, flops and macros below a module, its kept modules included."""
+    """Cells, flops, macros and cell area below a module, its kept modules included."""
     if name in memo:
         return memo[name]
     total = Counter()
@@ -92,6 +103,9 @@ def leaf_counts(modules, name, memo):
         else:
             total["cells"] += 1
             total["flops"] += bool(FLOP.match(instance["type"]))
+            if instance["type"] not in AREAS:
+                sys.exit(f"unit_sizes: no area for {instance['type']}")
+            total["area"] += AREAS[instance["type"]]
     memo[name] = total
     return total
 
@@ -102,6 +116,7 @@ def own_counts(modules, name):
         if instance["type"] not in modules and not MACRO.match(instance["type"]):
             total["cells"] += 1
             total["flops"] += bool(FLOP.match(instance["type"]))
+            total["area"] += AREAS[instance["type"]]
     return total
 
 
@@ -209,6 +224,8 @@ def split_update_path(modules):
 # tables and multipliers and the update path's delta table
 def main(folder):
     folder = Path(folder)
+    for view in ("flat", "units", "parts"):
+        read_areas(folder / f"{view}.cells.txt")
     flat = parse(folder / "flat.v")
     units = parse(folder / "units.v")
     parts = parse(folder / "parts.v")
@@ -228,20 +245,29 @@ def main(folder):
                 instances += 1
         if re.search(pattern, ""):
             counts.update(own_counts(units, top))
-        rows.append((label, planned, counts["cells"], counts["flops"], instances))
+        rows.append((label, planned, counts["cells"], counts["flops"], instances, counts["area"]))
     macros = units_total["macros"]
 
     decoder = leaf_counts(parts, "bch_decoder", {})
     tables = Counter()
+    table_area = Counter()
     table_instances = Counter()
-    multipliers = Counter()
+    others = Counter()
+    other_area = Counter()
+    other_instances = Counter()
     for instance in parts["bch_decoder"]["instances"]:
         base = instance["type"].split("$")[0]
+        if instance["type"] not in parts:
+            continue
+        counts = leaf_counts(parts, instance["type"], {})
         if base.startswith("bch_") and base.endswith("_table"):
-            tables[base] += leaf_counts(parts, instance["type"], {})["cells"]
+            tables[base] += counts["cells"]
+            table_area[base] += counts["area"]
             table_instances[base] += 1
-        elif base == "gf_multiplier":
-            multipliers[base] += leaf_counts(parts, instance["type"], {})["cells"]
+        else:
+            others[base] += counts["cells"]
+            other_area[base] += counts["area"]
+            other_instances[base] += 1
     update = leaf_counts(parts, "update_path", {})
     update_parts, update_flops = split_update_path(parts)
 
@@ -256,33 +282,38 @@ def main(folder):
     if (units_total["flops"] != flat_total["flops"] or units_decoder["flops"] != decoder["flops"]
             or units_update["flops"] != update["flops"]):
         sys.exit("unit_sizes: the views do not hold the same flops")
-    if not rows[0][4] or not tables or not multipliers:
+    if not rows[0][4] or not tables or not others["gf_multiplier"]:
         sys.exit("unit_sizes: no decoder, table or multiplier found")
 
     out = []
     for label, total in (("flat", flat_total), ("units kept", units_total)):
         out.append(f"{label}: {total['cells'] + total['macros']:,} cells with {total['macros']} macros, "
-                   f"{total['cells']:,} standard cells, {total['flops']:,} flops")
+                   f"{total['cells']:,} standard cells, {total['flops']:,} flops, {total['area']:,.1f} um2 of cells")
     out.append("")
     width = max(len(r[0]) for r in rows) + 2
-    out.append(f"{'unit':<{width}}{'planned':>9}{'counted':>9}{'flops':>8}  instances")
-    for label, planned, cells, flops, instances in rows:
+    out.append(f"{'unit':<{width}}{'planned':>9}{'counted':>9}{'flops':>8}{'area um2':>10}  instances")
+    for label, planned, cells, flops, instances, area in rows:
         plan = f"{planned:,}" if planned else "few"
-        out.append(f"{label:<{width}}{plan:>9}{cells:>9,}{flops:>8,}  {instances}")
-    out.append(f"{'sum':<{width}}{'':>9}{sum(r[2] for r in rows):>9,}{sum(r[3] for r in rows):>8,}")
+        out.append(f"{label:<{width}}{plan:>9}{cells:>9,}{flops:>8,}{area:>10,.1f}  {instances}")
+    out.append(f"{'sum':<{width}}{'':>9}{sum(r[2] for r in rows):>9,}{sum(r[3] for r in rows):>8,}"
+               f"{sum(r[5] for r in rows):>10,.1f}")
     out.append("")
-    each = rows[0][2] // max(rows[0][4], 1)
-    out.append(f"one decoder, units kept: {each:,} cells, {rows[0][3] // max(rows[0][4], 1):,} flops")
-    out.append(f"one decoder, parts kept: {decoder['cells']:,} cells, {decoder['flops']:,} flops")
+    count = max(rows[0][4], 1)
+    out.append(f"one decoder, units kept: {rows[0][2] // count:,} cells, {rows[0][3] // count:,} flops, "
+               f"{rows[0][5] / count:,.1f} um2")
+    out.append(f"one decoder, parts kept: {decoder['cells']:,} cells, {decoder['flops']:,} flops, "
+               f"{decoder['area']:,.1f} um2")
     table_sum = sum(tables.values())
     for name, cells in sorted(tables.items()):
-        out.append(f"  {name + ' x ' + str(table_instances[name]):<28}{cells:>7,}")
-    out.append(f"  {'tables':<28}{table_sum:>7,}  {100 * table_sum / decoder['cells']:.1f}%")
-    mult = multipliers["gf_multiplier"]
-    count = sum(1 for i in parts["bch_decoder"]["instances"] if i["type"].startswith("gf_multiplier"))
-    out.append(f"  {'gf_multiplier x ' + str(count):<28}{mult:>7,}  {100 * mult / decoder['cells']:.1f}%")
-    rest = decoder["cells"] - table_sum - mult
-    out.append(f"  {'rest':<28}{rest:>7,}  {100 * rest / decoder['cells']:.1f}%")
+        out.append(f"  {name + ' x ' + str(table_instances[name]):<32}{cells:>7,}{table_area[name]:>9,.1f}")
+    out.append(f"  {'tables':<32}{table_sum:>7,}{sum(table_area.values()):>9,.1f}  "
+               f"{100 * table_sum / decoder['cells']:.1f}%")
+    for name, cells in sorted(others.items()):
+        out.append(f"  {name + ' x ' + str(other_instances[name]):<32}{cells:>7,}{other_area[name]:>9,.1f}  "
+                   f"{100 * cells / decoder['cells']:.1f}%")
+    rest = decoder["cells"] - table_sum - sum(others.values())
+    rest_area = decoder["area"] - sum(table_area.values()) - sum(other_area.values())
+    out.append(f"  {'rest':<32}{rest:>7,}{rest_area:>9,.1f}  {100 * rest / decoder['cells']:.1f}%")
     out.append("")
     out.append(f"update path, parts kept: {update['cells']:,} cells, {update['flops']:,} flops")
     for group in ("queues", "delta table", "lanes", "control"):
