@@ -28,7 +28,7 @@ endef
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders lockstep model ci FORCE
+.PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders decoder-proof lockstep model ci FORCE
 .PHONY: ci-function ci-layout
 .PHONY: power-groups scan-shift reset-sim utilization vt-mix hold-cells macro-clock leakage leakage-recovery own-checks
 .PHONY: cts route final eco picture-final signoff views views-check slack-by-unit
@@ -457,6 +457,34 @@ bench-decoders:
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; done; exit $$status
 
+# the decoder's power maps against the tables of release 1.2 that they replaced: with s1 = 0 the syndrome
+# walks every pair of d and e, and the bench compares k and s after stage 3 and d^(-1/2) after stage 2 with
+# the tables and products of release 1.2; a copy of each replaced table with one wrong entry must then fail
+PROOF_OUT := build/proof/decoder
+PROOF_TABLES := bch_key_from_d_table bch_key_from_e_table bch_scale_from_d_table bch_square_root_table
+PROOF_RTL := rtl/bch_decoder.v rtl/gf_multiplier.v rtl/gf_norm.v rtl/gf_inverse_from_norm.v rtl/gf_to_composite.v \
+    rtl/gf_subfield_multiplier.v rtl/bch_cube_root_table.v rtl/bch_cubic_table.v rtl/bch_log_table.v
+# the wrong entry sits at alpha^100
+PROOF_WRONG_ADDRESS := 0x155
+
+decoder-proof: CHECK_THREADS = 1
+decoder-proof:
+	rm -rf $(PROOF_OUT)
+	status=0; for copy in right $(PROOF_TABLES); do \
+	    dir=$(PROOF_OUT)/$$copy; mkdir -p $$dir; \
+	    wrong=$$([ $$copy = right ] || echo "--wrong $$copy:$(PROOF_WRONG_ADDRESS)"); \
+	    python3 model/make_tables.py --replaced --out $$dir $$wrong > /dev/null || exit 1; \
+	    printf '%s\n' proof/decoder_powers_tb.sv $(PROOF_RTL) $(addprefix $$dir/,$(addsuffix .v,$(PROOF_TABLES))) > $$dir/files.f; \
+	    $(call SIMULATE,decoder_powers_tb,$$dir/files.f) > $$dir/proof.log 2>&1; code=$$?; \
+	    result=$$(grep -o 'DECODER PROOF [A-Z]*' $$dir/proof.log | tail -n 1); \
+	    echo "$$copy: $$(grep '^pairs' $$dir/proof.log): $$result"; \
+	    if [ $$copy = right ]; then \
+	        [ $$code = 0 ] && [ "$$result" = "DECODER PROOF PASS" ] || status=1; \
+	    else \
+	        [ $$code != 0 ] && [ "$$result" = "DECODER PROOF FAIL" ] || { echo "$$copy: the wrong entry was not found"; status=1; }; \
+	    fi; \
+	done; exit $$status
+
 # the present RTL in lockstep with release 1.0's RTL: every bench run drives a generated fecd that holds both
 # designs, gives the testbench the present design's outputs and compares every output of both at each edge of
 # both clocks in four states, ending the run at the first difference; a run passes with BENCH PASS as its last
@@ -640,7 +668,7 @@ leakage: $(LAYOUT_DEF)
 	    || { grep -v WARNING $(OWN)/leakage/leakage.log | tail -n 20; exit 1; }
 	sed -n '/^TT leakage/,/^instances add up/p' $(OWN)/leakage/leakage.log
 
-own-checks: scan-shift reset-sim utilization vt-mix leakage bench-decoders lockstep
+own-checks: scan-shift reset-sim utilization vt-mix leakage bench-decoders decoder-proof lockstep
 
 # leakage recovery must leave the TT leakage of LAYOUT_DEF, the recovered layout, below that of the
 # routed layout it started from
@@ -673,6 +701,7 @@ ci:
 
 ci-function:
 	$(MAKE) test
+	$(MAKE) decoder-proof
 	$(MAKE) lockstep
 	$(MAKE) coverage
 	$(MAKE) mutants MUTANT_JOBS=$(CI_MUTANT_JOBS)

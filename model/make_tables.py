@@ -82,15 +82,22 @@ def word_delta_table():
 
 # name, address bits, value bits, entries, what a value holds
 TABLES = [
-    ("bch_key_from_d_table", 10, 10, power_table(514), "alpha^(514 i) at alpha^i"),
-    ("bch_key_from_e_table", 10, 10, power_table(510), "alpha^(510 i) at alpha^i"),
-    ("bch_scale_from_d_table", 10, 10, power_table(511), "alpha^(511 i) at alpha^i"),
     ("bch_cube_root_table", 10, 11, cube_root_table(), "{cube, root} at root^3"),
     ("bch_cubic_table", 10, 21, cubic_table(),
      "{three roots, second root, first root} of z^3 + z + k at k"),
     ("bch_log_table", 10, 11, log_table(), "{shortened position, i} at alpha^i"),
     ("update_word_delta_table", 7, 30, word_delta_table(),
      "{alpha^20w, alpha^12w, alpha^4w} at word w"),
+]
+
+
+# the decoder's power tables of release 1.2, which its arithmetic replaced, and the square root beside
+# them; the decoder proof compares the arithmetic with these
+REPLACED = [
+    ("bch_key_from_d_table", 10, 10, power_table(514), "alpha^(514 i) at alpha^i"),
+    ("bch_key_from_e_table", 10, 10, power_table(510), "alpha^(510 i) at alpha^i"),
+    ("bch_scale_from_d_table", 10, 10, power_table(511), "alpha^(511 i) at alpha^i"),
+    ("bch_square_root_table", 10, 10, power_table(512), "alpha^(512 i) at alpha^i"),
 ]
 
 
@@ -125,9 +132,23 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="write the constant tables as Verilog modules")
     parser.add_argument("--out", default=os.path.join(root, "rtl"), help="folder for the modules")
+    parser.add_argument("--replaced", action="store_true",
+                        help="write the replaced power tables instead of the design's tables")
+    parser.add_argument("--wrong", metavar="NAME:ADDRESS",
+                        help="flip the low bit of one entry of one table, for a proof that must fail")
     args = parser.parse_args()
 
-    for name, address_bits, value_bits, entries, meaning in TABLES:
+    tables = REPLACED if args.replaced else TABLES
+    if args.wrong:
+        wrong_name, wrong_address = args.wrong.split(":")
+        wrong_address = int(wrong_address, 0)
+        if wrong_name not in [table[0] for table in tables]:
+            parser.error(f"no table {wrong_name}")
+
+    for name, address_bits, value_bits, entries, meaning in tables:
+        if args.wrong and name == wrong_name:
+            entries = list(entries)
+            entries[wrong_address] ^= 1
         assert len(entries) == 1 << address_bits
         assert all(entry >> value_bits == 0 for entry in entries)
         path = os.path.join(args.out, name + ".v")

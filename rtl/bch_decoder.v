@@ -62,60 +62,75 @@ module bch_decoder (
   );
 
   wire [9:0] d = s1_cube ^ s3;
+  wire [9:0] e = s1_fifth ^ s5;
+  wire [4:0] d_norm;
+  wire [4:0] e_norm;
 
-  // d and e are registered once for each table, and the scale and cube root tables once for each
-  // half of their result, so that no address bit drives more than six table outputs. the copies carry keep,
-  // because synthesis would otherwise merge equal registers.
+  // the inverses of d and e start here with their norms over GF(2^5)
+  gf_norm d_norm_stage (
+    .value (d),
+    .norm  (d_norm)
+  );
+
+  gf_norm e_norm_stage (
+    .value (e),
+    .norm  (e_norm)
+  );
+
+  // the cube root table's halves each get their own copy of d, so that no address bit drives more than six
+  // table outputs. the copies carry keep, because synthesis would otherwise merge equal registers.
   reg [9:0] stage1_s1;
   (* keep *) reg [9:0] stage1_d;
-  (* keep *) reg [9:0] stage1_scale_low_address;
-  (* keep *) reg [9:0] stage1_scale_high_address;
   (* keep *) reg [9:0] stage1_root_low_address;
   (* keep *) reg [9:0] stage1_root_high_address;
+  reg [4:0] stage1_d_norm;
   reg [9:0] stage1_e;
-  (* keep *) reg [9:0] stage1_key_e_address;
+  reg [4:0] stage1_e_norm;
 
   always @(posedge clk) begin
     if (enable) begin
       stage1_s1 <= s1;
       stage1_d <= d;
-      stage1_scale_low_address <= d;
-      stage1_scale_high_address <= d;
       stage1_root_low_address <= d;
       stage1_root_high_address <= d;
-      stage1_e <= s1_fifth ^ s5;
-      stage1_key_e_address <= s1_fifth ^ s5;
+      stage1_d_norm <= d_norm;
+      stage1_e <= e;
+      stage1_e_norm <= e_norm;
     end
   end
 
-  // stage 2: tables on d and e
-  // the tables give k = d^(5/2) e^(-3/2) and s = e^(1/2) d^(-1/2), where
-  // e = s1^5 + s5 = p d, so each takes one product after the table stage
-  wire [9:0]  key_d_entry;
-  wire [9:0]  key_e_entry;
-  wire [9:0]  scale_d_low_entry;
-  wire [9:0]  scale_d_high_entry;
+  // stage 2: powers of d and e
+  // k = d^(5/2) e^(-3/2) and s = e^(1/2) d^(-1/2), where e = s1^5 + s5 = p d, so each takes one product
+  // after this stage; k is split as (d^(5/2) e^-1) e^(-1/2)
+  wire [9:0] d_inverse;
+  wire [9:0] e_inverse;
+  wire [9:0] d_fifth;
+  wire [9:0] key_d_over_e;
   wire [10:0] cube_root_low_entry;
   wire [10:0] cube_root_high_entry;
 
-  bch_key_from_d_table key_d_lookup (
-    .address (stage1_d),
-    .value   (key_d_entry)
+  gf_inverse_from_norm d_inverter (
+    .value   (stage1_d),
+    .norm    (stage1_d_norm),
+    .inverse (d_inverse)
   );
 
-  bch_key_from_e_table key_e_lookup (
-    .address (stage1_key_e_address),
-    .value   (key_e_entry)
+  gf_inverse_from_norm e_inverter (
+    .value   (stage1_e),
+    .norm    (stage1_e_norm),
+    .inverse (e_inverse)
   );
 
-  bch_scale_from_d_table scale_d_low_lookup (
-    .address (stage1_scale_low_address),
-    .value   (scale_d_low_entry)
+  gf_multiplier d_fifth_product (
+    .a       (stage1_d),
+    .b       (square(square(stage1_d))),
+    .product (d_fifth)
   );
 
-  bch_scale_from_d_table scale_d_high_lookup (
-    .address (stage1_scale_high_address),
-    .value   (scale_d_high_entry)
+  gf_multiplier key_d_over_e_product (
+    .a       (square_root(d_fifth)),
+    .b       (e_inverse),
+    .product (key_d_over_e)
   );
 
   bch_cube_root_table cube_root_low_lookup (
@@ -131,8 +146,8 @@ module bch_decoder (
   reg [9:0] stage2_s1;
   reg       stage2_d_zero;
   reg       stage2_e_zero;
-  reg [9:0] stage2_key_d;
-  reg [9:0] stage2_key_e;
+  reg [9:0] stage2_key_d_over_e;
+  reg [9:0] stage2_e_inverse_root;
   reg [9:0] stage2_scale_d;
   reg [9:0] stage2_scale_e;
   reg [9:0] stage2_cube_root;
@@ -143,9 +158,9 @@ module bch_decoder (
       stage2_s1 <= stage1_s1;
       stage2_d_zero <= stage1_d == 10'd0;
       stage2_e_zero <= stage1_e == 10'd0;
-      stage2_key_d <= key_d_entry;
-      stage2_key_e <= key_e_entry;
-      stage2_scale_d <= {scale_d_high_entry[9:5], scale_d_low_entry[4:0]};
+      stage2_key_d_over_e <= key_d_over_e;
+      stage2_e_inverse_root <= square_root(e_inverse);
+      stage2_scale_d <= square_root(d_inverse);
       stage2_scale_e <= square_root(stage1_e);
       stage2_cube_root <= {cube_root_high_entry[9:5], cube_root_low_entry[4:0]};
       stage2_cube <= cube_root_high_entry[10];
@@ -157,8 +172,8 @@ module bch_decoder (
   wire [9:0] scale;
 
   gf_multiplier key_product (
-    .a       (stage2_key_d),
-    .b       (stage2_key_e),
+    .a       (stage2_key_d_over_e),
+    .b       (stage2_e_inverse_root),
     .product (key)
   );
 
