@@ -21,11 +21,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# units are the modules that the top instantiates; parts adds the decoder's tables and multipliers
-# and the update path's delta table
+# units are the modules that the top instantiates; parts adds the decoder's tables, multipliers and
+# inverters and the update path's delta table
 set units {sync_2ff reg_port regs ingress scheduler syndrome_ram bank_mux bch_decoder update_path flip_fifo}
-set parts {bch_cube_root_table bch_cubic_table bch_key_from_d_table bch_key_from_e_table bch_log_table
-           bch_scale_from_d_table gf_multiplier update_word_delta_table}
+set parts {bch_cube_root_table bch_cubic_table bch_log_table gf_multiplier gf_norm gf_inverse_from_norm
+           update_word_delta_table}
 switch $view {
     flat {}
     units { set_keep_hierarchy {*}$units }
