@@ -278,3 +278,43 @@ The power recovery after release 1.1 (specification, section Power) was reviewed
      - low
      - Corrected. The die follows the floorplan's estimate at 54% and stays under the specification's outline.
      - ``make utilization`` and sign-off's die area goal
+
+Review of the area recovery
+---------------------------
+
+The area recovery after release 1.2 (specification, sections Field arithmetic and Size) was reviewed from the requirements, the plan, the released specification, the decoder RTL, the table generator, the floorplan settings and the limits. The table exponents 514, 510 and 511 were checked to be D^(5/2), E^(-3/2) and D^(-1/2) for x^10 + x^3 + 1, the three identities to hold for all 1,024 inputs with zero included, and the cube root table to keep the root whose exponent lies between 682 and 1,022 (D^114 is that root for only 113 of the 341 cubes, so the table stays). The macro row fits the smaller core (197.8 um with halos).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 39
+     - A die of at most 44,800 um^2 (546 rows) needs 685 um^2 less synthesized logic. Replacing a table by an inverse table with products removes about one table a decoder, about 500 um^2 in all, and gives 549 rows (45,234 um^2). For E such a replacement is larger than the table (about 1,200 cells against 1,000), and an inverse followed by a product is about 27 gate levels, 600 to 1,080 ps at SS against about 780 ps left at 888 ps.
+     - high
+     - No die target is set for the change, and the die that it reaches becomes the outline's goal afterwards. The inverses are computed by their norms over GF(2^5) and start in stage 1, so that stage 2 holds the rest of an inverse and one product. Had the E path not fit at 888 ps, the E^(-3/2) table would have stayed.
+     - ``make unit-sizes`` before and after, placed timing at 888 ps by endpoint group, routed sign-off at both grades, and ``make utilization``
+   * - 40
+     - The saving was converted at the block's mean cell area. Every removed cell is combinational, at most 0.096 um^2 on average, with the tables mostly NAND and AOI gates of 0.06 to 0.09 um^2 and the new logic mostly XOR gates of 0.131 um^2, so 8,000 cells are about 765 um^2 and not 1,000.
+     - high
+     - The saving was taken from a synthesis of the new decoder against the present one before any layout. The unit sizes now give cell area beside the counts.
+     - ``make unit-sizes`` before and after (specification, section Size)
+   * - 41
+     - With E^-1 registered, stage 3 must form sqrt(E^-1 E^-2) before the product for k, two products in series (14 to 17 gate levels) where there was one, on ``stage3_key``, which feeds the cubic table directly.
+     - medium
+     - Stage 2 forms D^(5/2) E^-1 and E^(-1/2) side by side, so stage 3 keeps one product. The inverses start in stage 1.
+     - placed timing at 888 ps by endpoint group of the stage 1 to stage 3 registers, and routed sign-off at both grades
+   * - 42
+     - Where a value is split across a register, no new module equals a table by itself, so proving each module against a table says nothing about E to E^(-3/2) across the register. The testbench reaches only the values of D and E that its runs make, and the register-paired comparison loses its partners for the removed address copies.
+     - medium
+     - The logic on both sides of each split register is proved, as one function of D and E, equal to the tables and products that it replaced over all 2^20 pairs, and each check is seen to fail on a table with one wrong entry. The registers that change or go are named in the specification.
+     - ``make decoder-proof``, ``make equivalence`` and ``make lockstep``
+   * - 43
+     - The die figure of 296.5 x 149.3 um paired the 545-row core width with the die height (1.986:1). At 545 rows the die is 298.62 x 149.31 um (44,587 um^2), and 44,300 um^2 is the 543-row die.
+     - low
+     - The die is given from the floorplan's rows, which the floorplan script derives from its estimate at 54%.
+     - ``make utilization`` and the floorplan log

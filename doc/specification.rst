@@ -38,7 +38,7 @@ Decoding result
 
 The component decoder is a bounded-distance decoder. For a zero syndrome it finds nothing. Otherwise, if an error pattern of weight 1 to 3 that lies entirely in positions 0 to 1,019 has exactly the given syndrome, it returns the positions of that pattern, which is unique because the code's minimum distance is 7. In every other case it reports a failure, and a failure changes nothing. The result is therefore fixed by the syndrome alone and does not depend on the algorithm.
 
-The hardware computes the error locator by Peterson's direct solution for t = 3 and finds its roots by tables and linear maps, in seven pipeline stages:
+The hardware computes the error locator by Peterson's direct solution for t = 3 and finds its roots by field arithmetic, tables and linear maps, in seven pipeline stages:
 
 * D = S1^3 + S3 and E = S1^5 + S5.
 * If D = 0, there is one error at X = S1 when S1 is nonzero and E = 0. Any other syndrome with D = 0 is a failure.
@@ -46,19 +46,46 @@ The hardware computes the error locator by Peterson's direct solution for t = 3 
 * With p nonzero, s = sqrt(p) and the roots are y = s z, where z^3 + z + k = 0 and k = D / (p s) = D^(5/2) E^(-3/2). A table over k gives two roots and whether a third exists, which is their sum. With p = 0 the roots are the three cube roots of D, which exist only when D is a cube.
 * The locators are x = y + S1. One of them may be zero, which leaves two errors. Every other locator must have a logarithm of at most 1,019, or the decode is a failure.
 
-=====  ==============================================================================
+=====  ==============================================================================================
 stage  work
-=====  ==============================================================================
-1      S1^2 and S1^4 (linear), two products, D and E
-2      tables of D^(5/2), D^(-1/2), the cube root of D, E^(-3/2), and sqrt(E) (linear)
-3      products for k and s, the cube root in place of s when E = 0
+=====  ==============================================================================================
+1      S1^2 and S1^4 (linear), two products, D and E, and the norms of D and E over GF(2^5)
+2      inverses of D and E from their norms, D^(5/2) = sqrt(D^4 D), D^(5/2) E^-1, E^(-1/2) = sqrt(E^-1),
+       D^(-1/2) = sqrt(D^-1), sqrt(E) (linear), and the table of the cube root of D
+3      products k = (D^(5/2) E^-1) E^(-1/2) and s = D^(-1/2) sqrt(E), the cube root in place of s when E = 0
 4      table of the cubic's roots over k
 5      y = s z, the three locators
 6      three logarithm tables, with the shortened exponents flagged
 7      case decision and the result slots
-=====  ==============================================================================
+=====  ==============================================================================================
 
-The decoder's tables and the delta table of the update path are arrays of constants, one module each (rtl/*_table.v), written by model/make_tables.py from the field polynomial x^10 + x^3 + 1, so no table is typed in by hand. Every one of the 2^30 syndromes was compared in simulation with a Berlekamp-Massey decoder followed by a search over all 1,023 exponents, and the results agreed.
+Squaring and the square root are linear over GF(2), and every map above holds for zero too (the inverse of zero is taken as zero). The cube root of D stays a table, because the table holds one chosen root of the three, the one whose exponent lies between 682 and 1,022, and that choice fixes the order of the locators in the result slots. The cubic's roots and the logarithms are tables as well. The tables are arrays of constants, one module each (rtl/*_table.v), and so is the delta table of the update path. They are written by model/make_tables.py from the field polynomial x^10 + x^3 + 1, so no table is typed in by hand. On the RTL of release 1.2, every one of the 2^30 syndromes was compared in simulation with a Berlekamp-Massey decoder followed by a search over all 1,023 exponents, and the results agreed.
+
+Field arithmetic
+~~~~~~~~~~~~~~~~
+
+The inverses are taken in the composite field GF((2^5)^2), built on y^5 + y^2 + 1 over GF(2) and z^2 + z + 1 over GF(2^5). An element a1 z + a0 is held as ten bits {a1, a0}. The basis change sends alpha^i to g^i, where g = 0x338 in that form is a root of x^10 + x^3 + 1, and it and its inverse are fixed linear maps (rtl/gf_to_composite.v and the function in rtl/gf_inverse_from_norm.v). The norm of a1 z + a0 is N = a1^2 + a1 a0 + a0^2, an element of GF(2^5), and
+
+    (a1 z + a0)^-1 = (a1 z + a1 + a0) N^-1,
+
+with N^-1 from a table of 32 entries. Stage 1 registers the norms of D and E (rtl/gf_norm.v, one GF(2^5) product and a square), and stage 2 finishes each inverse with the inverse of its norm and two GF(2^5) products (rtl/gf_inverse_from_norm.v). An inverter with its norm takes about 270 cells. The three power tables that arithmetic replaced took 2,931 cells a decoder in release 1.2 (section Size).
+
+The power maps D^(5/2), D^(-1/2) and E^(-3/2), which were tables of 1,024 entries up to release 1.2, are formed in stage 2 by these inverses, one GF(2^10) product for D^5 and linear maps. For k, stage 2 forms D^(5/2) E^-1 and E^(-1/2) side by side, so that stage 3 keeps one product, as it had before. The registers that hold other values than in release 1.2, or that went, are these:
+
+===================================  =======================================  ===========================================
+register                             release 1.2                              release 1.3
+===================================  =======================================  ===========================================
+stage1_d_norm, stage1_e_norm         none                                     norms of D and E over GF(2^5), 5 bits each
+stage1_scale_low_address,            copies of D for the two halves of the    removed
+stage1_scale_high_address            D^(-1/2) table
+stage1_key_e_address                 copy of E for the E^(-3/2) table         removed
+stage2_key_d_over_e                  D^(5/2) (named stage2_key_d)             D^(5/2) E^-1
+stage2_e_inverse_root                E^(-3/2) (named stage2_key_e)            E^(-1/2)
+===================================  =======================================  ===========================================
+
+Every other register, stage3_key and stage2_scale_d among them, holds the same value as before in every cycle. Each decoder has 20 flops fewer (301).
+
+``make decoder-proof`` proves the new logic as one function of D and E. It drives the decoder with S1 = 0, so that D = S3 and E = S5, walks every one of the 2^20 pairs through it one a cycle, and compares k and s after stage 3, and D^(-1/2) after stage 2, with release 1.2's tables and products, which model/make_tables.py writes with ``--replaced``. The pairs with E = 1 prove D^(5/2) alone, those with D = 1 prove E^(-3/2) alone, and stage 2 proves D^(-1/2) over all 1,024 inputs. The check then runs on a copy of each replaced table, and of the square root table beside them, with one wrong entry (at alpha^100), and each copy must fail. The logic that forms D and E from the syndromes is unchanged, and ``make equivalence`` and ``make lockstep`` cover the decoder at the ports.
 
 Window and memory map
 ---------------------
