@@ -31,6 +31,7 @@ endef
 .PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders decoder-proof lockstep model ci FORCE
 .PHONY: ci-function ci-layout
 .PHONY: power-groups scan-shift reset-sim utilization vt-mix hold-cells macro-clock leakage leakage-recovery own-checks
+.PHONY: check-loads
 .PHONY: cts route final eco picture-final signoff views views-check slack-by-unit
 FORCE:
 
@@ -668,7 +669,16 @@ leakage: $(LAYOUT_DEF)
 	    || { grep -v WARNING $(OWN)/leakage/leakage.log | tail -n 20; exit 1; }
 	sed -n '/^TT leakage/,/^instances add up/p' $(OWN)/leakage/leakage.log
 
-own-checks: scan-shift reset-sim utilization vt-mix leakage bench-decoders decoder-proof lockstep
+# cells whose outputs reach no load
+check-loads: $(LAYOUT_DEF)
+	mkdir -p $(OWN)/loads
+	status=0; \
+	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/check_loads.tcl > $(OWN)/loads/loads.log 2>&1 || status=1; \
+	grep '^unloaded' $(OWN)/loads/loads.log; \
+	grep -q '^unloaded cells:' $(OWN)/loads/loads.log || { grep -v WARNING $(OWN)/loads/loads.log | tail -n 20; status=1; }; \
+	exit $$status
+
+own-checks: check-loads scan-shift reset-sim utilization vt-mix leakage bench-decoders decoder-proof lockstep
 
 # leakage recovery must leave the TT leakage of LAYOUT_DEF, the recovered layout, below that of the
 # routed layout it started from
@@ -709,5 +719,6 @@ ci-function:
 ci-layout:
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-loads LAYOUT_DEF=$(B)/place/$(TOP).def
 	$(MAKE) early
 	$(MAKE) equivalence
