@@ -102,6 +102,7 @@ foreach clock [lsort -unique [dict values $chain_clocks]] {
     set chains [dict merge $chains [cut_chains $clock $order $synchronizers]]
 }
 connect_chains $block $chains
+remove_unloaded $block
 
 # port budgets against the tree
 # the constraints pick a register near the mean clock arrival as the ports' reference, so they are read

@@ -33,14 +33,8 @@ foreach clock [lsort -unique [dict values $chain_clocks]] {
 }
 connect_chains $block $chains
 
-# tie cells left without a load
-foreach inst [$block getInsts] {
-    if {![regexp {^TIE} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm [expr {[$inst findITerm H] ne "NULL" ? "H" : "L"}]] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-        odb::dbInst_destroy $inst
-    }
-}
+# repeaters and ties that the stitch left without a load
+remove_unloaded $block
 
 # scan_en tree, by location: each buffer drives its nearest neighbours
 set root [[$block findBTerm scan_en] getNet]
