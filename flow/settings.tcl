@@ -209,9 +209,74 @@ proc read_clocked_constraints {sdc} {
     set ::clock_tree_built 1
     set ::SIGNOFF_MODE $::flow_mode
     set ::GRADE $::flow_grade
-    read_sdc $sdc
+    set ::referenced_outputs {}
+    rename ::set_output_delay ::sdc_set_output_delay
+    rename ::recorded_output_delay ::set_output_delay
+    try {
+        read_sdc $sdc
+    } finally {
+        rename ::set_output_delay ::recorded_output_delay
+        rename ::sdc_set_output_delay ::set_output_delay
+    }
     set_propagated_clock [all_clocks]
     set_false_path -setup -from [get_ports scan_en]
+    set restated [concat {*}[lmap call $::referenced_outputs { output_delay_as_signed_off $call }]]
+    foreach command $restated {
+        set_output_delay {*}$command
+    }
+}
+
+proc recorded_output_delay {args} {
+    if {"-reference_pin" in $args} {
+        lappend ::referenced_outputs $args
+    }
+    sdc_set_output_delay {*}$args
+}
+
+# outputs against a reference register, as sign-off times them
+# Sign-off takes the reference's early arrival for an output's hold and its late one for setup. The layout
+# tool takes the opposite arrivals and credits back only the clock path that the launching register shares,
+# which is little behind a clock gate, so the flip outputs read about 20 ps worse at FF and hold repair padded
+# them with delay cells. Each output moves by that gap, at the corner where it is least.
+proc output_delay_as_signed_off {call} {
+    set clock [get_name [get_clocks [lindex $call [lsearch -exact $call -clock]+1]]]
+    set reference [lindex $call [lsearch -exact $call -reference_pin]+1]
+    set delay [lindex $call end-1]
+    set sides [lsearch -all -inline -regexp $call {^-(min|max)$}]
+    if {![llength $sides]} {
+        set sides {-min -max}
+    }
+    set options [lsearch -all -inline -not -regexp [lrange $call 0 end-2] {^-(min|max)$}]
+
+    # early and late arrival at the reference, by corner
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    foreach scene $scenes {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 $reference]
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
+            error "no arrival of $clock at [get_full_name $reference]"
+        }
+        dict set spread $scene [expr {$late - $early}]
+    }
+
+    set commands {}
+    foreach port [lindex $call end] {
+        foreach side $sides {
+            set gap inf
+            foreach scene $scenes {
+                with_output_to_variable text [list report_checks -path_delay [string range $side 1 end] -to $port \
+                    -scene $scene -digits 6]
+                set credit 0.0
+                regexp -line {^\s*(-?[0-9.]+)\s+\S+\s+clock reconvergence pessimism} $text -> credit
+                if {[regexp {slack} $text]} {
+                    set gap [expr {min($gap, [dict get $spread $scene] - abs($credit))}]
+                }
+            }
+            if {$gap == inf || $gap <= 0} continue
+            set moved [expr {$side eq "-min" ? $delay + $gap : $delay - $gap}]
+            lappend commands [concat $options [list $side $moved $port]]
+        }
+    }
+    return $commands
 }
 
 set clock_wire_layer M5
