@@ -111,9 +111,7 @@ estimate_parasitics -placement
 read_clocked_constraints $::env(SDC)
 
 repair_timing -setup
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold
 detailed_placement
 check_placement
 

@@ -39,9 +39,7 @@ estimate_parasitics -global_routing
 read_clocked_constraints $::env(SDC)
 global_route -start_incremental
 repair_timing -setup
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold
 detailed_placement
 foreach {layer adjustment} $incremental_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -294,6 +294,25 @@ set clock_gate_pattern {^ICGx1_}
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 10
 
+# hold repair, sizing and placing the delay cells
+# The repair also pads ends that meet the margin narrowly, up to about 27 ps at FF, which no port's budget
+# asks for. Port paths are taken out of that pass, and are then repaired only where they miss the margin.
+proc repair_hold {} {
+    set inputs [lmap port [all_inputs -no_clocks] {
+        if {[get_full_name $port] in $::async_inputs} continue
+        set port
+    }]
+    set outputs [all_outputs]
+    unset_dont_use $::hold_cells
+    set_false_path -hold -from $inputs
+    set_false_path -hold -to $outputs
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_path_exceptions -hold -from $inputs
+    unset_path_exceptions -hold -to $outputs
+    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
+    set_dont_use $::hold_cells
+}
+
 # picture
 # the viewer leaves out cells that come out near one pixel high, which a core of 310 um did at 1,200
 set picture_width 2000
