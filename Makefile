@@ -30,7 +30,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders decoder-proof lockstep model ci FORCE
 .PHONY: ci-function ci-layout
-.PHONY: power-groups scan-shift reset-sim utilization vt-mix hold-cells macro-clock leakage leakage-recovery own-checks
+.PHONY: power-groups scan-shift reset-sim utilization vt-mix hold-cells port-cells macro-clock leakage leakage-recovery own-checks
 .PHONY: check-loads
 .PHONY: cts route final eco picture-final signoff views views-check slack-by-unit
 FORCE:
@@ -650,6 +650,13 @@ hold-cells: $(LAYOUT_DEF)
 	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/hold_cells.tcl > $(OWN)/hold/hold_cells.log 2>&1 \
 	    || { tail -n 20 $(OWN)/hold/hold_cells.log; exit 1; }
 	sed -n '/^hold cells/,$$p' $(OWN)/hold/hold_cells.log
+
+# delay cells between the ports and the registers of LAYOUT_DEF; one on an output's path fails
+port-cells: $(LAYOUT_DEF)
+	mkdir -p $(OWN)/ports
+	env IN_DEF=$< $(VIEWER) -exit -no_splash scripts/port_cells.tcl > $(OWN)/ports/port_cells.log 2>&1 \
+	    || { grep '^delay cell\|rror' $(OWN)/ports/port_cells.log | tail -n 20; exit 1; }
+	sed -n '/^port paths/,$$p' $(OWN)/ports/port_cells.log | tail -n 1
 
 # the clock arrival at each macro's clock pin on LAYOUT_DEF with the SPEF beside it, at SS and FF
 macro-clock: $(LAYOUT_DEF)
