@@ -1,5 +1,5 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -n 1)
-LAYOUT_VERSION := $(shell laypnr --version 2>&1 | head -n 1)
+LAYOUT_VERSION := $(shell laypnr --version 2>&1 | head -n 1) options $(shell sha256sum tools/layout_options.tcl | cut -c1-16)
 
 # synthesis reads TOP, RTL_FILES, SDC and SYNTH_DIR from the environment
 SYNTHESIZE = gatesyn tools/synth.tcl
