@@ -295,6 +295,8 @@ set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 10
 
 # hold repair, sizing and placing the delay cells
+source tools/layout_options.tcl
+
 # The repair also pads ends that meet the margin narrowly, up to about 27 ps at FF, which no port's budget
 # asks for. Port paths are taken out of that pass, and are then repaired only where they miss the margin.
 proc repair_hold {} {
@@ -309,7 +311,7 @@ proc repair_hold {} {
     repair_timing -hold -hold_margin $::hold_margin
     unset_path_exceptions -hold -from $inputs
     unset_path_exceptions -hold -to $outputs
-    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_missed_only
     set_dont_use $::hold_cells
 }
 
