@@ -685,7 +685,7 @@ check-loads: $(LAYOUT_DEF)
 	grep -q '^unloaded cells:' $(OWN)/loads/loads.log || { grep -v WARNING $(OWN)/loads/loads.log | tail -n 20; status=1; }; \
 	exit $$status
 
-own-checks: check-loads scan-shift reset-sim utilization vt-mix leakage bench-decoders decoder-proof lockstep
+own-checks: check-loads port-cells scan-shift reset-sim utilization vt-mix leakage bench-decoders decoder-proof lockstep
 
 # leakage recovery must leave the TT leakage of LAYOUT_DEF, the recovered layout, below that of the
 # routed layout it started from
