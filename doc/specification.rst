@@ -342,44 +342,46 @@ Scan
 
 Every flop is a scan flop in the layout. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the ``reg_clk`` flops, so every chain has one clock. ``scan_en`` opens every clock gate through its test enable, the macro clock gates included. The RTL declares the scan ports and ties ``scan_out`` low.
 
-The chains are stitched twice. After a first global placement they are cut from one serpentine order by location, so that the timing-driven placement sees short scan paths. After the clock tree they are stitched again in the order of the leaf buffers, with each leaf's flops in nearest-neighbour order, and cut into the same balanced chains (2,153 or 2,154 flops in chains 0 to 6, and 64 in chain 7). A scan path between flops of one leaf sees almost no skew and needs no hold cell. Stitched only by location, neighbours often hung on different leaf buffers, and 4,126 of the 5,245 hold-cell chains of release 1.1's layout ended at a scan input. No chain ends on the first stage of a synchronizer.
+The chains are stitched twice. After a first global placement they are cut from one serpentine order by location, so that the timing-driven placement sees short scan paths. After the clock tree they are stitched again in the order of the leaf buffers, with each leaf's flops in nearest-neighbour order, and cut into the same balanced chains (2,142 or 2,143 flops in chains 0 to 6, and 64 in chain 7). A scan path between flops of one leaf sees almost no skew and needs no hold cell. Stitched only by location, neighbours often hung on different leaf buffers, and 4,126 of the 5,245 hold-cell chains of release 1.1's layout ended at a scan input. No chain ends on the first stage of a synchronizer.
+
+Each stitch carries the repeaters that serve a chain's ends alone to the new ends: the port buffer and any repair inverters from ``scan_in`` to the first scan input, and from the last flop to ``scan_out``, following only nets with exactly one load, so that no repeater that also feeds logic or a macro moves. Repeaters and tie cells that a stitch leaves without a load are then removed, and ``make check-loads`` fails on any cell whose outputs reach no load. The first stitch drives each ``scan_out`` through the buffer that synthesis placed behind the RTL's tie.
 
 Floorplan
 ---------
 
 The core is a 2:1 rectangle at 54% utilization, counted as cells, taps and macros over the core on the final layout. The eight macros (16.72 x 84 um each) stand in one row along the north edge, unrotated, banks 0 to 7 from west to east. Their pins are all on one edge, so the even bank of each stream is mirrored to face east and the odd bank faces west, across a pin channel of about 13 um where the stream's write muxes, read mux stage and hold buffers sit. The band below the row holds the decoders in its middle, the update path and issue logic near the macros' feet, the ingress at the west end, the flip FIFO and the flip port registers at the east end, and the register block and retire logic at the south edge by their pins. Signals route on M2 to M7 (M1 carries only the cells' own shapes and rails), and the power grid ends in M8 and M9 straps, which are the block's supply pins.
 
-The outline is sized at the floorplan from the synthesized netlist, before the layout adds its cells. The final area is estimated as the synthesized logic with each flop grown by its scan twin (0.0729 um^2), grown again by 4.7% for the clock tree, port buffers and setup repair, plus 0.003 um^2 of hold cells a flop and 0.087 um^2 a macro input, plus the taps and the macros. The growth was measured on the final layout of run r09, in which the synthesized 11,006 um^2 of logic and 15,040 flops became 12,676 um^2 of cells. The hold cells were measured on run r21, the first layout whose chains were stitched again after the tree (section Scan), where the register paths took 44.6 um^2 over 15,140 flops and the 1,104 macro inputs 96.1 um^2. Stitched by location alone, the register paths had taken 408 to 571 um^2 (0.028 um^2 a flop), mostly on scan paths between neighbours on different leaf buffers. The hold cells vary from layout to layout. On the released layout (run r23, rebuilt by r26) they took 41.5 um^2 on register paths and 98.5 um^2 at the macro inputs, whose gated clocks arrive at 256.6 to 268.2 ps at SS (``make macro-clock``, with the early derate), against 278.9 to 286.0 ps behind release 1.1's buffers, so more of the macros' hold is paid in cells. For that netlist the estimate is 24,369 um^2 of cells, taps and macros, against 24,324 um^2 measured (53.77% of the core).
+The outline is sized at the floorplan from the synthesized netlist, before the layout adds its cells. The final area is estimated as the synthesized logic with each flop grown by its scan twin (0.0729 um^2), grown again by 4.7% for the clock tree, port buffers and setup repair, plus 0.003 um^2 of hold cells a flop and 0.087 um^2 a macro input, plus the taps and the macros. The growth was measured on the final layout of run r09, in which the synthesized 11,006 um^2 of logic and 15,040 flops became 12,676 um^2 of cells. The hold cells were measured on run r21, the first layout whose chains were stitched again after the tree (section Scan), where the register paths took 44.6 um^2 over 15,140 flops and the 1,104 macro inputs 96.1 um^2. Stitched by location alone, the register paths had taken 408 to 571 um^2 (0.028 um^2 a flop), mostly on scan paths between neighbours on different leaf buffers. The hold cells vary from layout to layout. On release 1.2's layout (run r23, rebuilt by r26) they took 41.5 um^2 on register paths and 98.5 um^2 at the macro inputs, whose gated clocks arrive at 256.6 to 268.2 ps at SS (``make macro-clock``, with the early derate), against 278.9 to 286.0 ps behind release 1.1's buffers, so more of the macros' hold is paid in cells. On the released layout of release 1.3 (run r28, rebuilt by r29) they take 79.1 um^2 on register paths, most of it at the ingress registers behind the input ports, and 115.2 um^2 at the macro inputs, against 141.2 um^2 estimated. For that netlist the estimate is 23,732 um^2 of cells, taps and macros (53.8% of the core), against 23,845 um^2 measured (54.07%).
 
-The core then takes the fewest rows whose estimated utilization is at most 54%, with the die twice as wide as high and the core 1.08 um inside it. For the released netlist that is 555 rows, a core of 301.86 x 149.85 um and a die of 304.02 x 152.01 um (46,214 um^2), while the specification's outline, 54% of r08's final 24,908 um^2, allows at most 47,120 um^2. A row more or less moves the die by about 165 um^2. Release 1.1's die, sized with the old hold-cell figure, was 306.18 x 153.09 um (46,873 um^2).
+The core then takes the fewest rows whose estimated utilization is at most 54%, with the die twice as wide as high and the core 1.08 um inside it. For the released netlist that is 548 rows, a core of 298.08 x 147.96 um and a die of 300.24 x 150.12 um (45,072 um^2), while the specification's outline, 54% of r08's final 24,908 um^2, allows at most 47,120 um^2. A row more or less moves the die by about 165 um^2. Release 1.2's die, for a netlist with the decoders' power tables, was 304.02 x 152.01 um (46,214 um^2, 555 rows), and release 1.1's, sized with the old hold-cell figure, 306.18 x 153.09 um (46,873 um^2).
 
 Size
 ~~~~
 
-The units were sized in the Tympanum-FECD architecture (section Units) at about 50,000 cells in all. The counts below are from the RTL of commit c5f89f4 at ``DECODERS`` = 4, synthesized at the slow corner with the flow's libraries, don't-use list and register policy, once flat and once with the modules that the top instantiates kept apart (``make unit-sizes``, which writes build/flow/units/unit_sizes.txt). The flat netlist is the one that the flow places. It has 82,611 standard cells and the eight macros, 82,619 cells in all. Keeping the units apart shares no logic across their borders and adds 624 cells, so the rows below add up to 83,235. Both netlists hold 15,140 flops.
+The units were sized in the Tympanum-FECD architecture (section Units) at about 50,000 cells in all. The counts below are from the RTL of release 1.3 at ``DECODERS`` = 4, synthesized at the slow corner with the flow's libraries, don't-use list and register policy, once flat and once with the modules that the top instantiates kept apart (``make unit-sizes``, which writes build/flow/units/unit_sizes.txt). The flat netlist is the one that the flow places. It has 74,974 standard cells (10,516.4 um^2) and the eight macros. Keeping the units apart shares no logic across their borders and adds 823 cells, so the rows below add up to 75,797. Both netlists hold 15,060 flops. The release 1.2 columns come from the same script on release 1.2's RTL (commit 3c80fc9).
 
-===================================  =======  =======  ======
-unit                                 planned  counted  flops
-===================================  =======  =======  ======
-component decoders, 4 instances      24,000   44,908   1,284
-crossing-syndrome update path        9,000    15,778   6,145
-bank muxing, issue, hazard check     4,000    8,160    2,716
-stream scheduler                     4,000    7,119    1,730
-flip FIFO and flip link              4,000    4,350    2,493
-ingress, registers, clock crossing   3,000    2,892    768
-clock gate, synchronizers, top       few      28       4
-all units                            48,000   83,235   15,140
-===================================  =======  =======  ======
+===================================  =======  ===============  ===============  ======
+unit                                 planned  release 1.2      release 1.3      flops
+===================================  =======  ===============  ===============  ======
+component decoders, 4 instances      24,000   45,060 / 4,609.9 37,452 / 3,923.7 1,204
+crossing-syndrome update path        9,000    15,738 / 2,942.8 15,758 / 2,943.3 6,145
+bank muxing, issue, hazard check     4,000    8,169 / 1,263.2  8,158 / 1,262.9  2,716
+stream scheduler                     4,000    7,163 / 1,044.9  7,154 / 1,045.1  1,730
+flip FIFO and flip link              4,000    4,364 / 955.4    4,361 / 955.2    2,493
+ingress, registers, clock crossing   3,000    2,889 / 403.6    2,878 / 403.4    768
+clock gates, synchronizers, top      few      36 / 6.4         36 / 6.3         4
+all units                            48,000   83,419 / 11,226  75,797 / 10,540  15,060
+===================================  =======  ===============  ===============  ======
 
-One decoder is 11,227 cells with 321 flops, against 6,000 planned. Its ten tables of 1,024 entries are built as logic, because the kit has no ROM: the three logarithm tables, the cubic's roots, D^(-1/2) and the cube root of D in two halves each (run r07 split them for placement), E^(-3/2) and D^(5/2). With the tables and multipliers kept apart the decoder is 11,489 cells, of which the tables take 9,713 (84.5%), the six GF multipliers 1,008 (8.8%) and the registers, linear maps and case decision the other 768.
+Each entry gives cells and cell area in um^2. One decoder is 9,363 cells (980.9 um^2) with 301 flops, against 6,000 planned and 11,265 cells (1,152.5 um^2) in release 1.2. Its six tables of 1,024 entries are built as logic, because the kit has no ROM: the three logarithm tables, the cubic's roots and the cube root of D in two halves (run r07 split them for placement). With the tables, products and inverters kept apart the decoder is 9,498 cells, of which the tables take 6,719 (70.7%), the eight GF(2^10) products 1,466 (15.4%), the two inverters with their norms 544 (5.7%) and the registers, linear maps and case decision the other 769. In release 1.2 the three power tables that arithmetic replaced took 2,931 cells (283.4 um^2) a decoder, of which D^(5/2) took 222, E^(-3/2) 1,276 and the two halves of D^(-1/2) 1,433.
 
-The update path is 15,778 cells against 9,000. Each of its four queues holds eight word entries of 145 bits (4,640 flops in all), and with their read multiplexers and target masks the queues take 6,885 cells (43.6%). The lanes take 4,809 (30.5%), because each stream turns its row delta into four lane deltas by constant multipliers, scales a column delta by alpha^510, alpha^1530 and alpha^2550, and holds two crossing words with 120-bit lane masks. The two copies of the delta table take 1,109 (7.0%) and the engines' control the other 2,977. In this split a gate belongs to the part whose registers it reads, and a gate that reads several parts belongs to the part that it feeds.
+The update path is 15,758 cells against 9,000. Each of its four queues holds eight word entries of 145 bits (4,640 flops in all), and with their read multiplexers and target masks the queues take 6,860 cells (43.5%). The lanes take 4,811 (30.5%), because each stream turns its row delta into four lane deltas by constant multipliers, scales a column delta by alpha^510, alpha^1530 and alpha^2550, and holds two crossing words with 120-bit lane masks. The two copies of the delta table take 1,112 (7.0%) and the engines' control the other 3,001. In this split a gate belongs to the part whose registers it reads, and a gate that reads several parts belongs to the part that it feeds.
 
-The bank muxing is 8,160 cells against 4,000. It registers the write data and address of all eight banks (1,088 flops), each chosen from the ingress, the write-back and the update engine, and it carries every issued word's 120 syndrome bits through seven decoder stages (840 flops) so that the write-back can zero the corrected lanes.
+The bank muxing is 8,158 cells against 4,000. It registers the write data and address of all eight banks (1,088 flops), each chosen from the ingress, the write-back and the update engine, and it carries every issued word's 120 syndrome bits through seven decoder stages (840 flops) so that the write-back can zero the corrected lanes.
 
-The scheduler is 7,119 cells against 4,000. For each stream it keeps timers, periods, deadlines, limits and slacks of 16 to 19 bits, many of them registered a cycle ahead so that no adder sits on a compare path. It also holds the words left on each parity for the room rule and the queue of eight window records of 42 bits (336 flops).
+The scheduler is 7,154 cells against 4,000. For each stream it keeps timers, periods, deadlines, limits and slacks of 16 to 19 bits, many of them registered a cycle ahead so that no adder sits on a compare path. It also holds the words left on each parity for the room rule and the queue of eight window records of 42 bits (336 flops).
 
-The flip FIFO is 4,350 cells against 4,000, almost all of it its 16 entries of 142 bits (2,272 flops) and the port and skid registers. The ingress, the register block and the register crossing are within their 3,000, and the clock gate and the two reset synchronizers take 28 cells with the buffers and tie cells of the top.
+The flip FIFO is 4,361 cells against 4,000, almost all of it its 16 entries of 142 bits (2,272 flops) and the port and skid registers. The ingress, the register block and the register crossing are within their 3,000, and the pipeline and macro clock gates and the two reset synchronizers take 36 cells with the buffers and tie cells of the top.
 
 
 Clock trees
@@ -491,7 +493,9 @@ Every enable is a flop or an OR of flops, and none comes from the grant, issue o
 Hold cells
 ~~~~~~~~~~
 
-Release 1.1's layout held 6,068 hold cells (483.0 um^2), and 4,126 of their 5,245 chains ended at a scan input, between neighbours in a chain that hung on different leaf buffers. With the chains stitched again after the tree (section Scan), the released layout holds 1,623 (140.0 um^2), of which 215 in 192 chains at scan inputs, 1,124 at the macro inputs, whose fakeram needs about 50 ps of hold at every corner, and 284 elsewhere (``make hold-cells``). The floorplan's estimate follows (section Floorplan), and with it the die, from 46,873 to 46,214 um^2 at the same 54% utilization.
+Release 1.1's layout held 6,068 hold cells (483.0 um^2), and 4,126 of their 5,245 chains ended at a scan input, between neighbours in a chain that hung on different leaf buffers. With the chains stitched again after the tree (section Scan), release 1.2's layout held 1,623 (140.0 um^2), of which 215 in 192 chains at scan inputs, 1,124 at the macro inputs, whose fakeram needs about 50 ps of hold at every corner, and 284 elsewhere. The floorplan's estimate follows (section Floorplan), and with it the die, from 46,873 to 46,214 um^2 at the same 54% utilization.
+
+Release 1.3's layout holds 2,282 (194.3 um^2): 292 at scan inputs, 1,308 at the macro inputs and 682 elsewhere, mostly at the ingress registers behind the input ports (``make hold-cells``). The stitches that carry the chain ends (section Scan) added about 550 on release 1.2's RTL, and the rise was not traced further. Hold repair keeps its padding off the port paths, and repairs a port path only where it misses the margin, so no output path carries a delay cell (``make port-cells``).
 
 Leakage recovery
 ----------------

@@ -59,7 +59,7 @@ The routed layout of r26 gives the same 41 cells, and its placed layout gives th
 
 Each stitch now finds, before any chain is rewired, the repeaters from ``scan_in`` to the old first scan input and from the old last output to ``scan_out``. A path is followed only over nets with exactly one load, the next repeater, the scan input or the port, so a repeater that also feeds logic or a macro never joins it. Both paths move to the new ends with their nets. The cell at the flop end is placed at the flop as before, the one at the port end stays, and those between are spread on the line between them. A port whose net is shared or has no repeater gets a buffer and net of its own. After rewiring, repeaters and tie cells whose outputs reach no load are removed, again until none is left. The first stitch thus drives each ``scan_out`` through the RTL's buffer and removes nothing, since the tie feeds other constants. The second carried 1 to 4 repeaters to each chain's start and 2 to 4 to each end, and removed 39 inverters, each of which had fed a scan input, three of them through another of the 39.
 
-The flow was rebuilt from synthesis to the recovered layout (``make place eco``) at commit 984eb25, with the flow's threads set to 4 in an uncommitted copy of ``flow/settings.tcl``. An unchanged checkout built the same way gave r26's synthesized netlist and stitched, placed, clock-tree, routed and recovered DEF byte for byte, so the thread count moves nothing. Results on the new layout:
+The flow was rebuilt from synthesis to the recovered layout (``make place eco``) at commit d5aa93e on release 1.2's RTL, with the flow's threads set to 4 in an uncommitted copy of ``flow/settings.tcl``. An unchanged checkout built the same way gave r26's synthesized netlist and stitched, placed, clock-tree, routed and recovered DEF byte for byte, so the thread count moves nothing. Results on the new layout:
 
 =========================================  =========================================  ==============================================
 check                                      r26                                        this run
