@@ -389,7 +389,7 @@ Clock trees
 
 Each clock has one tree of LVT BUFx12 and BUFx8, built for the slow corner with at most 25 ps of skew and 70 ps of slew, and estimated on M5, whose resistance per micron is under half the platform's default. The tree is LVT because 5% OCV acts on the part of the insertion delay that launch and capture do not share, which is nearly all of it. At 888 ps the RVT tree of release 1.0 had an insertion delay of 384 to 427 ps at SS with 42 ps of skew by the tree builder, and the LVT tree 304 to 323 ps with 19 ps (run r19). SLVT buffers would be a little faster at ten times the leakage. The tree builder would give the eight macros a tree of their own, clocked well ahead of the flops, and every macro input would then need hold buffers for the difference. Each macro clock pin is therefore driven by the macro's own clock gate (section Power), so that it is a gated branch of the register tree balanced against the flops, and the tree stage stops if a macro clock pin is driven by anything else. Clock gates are SLVT ICGx3, because a gate's clock arrives ahead of its flops and the stronger gate shortens its branch.
 
-After the tree the constraints are read again with the tree built and its wires estimated, so that the port budgets count from the mean clock arrival at the registers. The constraints take a register near the mean arrival as the ports' reference, picked from the arrivals as they stand when they are read, so every session reads them after its parasitics. Read before, they took a register about 50 ps late, the flip outputs looked 70 ps better than they were, and hold repair slowed 94 of their output buffers (run r18). Setup is repaired at SS, and hold at SS and FF with a margin of 10 ps, once after the tree and again on the global routes. Setup from ``scan_en`` is not repaired against the core clock, because ``scan_en`` is held low in func and shifts at 10 ns.
+After the tree the constraints are read again with the tree built and its wires estimated, so that the port budgets count from the mean clock arrival at the registers. The constraints take a register near the mean arrival as the ports' reference, picked from the arrivals as they stand when they are read, so every session reads them after its parasitics. Read before, they took a register about 50 ps late, the flip outputs looked 70 ps better than they were, and hold repair slowed 94 of their output buffers (run r18). The layout tool times an output against the reference register's late arrival for hold and its early one for setup, with credit only for the clock path that the launching register shares, where sign-off takes the early arrival for hold and the late one for setup. Behind a clock gate that read the flip outputs about 20 ps worse at FF than sign-off (run r28), so the flow moves each referenced output delay by the reference's spread less that credit, at the corner where it is least, and leaves the constraints as they are. Setup is repaired at SS, and hold at SS and FF with a margin of 10 ps, once after the tree and again on the global routes. Hold repair first runs with the port paths taken out, because it also pads ends that meet the margin narrowly, and then repairs a port path only where it misses the margin. Setup from ``scan_en`` is not repaired against the core clock, because ``scan_en`` is held low in func and shifts at 10 ns.
 
 Timing
 ------
