@@ -59,7 +59,7 @@ stage  work
 7      case decision and the result slots
 =====  ==============================================================================================
 
-Squaring and the square root are linear over GF(2), and every map above holds for zero too (the inverse of zero is taken as zero). The cube root of D stays a table, because the table holds one chosen root of the three, the one whose exponent lies between 682 and 1,022, and that choice fixes the order of the locators in the result slots. The cubic's roots and the logarithms are tables as well. The tables are arrays of constants, one module each (rtl/*_table.v), and so is the delta table of the update path. They are written by model/make_tables.py from the field polynomial x^10 + x^3 + 1, so no table is typed in by hand. On the RTL of release 1.2, every one of the 2^30 syndromes was compared in simulation with a Berlekamp-Massey decoder followed by a search over all 1,023 exponents, and the results agreed.
+Squaring and the square root are linear over GF(2), and every map above holds for zero too (the inverse of zero is taken as zero). The cube root of D stays a table, because the table holds one chosen root of the three, the one whose exponent lies between 682 and 1,022, and that choice fixes the order of the locators in the result slots. The cubic's roots and the logarithms are tables as well. The tables are arrays of constants, one module each (``rtl/*_table.v``), and so is the delta table of the update path. They are written by model/make_tables.py from the field polynomial x^10 + x^3 + 1, so no table is typed in by hand. On the RTL of release 1.2, every one of the 2^30 syndromes was compared in simulation with a Berlekamp-Massey decoder followed by a search over all 1,023 exponents, and the results agreed.
 
 Field arithmetic
 ~~~~~~~~~~~~~~~~
@@ -360,18 +360,18 @@ Size
 
 The units were sized in the Tympanum-FECD architecture (section Units) at about 50,000 cells in all. The counts below are from the RTL of release 1.3 at ``DECODERS`` = 4, synthesized at the slow corner with the flow's libraries, don't-use list and register policy, once flat and once with the modules that the top instantiates kept apart (``make unit-sizes``, which writes build/flow/units/unit_sizes.txt). The flat netlist is the one that the flow places. It has 74,974 standard cells (10,516.4 um^2) and the eight macros. Keeping the units apart shares no logic across their borders and adds 823 cells, so the rows below add up to 75,797. Both netlists hold 15,060 flops. The release 1.2 columns come from the same script on release 1.2's RTL (commit 3c80fc9).
 
-===================================  =======  ===============  ===============  ======
-unit                                 planned  release 1.2      release 1.3      flops
-===================================  =======  ===============  ===============  ======
-component decoders, 4 instances      24,000   45,060 / 4,609.9 37,452 / 3,923.7 1,204
-crossing-syndrome update path        9,000    15,738 / 2,942.8 15,758 / 2,943.3 6,145
-bank muxing, issue, hazard check     4,000    8,169 / 1,263.2  8,158 / 1,262.9  2,716
-stream scheduler                     4,000    7,163 / 1,044.9  7,154 / 1,045.1  1,730
-flip FIFO and flip link              4,000    4,364 / 955.4    4,361 / 955.2    2,493
-ingress, registers, clock crossing   3,000    2,889 / 403.6    2,878 / 403.4    768
-clock gates, synchronizers, top      few      36 / 6.4         36 / 6.3         4
-all units                            48,000   83,419 / 11,226  75,797 / 10,540  15,060
-===================================  =======  ===============  ===============  ======
+==================================  =======  =======================================  ===============  ======
+unit                                planned  release 1.2                              release 1.3      flops
+==================================  =======  =======================================  ===============  ======
+component decoders, 4 instances     24,000   45,060 / 4,609.9 37,452 / 3,923.7 1,204
+crossing-syndrome update path       9,000    15,738 / 2,942.8 15,758 / 2,943.3 6,145
+bank muxing, issue, hazard check    4,000    8,169 / 1,263.2                          8,158 / 1,262.9  2,716
+stream scheduler                    4,000    7,163 / 1,044.9                          7,154 / 1,045.1  1,730
+flip FIFO and flip link             4,000    4,364 / 955.4                            4,361 / 955.2    2,493
+ingress, registers, clock crossing  3,000    2,889 / 403.6                            2,878 / 403.4    768
+clock gates, synchronizers, top     few      36 / 6.4                                 36 / 6.3         4
+all units                           48,000   83,419 / 11,226                          75,797 / 10,540  15,060
+==================================  =======  =======================================  ===============  ======
 
 Each entry gives cells and cell area in um^2. One decoder is 9,363 cells (980.9 um^2) with 301 flops, against 6,000 planned and 11,265 cells (1,152.5 um^2) in release 1.2. Its six tables of 1,024 entries are built as logic, because the kit has no ROM: the three logarithm tables, the cubic's roots and the cube root of D in two halves (run r07 split them for placement). With the tables, products and inverters kept apart the decoder is 9,498 cells, of which the tables take 6,719 (70.7%), the eight GF(2^10) products 1,466 (15.4%), the two inverters with their norms 544 (5.7%) and the registers, linear maps and case decision the other 769. In release 1.2 the three power tables that arithmetic replaced took 2,931 cells (283.4 um^2) a decoder, of which D^(5/2) took 222, E^(-3/2) 1,276 and the two halves of D^(-1/2) 1,433.
 
@@ -432,31 +432,31 @@ Power
 
 The block's power on the workload at TT is set by the eight macros. Sign-off adds an assumed 5 mW a macro (40 mW in all) to what the Liberty views give, and the design cannot move that share. The rest is recovered by three measures: a clock gate in front of each macro, clock gates on registers that load rarely, and a second stitch of the scan chains that removes most hold cells. Each measure keeps every cycle at the ports, and the lockstep comparison with release 1.0's RTL holds the RTL to that (section Verification).
 
-The table gives the recovered layout, which is handed off, at both grades, for release 1.1 (run r20) and release 1.2 (run r26).
+The table gives the recovered layout, which is handed off, at both grades, for release 1.2 (run r26) and release 1.3 (run r29). Release 1.1's layout read 86.88 mW at 941 ps and 89.61 mW at 888 ps (run r20).
 
 ==================================  ===========  ===========  ===========  ===========
-group (mW, TT)                      941 ps, 1.1  941 ps, 1.2  888 ps, 1.1  888 ps, 1.2
+group (mW, TT)                      941 ps, 1.2  941 ps, 1.3  888 ps, 1.2  888 ps, 1.3
 ==================================  ===========  ===========  ===========  ===========
-macros, Liberty view                24.40        7.05         25.79        7.41
+macros, Liberty view                7.05         7.03         7.41         7.39
 macros, assumed 5 mW each           40.00        40.00        40.00        40.00
-clock tree                          3.95         3.36         4.19         3.56
-clock gates                         0.08         0.11         0.08         0.12
-hold cells                          0.15         0.09         0.16         0.09
-flops, decoders                     2.29         2.33         2.42         2.47
-flops, bank muxing and issue        2.90         2.92         3.07         3.09
-flops, scheduler                    2.22         1.45         2.35         1.53
-flops, update path                  1.02         1.03         1.08         1.09
-flops, flip FIFO                    0.56         0.55         0.59         0.58
+clock tree                          3.36         3.25         3.56         3.44
+clock gates                         0.11         0.10         0.12         0.11
+hold cells                          0.09         0.11         0.09         0.12
+flops, decoders                     2.33         2.25         2.47         2.38
+flops, bank muxing and issue        2.92         2.93         3.09         3.11
+flops, scheduler                    1.45         1.43         1.53         1.52
+flops, update path                  1.03         1.03         1.09         1.09
+flops, flip FIFO                    0.55         0.57         0.58         0.60
 flops, ingress                      0.30         0.30         0.32         0.32
-flops, register block               0.30         0.00         0.32         0.00
+flops, register block               0.00         0.00         0.00         0.00
 flops, register port                0.02         0.02         0.02         0.02
-other buffers and inverters         3.07         2.94         3.25         3.12
-logic                               5.63         5.57         5.96         5.90
-total                               86.88        67.73        89.61        69.32
+other buffers and inverters         2.94         2.83         3.12         3.00
+logic                               5.57         5.11         5.90         5.42
+total                               67.73        66.99        69.32        68.54
 limit                                            70.0                      72.0
 ==================================  ===========  ===========  ===========  ===========
 
-By sign-off's own groups, release 1.2 gives 47.05 mW in macros, 8.60 in sequential cells, 8.60 in combinational cells and 3.48 in the clock network at 941 ps, and 47.41, 9.11, 9.11 and 3.68 mW at 888 ps. Leakage is about 1.06 mW of each total. The routed layout before leakage recovery reads 67.85 mW at 941 ps, against 87.01 mW in release 1.1.
+By sign-off's own groups, release 1.3 gives 47.03 mW in macros, 8.54 in sequential cells, 8.06 in combinational cells and 3.36 in the clock network at 941 ps, and 47.39, 9.05, 8.54 and 3.55 mW at 888 ps. Leakage is about 1.06 mW of each total. The routed layout before leakage recovery reads 67.31 mW at 941 ps, against 67.85 mW in release 1.2. The decoders' arithmetic takes 0.46 to 0.48 mW less in logic than their tables did, and 0.08 to 0.09 mW less in flops. The activity comes from a simulation without cell delays, so glitches are not counted, and arithmetic built of XOR trees glitches more than a table. The logic figures are therefore a lower bound for the decoders.
 
 The figures are sign-off's, on the testbench's workload run at the grade's period, from its table of instances (``make power-groups``). A flop is counted in the unit of its instance name. Logic and buffers lose their hierarchy in synthesis, so they are given for the block as a whole.
 
