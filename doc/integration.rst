@@ -72,32 +72,32 @@ scan       ``scan_in``, ``scan_out``, ``scan_en``        both        shift
 
 The port figures do not depend on the clock period, so both grades are compared against the same models, and the clock periods are what tell the SDC files of the two grades apart.
 
-The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. In r26 it covered the 219,481 instances, fill and decap cells included, and the 438,962 VDD and VSS pins among 812,929 connected pins and ports.
+The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. In r29 it covered the 207,972 instances, fill and decap cells included, and the 415,944 VDD and VSS pins among 757,503 connected pins and ports.
 
 The flat timing runs in the timer that wrote the models, so that the comparison shows what the models leave out rather than the delay calculation of two timers. It is taken with an ideal clock edge at the clock pins, a sharp input edge and 5 fF on every output. At a sharp edge the setup and hold arcs are read at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each cell and wire. What remains is the shape of each clock-to-output arc between its load points of 2.88 fF and 11.52 or 23.04 fF, which the top interpolates at 5 fF. On the recovered layout of r14 the slope of each table below 2.88 fF bounded that error to 1.68 ps at SS (``scan_out[6]``), 1.14 ps at TT and 0.86 ps at FF, or 1.76 ps once derated, which sets the tolerance of 2 ps (``VIEW_TOLERANCE``).
 
 ``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``. ``FAULT=timing`` shifts every value of the setup arc of ``in_valid`` in a copy of fecd_SS.lib by 5 ps (``FAULT_ARC``, ``FAULT_CORNER``, ``FAULT_SHIFT``), and ``FAULT=netlist`` puts one cell's VDD pin on VSS in a copy of fecd_supplies.v. Each of the three must fail. The timing fault fails in the ingress group at SS at both grades, and in r20 it failed as ``FAIL SS standard func  ingress  142 ports  268 figures, worst in_valid setup: flat 131.1, model 136.1, difference +5.0 ps``, with the same line for the fast grade.
 
-On the recovered layout of r26 every group is within 0.7 ps at both grades, and the two grades give the same figures. The worst difference of each group is always a clock to output:
+On the recovered layout of r29 every group is within 0.8 ps at both grades, and the two grades give the same figures. The worst difference of each group is always a clock to output:
 
 ======  ========  =====  =============================================  =========  ==========  ===============
 corner  group     ports  worst figure                                   flat (ps)  model (ps)  difference (ps)
 ======  ========  =====  =============================================  =========  ==========  ===============
-SS      ingress   142    latest clock to ``in_ready``                   502.8      502.9       +0.1
-SS      flip      98     latest clock to ``flip_data[7]``               419.1      419.6       +0.4
-SS      retire    37     latest clock to ``retire_stream[1]``           487.0      487.2       +0.2
-SS      register  75     latest clock to ``reg_rdata[6]``               247.1      247.3       +0.2
-SS      scan      17     latest clock to ``scan_out[6]``                572.2      572.9       +0.7
-TT      ingress   142    latest clock to ``in_ready``                   353.9      354.1       +0.1
-TT      flip      98     latest clock to ``flip_data[88]``              312.1      312.4       +0.4
-TT      retire    37     latest clock to ``retire_phases[2]``           318.5      318.8       +0.3
-TT      register  75     latest clock to ``reg_rdata[9]``               164.9      165.0       +0.1
-TT      scan      17     latest clock to ``scan_out[5]``                351.0      350.5       -0.5
-FF      ingress   142    latest clock to ``in_ready``                   269.8      269.9       +0.1
-FF      flip      98     latest clock to ``flip_data[90]``              240.4      240.6       +0.3
-FF      retire    37     earliest clock to ``retire_corrections[9]``    218.7      218.6       -0.2
-FF      register  75     latest clock to ``reg_rdata[6]``               120.3      120.4       +0.1
-FF      scan      17     latest clock to ``scan_out[4]``                292.9      293.2       +0.3
+SS      ingress   142    latest clock to ``in_ready``                   491.0      491.5       +0.5
+SS      flip      98     latest clock to ``flip_data[40]``              405.6      405.9       +0.3
+SS      retire    37     latest clock to ``retire_none``                548.6      549.2       +0.6
+SS      register  75     latest clock to ``reg_rdata[26]``              227.5      227.7       +0.2
+SS      scan      17     latest clock to ``scan_out[6]``                557.0      557.9       +0.8
+TT      ingress   142    latest clock to ``in_ready``                   342.2      342.4       +0.3
+TT      flip      98     latest clock to ``flip_valid``                 322.4      322.9       +0.4
+TT      retire    37     latest clock to ``retire_corrections[8]``      323.0      323.4       +0.5
+TT      register  75     latest clock to ``reg_rdata[27]``              153.5      153.6       +0.1
+TT      scan      17     latest clock to ``scan_out[6]``                406.0      406.4       +0.4
+FF      ingress   142    latest clock to ``in_ready``                   260.2      260.5       +0.3
+FF      flip      98     latest clock to ``flip_data[34]``              229.4      229.6       +0.3
+FF      retire    37     latest clock to ``retire_stream[0]``           273.7      274.0       +0.3
+FF      register  75     latest clock to ``reg_rdata[23]``              112.7      112.8       +0.1
+FF      scan      17     latest clock to ``scan_out[4]``                308.9      309.4       +0.5
 ======  ========  =====  =============================================  =========  ==========  ===============
 
 Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``scan_en`` have no arc on either side. Every figure of each group is written to ``build/own/views/figures_MODE_GRADE_CORNER.txt``. The models give these figures at the flip link, and the other ports are in the same files:
@@ -106,9 +106,9 @@ Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]``
 corner  setup at          hold at          clock to flip_valid,  clock to flip_valid,
         flip_ready (ps)   flip_ready (ps)  latest (ps)           earliest (ps)
 ======  ================  ===============  ====================  ====================
-SS      -49.2             188.2            400.6                 338.3
-TT      -41.9             143.1            292.1                 249.0
-FF      -33.7             117.1            231.6                 197.5
+SS      -53.6             186.9            445.7                 382.7
+TT      -39.9             135.5            322.9                 280.3
+FF      -31.6             106.8            255.3                 221.1
 ======  ================  ===============  ====================  ====================
 
 The hold figures are large because the input registers are clocked behind the block's tree (see Clocks). On the recovered layout of r14, OpenROAD's own timer, reading the same netlist and SPEF, gave 6.7 ps less setup and 5.4 ps less hold than the model at ``in_valid`` at SS and 3.8 ps less hold at ``flip_ready``, and agreed within 1 ps at every other port. A top that is timed in another tool should allow for such differences at the block's high-fanout inputs.
@@ -116,14 +116,14 @@ The hold figures are large because the input registers are clocked behind the bl
 Outline and pins
 ----------------
 
-The block is 304.02 x 152.01 um (46,214 um^2), with the eight macros in one row along the north edge. Signal pins are 0.024 x 0.084 um shapes on the edges below, and the north edge has none.
+The block is 300.24 x 150.12 um (45,072 um^2), with the eight macros in one row along the north edge. Release 1.2's block was 304.02 x 152.01 um (46,214 um^2). Signal pins are 0.024 x 0.084 um shapes on the edges below, and the north edge has none.
 
 =====  ======  ====  ===============================================  ===============================
 edge   layer   pins  ports                                            extent along the edge
 =====  ======  ====  ===============================================  ===============================
-west   M4      142   ``in_*``                                         y = 2.1 to 63.9 um
-east   M4      98    ``flip_*``                                       y = 23.6 to 49.6 um
-south  M5      133   ``reg_*``, ``retire_*``, ``scan_*``, ``clk``,    x = 0.8 to 303.2 um
+west   M4      142   ``in_*``                                         y = 2.1 to 62.0 um
+east   M4      98    ``flip_*``                                       y = 5.5 to 26.6 um
+south  M5      133   ``reg_*``, ``retire_*``, ``scan_*``, ``clk``,    x = 0.8 to 298.1 um
                      ``rst_n``, ``reg_clk``, ``reg_rst_n``
 =====  ======  ====  ===============================================  ===============================
 
@@ -132,12 +132,12 @@ The block routes its signals on M2 to M7 and its supplies up to M9, and the abst
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen of each on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r26 (0.69%, 4.8 mV on VDD, and 0.81%, 5.7 mV on VSS, at 941 ps) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
+The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen of each on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r29 (0.75%, 5.2 mV on VDD, and 0.72%, 5.0 mV on VSS, at 941 ps) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
 
 Power
 -----
 
-On the testbench's workload at TT, sign-off reads the recovered layout at 67.73 mW at 941 ps and 69.32 mW at 888 ps (run r26), against 86.88 and 89.61 mW in release 1.1. Of each, 40 mW is an assumed 5 mW a macro and about 7.1 to 7.4 mW the macros' Liberty power. The specification, section Power, gives the split by group.
+On the testbench's workload at TT, sign-off reads the recovered layout at 66.99 mW at 941 ps and 68.54 mW at 888 ps (run r29), against 67.73 and 69.32 mW in release 1.2. Of each, 40 mW is an assumed 5 mW a macro and about 7.0 to 7.4 mW the macros' Liberty power. The specification, section Power, gives the split by group.
 
 The macro figures are estimates on fakeram_256x128's Liberty view, which charges its clock pin on every edge. The block clocks each macro only in the cycles that access it, through a clock gate in front of its clock pin, which saves about 17 mW at 941 ps on that model. With a compiled SRAM that gates itself on its enable, the gates would save only the clock pin's load and the branch to it, and the macros' share would follow that SRAM's own model. The top's power analysis should use the real macro's model with the top's own activity.
 
@@ -151,24 +151,24 @@ clk         941 ps (standard) or 888 ps (fast)     LVT BUFx12 and BUFx8, SLVT IC
 reg_clk     4 ns                                   LVT BUFx12 and BUFx8
 ==========  =====================================  =====================================================================
 
-Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. Each macro clock pin is driven by a clock gate of its own, which opens only in the cycles that access the macro, and the gated macro clocks are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The tree is the same at both grades. Sign-off of the recovered layout in r26 gives these figures of the tree:
+Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. Each macro clock pin is driven by a clock gate of its own, which opens only in the cycles that access the macro, and the gated macro clocks are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The tree is the same at both grades. Sign-off of the recovered layout in r29 gives these figures of the tree:
 
 =========================================  ====================================
-figure (r26)                               value
+figure (r29)                               value
 =========================================  ====================================
-mean clock arrival at the port registers   ``clk`` 290, 211 and 168 ps at SS, TT and FF, ``reg_clk`` 61, 45 and 36 ps
-skew at the port registers, SS             15.1 ps (limit 44.4 ps at 888 ps, 47.05 ps at 941 ps)
-clock-pin slew at TT                       48.2 ps (limit 60 ps)
+mean clock arrival at the port registers   ``clk`` 289, 211 and 167 ps at SS, TT and FF, ``reg_clk`` 61, 45 and 36 ps
+skew at the port registers, SS             10.9 ps (limit 44.4 ps at 888 ps, 47.05 ps at 941 ps)
+clock-pin slew at TT                       48.9 ps (limit 60 ps)
 =========================================  ====================================
 
-The models of r26 give the insertion delay from each clock pin, at a sharp clock edge:
+The models of r29 give the insertion delay from each clock pin, at a sharp clock edge:
 
 ======  ======================  ======================
 corner  clk, min to max (ps)    reg_clk, min to max (ps)
 ======  ======================  ======================
-SS      231 to 285              52 to 62
-TT      173 to 213              39 to 44
-FF      139 to 174              31 to 34
+SS      240 to 303              52 to 63
+TT      177 to 223              39 to 44
+FF      142 to 179              32 to 35
 ======  ======================  ======================
 
 The top must treat ``clk`` and ``reg_clk`` of the block as sinks with this insertion delay, so that the block's registers are clocked together with the top's registers that talk to it. Without that, the block's inputs need a hold time of about the insertion delay, as the hold figures under Views show.
@@ -221,10 +221,10 @@ Each macro's clock passes through a clock gate in the block, enabled by the macr
 Hold at the top
 ---------------
 
-After leakage recovery the block's own worst hold slack in r26 is +9.3 ps at FF, +15.1 ps at TT and +26.4 ps at SS, at both grades, after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
+After leakage recovery the block's own worst hold slack in r29 is +8.8 ps at FF, +14.5 ps at TT and +21.8 ps at SS, at both grades, after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
 
 * balance the block's clock pins against its own registers with the insertion delays of the models, at each corner;
-* repair hold at FF on every path into and out of the block with at least 10 ps of margin, since the block keeps only +9.3 ps inside;
+* repair hold at FF on every path into and out of the block with at least 10 ps of margin, since the block keeps only +8.8 ps inside;
 * time the paths across the block's edge with the models and derate their delay arcs as its own cells, or time the block flat with fecd.v and the SPEF of the corner, which is the more exact of the two.
 
 What was not checked
