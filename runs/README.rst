@@ -32,4 +32,7 @@ r23    ECO, power check            b4ef35f       +10.7     0         +7.5      0
 r24    release, own checks fail    359af7b       +17.9     0         +9.3      0         0          22,118       r24-release-attempt.rst
 r25    routed, sign-off fails      8e600a6       +10.6     0         +8.2      0         0          22,118       r25-chain-ends-rewired.rst
 r26    release, SIGNOFF PASS       3c80fc9       +17.9     0         +9.3      0         0          22,118       r26-release-1.2.rst
+r27    routed, partial sign-off    d5aa93e       +8.6      0         +9.4      0         not run    22,118       r27-unloaded-cells.rst
+r28    ECO, own checks             6655e64       +13.5     0         +9.3      0         not run    21,524       r28-decoder-arithmetic.rst
+r29    release, SIGNOFF PASS       6655e64       +14.6     0         +8.8      0         0          21,524       r29-release-1.3.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
