@@ -11,7 +11,7 @@ r29: release 1.3
 
 The own checks then passed on the recovered layout: no cell without a load (0 of 82,164 cells with outputs), no delay cell on an output path (225 on input paths), scan shift through all eight chains (0 wrong bits), the reset simulation from X and from random values on the netlist and the RTL (4 of 4), utilization 54.07%, the Vt mix (RVT 95.92%, LVT 3.20%, SLVT 0.88%), TT leakage 1,061.26 uW against 1,117.02 uW before recovery (-4.99%), the testbench at five and six decoders (16 of 16), the decoder proof (every pair of D and E, and each of the four tables with one wrong entry failing), the lockstep comparison with release 1.0's RTL (12 of 12 runs, 55 s) and the views check at both grades, with every port group within 0.8 ps of flat timing.
 
-``signoff run --release``, run in the same checkout afterwards, gave SIGNOFF PASS on ``signoff/fecd_eco.toml`` (30 checks, record 24 of 24, about 26 minutes) and on ``signoff/fecd_fast.toml`` (29 checks, record 24 of 24, about 20 minutes). CI (``.ci/run``) on a clean clone of commit 1904c51, with an empty home folder, passed in 946 s beside the first of them.
+``signoff run --release``, run in the same checkout afterwards, gave SIGNOFF PASS on ``signoff/fecd_eco.toml`` (30 checks, record 24 of 24, about 23 minutes) and on ``signoff/fecd_fast.toml`` (29 checks, record 24 of 24, about 20 minutes). CI (``.ci/run``) on a clean clone of commit 1904c51, with an empty home folder, passed in 946 s beside the first of them.
 
 Figures, recovered layout unless named (release 1.2 from r26):
 
