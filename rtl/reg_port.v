@@ -26,9 +26,10 @@ module reg_port (
     .data_out (xack_sync)
   );
 
-  // the request is held until the core's acknowledge has stayed high for four cycles after reg_ack rose.
-  // A core reset that began before the host saw reg_ack clears xack within that time, and the held request
-  // then makes the core side repeat the access once its reset ends.
+  // the request stays up until the acknowledge has been high for four cycles and reg_req has fallen. An
+  // acknowledge that falls before that means a core reset after the access was made, so the request is
+  // dropped at once, and the core reset, at least four reg_clk cycles long, ends only after the core side has
+  // seen it low. The access is therefore never made again after its acknowledge.
   always @(posedge reg_clk) begin
     if (reg_reset || !xreq || !reg_ack || !xack_sync) begin
       ack_age <= 3'd0;
@@ -52,7 +53,10 @@ module reg_port (
       if (xreq && reg_ack && !reg_req && xack_sync && ack_age == 3'd4) begin
         xreq <= 1'b0;
       end
-      if (!xreq && reg_ack && !xack_sync) begin
+      if (xreq && reg_ack && !xack_sync) begin
+        xreq <= 1'b0;
+      end
+      if (!xreq && reg_ack && !reg_req && !xack_sync) begin
         reg_ack <= 1'b0;
       end
     end
@@ -67,7 +71,7 @@ module reg_port (
     end
   end
 
-  // read data, stable while the core holds xack
+  // read data, loaded once as the acknowledge rises
   always @(posedge reg_clk) begin
     if (xreq && !reg_ack && xack_sync) begin
       reg_rdata <= rdata_hold;

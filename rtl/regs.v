@@ -46,7 +46,8 @@ module regs (
     .data_out (xreq_sync)
   );
 
-  assign perform = xreq_sync && !xack;
+  // no access is made in reset, so the read data keep the value of an access made before it
+  assign perform = xreq_sync && !xack && !reset;
   assign word_index = access_addr[7:2];
 
   // handshake

@@ -246,6 +246,15 @@ module scheduler #(
   reg         row0_done_now;
   reg         row0_overdue;
   reg         row0_owed;
+  reg         row0_chain;
+  reg         row0_owed_more;
+  wire        row0_owed_any;
+  reg  [16:0] row0_due_timer;
+  reg  [16:0] row0_limit;
+  reg  [17:0] row0_due_left;
+  reg         number_busy_now;
+  reg         number_held;
+  reg  [2:0]  record_slot;
   reg  [3:0]  due_seen;
   reg  [1:0]  fire_history [0:3];
   reg  [16:0] row0_waited;
@@ -419,9 +428,14 @@ module scheduler #(
     row0_overdue_now = 1'b0;
     distance = row0_seen_block - newest[row_stream];
     if (row0_seen && !row0_boundary && !row0_restart && !row0_refill && !row0_done) begin
-      if (!row_active) begin
+      if (row0_owed_any) begin
+        if (row_settled && row_drained && record_room) begin
+          row0_boundary_now = 1'b1;
+          row0_overdue_now = 1'b1;
+        end
+      end else if (!row_active) begin
         if (row_enable && row_empty) begin
-          if (row_settled && row_drained) begin
+          if (row_settled && row_drained && !number_held) begin
             row0_restart_now = 1'b1;
             row0_done_now = 1'b1;
           end
@@ -430,30 +444,27 @@ module scheduler #(
           row0_action_now = ACTION_DISABLED;
         end
       end else if (row_settled && row_drained) begin
-        if (row0_owed) begin
-          if (record_room) begin
-            row0_boundary_now = 1'b1;
-            row0_overdue_now = 1'b1;
-          end
-        end else if (!row_enable) begin
+        if (!row_enable) begin
           if (row_empty || record_room) begin
             row0_boundary_now = 1'b1;
             row0_done_now = 1'b1;
             row0_action_now = ACTION_DISABLED;
           end
         end else if (row_empty) begin
-          row0_restart_now = 1'b1;
-          row0_done_now = 1'b1;
+          if (!number_held) begin
+            row0_restart_now = 1'b1;
+            row0_done_now = 1'b1;
+          end
         end else if (distance == 3'd0) begin
           if (row_unretired[4]) begin
             row0_done_now = 1'b1;
             row0_action_now = ACTION_DUPLICATE;
           end else if (row0_shifted) begin
             row0_done_now = 1'b1;
-          end else if (record_room) begin
+          end else if (record_room && !number_held) begin
             row0_refill_now = 1'b1;
           end
-        end else if (record_room) begin
+        end else if (record_room && !(distance == 3'd1 && number_held)) begin
           row0_boundary_now = 1'b1;
         end
       end
@@ -476,10 +487,11 @@ module scheduler #(
     end
   end
 
-  // a timer boundary that fell due before the beat came, but waited for a drain or for record room, is owed
-  // and made ahead of the beat's own boundaries, also ahead of a pending disable, which it then takes. Its timer
-  // counts from the cycle it fell due, as on the timer path. The registered compare is ignored from a boundary of the
-  // stream until two cycles after it, while it still shows the old window.
+  // every timer boundary that fell due before the beat was taken, but waited for a drain, for record room or
+  // for a block number, is owed and made ahead of the beat's own boundaries, for an active and for a draining
+  // stream, also ahead of a pending disable, which the first of them then takes. Each one counts from the cycle
+  // it fell due, as on the timer path. The registered compare is ignored from a boundary of the stream until two
+  // cycles after it, while it still shows the old window.
   always @(posedge clk) begin
     if (reset) begin
       due_seen <= 4'd0;
@@ -502,6 +514,42 @@ module scheduler #(
       row0_owed <= due_seen[row0_stream] && !(timer_boundary && timer_stream == row0_stream);
     end
   end
+
+  // the timer of the stream as it stood when the beat reached the scheduler, less the limit of each owed boundary
+  // made since. That is two cycles after the cycle the first owed compare read, so another boundary is owed while
+  // it exceeds the limit of the window that is left by two or more. The limit and the difference are registered
+  // on the way, from the limit's source, so that the compare is fresh when the stream has settled.
+  always @(posedge clk) begin
+    row0_limit <= limit_now[row0_stream];
+    row0_due_left <= {1'b0, row0_due_timer} - {1'b0, row0_limit};
+  end
+
+  always @(posedge clk) begin
+    if (row0_request && !row0_seen) begin
+      row0_due_timer <= timer[row0_stream];
+    end else if (row0_overdue) begin
+      row0_due_timer <= row0_due_left[16:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset || row0_done || (row0_boundary && !row0_overdue) || row0_refill) begin
+      row0_chain <= 1'b0;
+    end else if (row0_overdue) begin
+      row0_chain <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      row0_owed_more <= 1'b0;
+    end else begin
+      row0_owed_more <= row0_chain && !row0_overdue && row_unretired != 5'd0
+                        && !row0_due_left[17] && row0_due_left[16:1] != 16'd0;
+    end
+  end
+
+  assign row0_owed_any = row0_owed || row0_owed_more;
 
   // the window of a first beat starts when the beat is taken, so its time waiting for a drain counts on the timer.
   // The count starts at 3 because the beat was taken two cycles before row0_seen rose and the timer loads it a
@@ -980,6 +1028,31 @@ module scheduler #(
   end
 
   assign record_ready = record_ready_q;
+
+  // a block enters the window only once no record of an earlier block of its stream with its number waits, so
+  // a flip always names the oldest block of its stream and number that the window buffer holds. The beat's
+  // restart, refill or last boundary waits for such a record to leave.
+  always @(*) begin
+    number_busy_now = 1'b0;
+    for (j = 0; j < 8; j = j + 1) begin
+      record_slot = j[2:0] - record_read;
+      if ({1'b0, record_slot} < record_count && !record_entry[j][36]
+          && record_entry[j][41:40] == row0_stream && record_entry[j][39:37] == row0_block) begin
+        number_busy_now = 1'b1;
+      end
+    end
+    if (record_staged && !record_stage[36] && record_stage[41:40] == row0_stream && record_stage[39:37] == row0_block) begin
+      number_busy_now = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      number_held <= 1'b0;
+    end else begin
+      number_held <= number_busy_now;
+    end
+  end
 
   // staged for a cycle on the way into the queue
   always @(posedge clk) begin
