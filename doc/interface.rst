@@ -51,7 +51,7 @@ The generator sends the 128 beats of a block in word order (``in_row`` 0 to 127)
 
 While it has a block ready, the generator keeps ``in_valid`` high, also between the last beat of one block and the first beat of the next. It serves ready blocks in the order in which they became ready, and blocks that became ready in the same cycle in any order. The block counts the cycles in which ``in_valid`` stayed high before a first beat was taken as that beat's queue time, and moves the deadline of the stream's window earlier by as much (specification, section Boundaries). A generator that lowers ``in_valid`` while a block is ready makes the queue time shorter than the wait, and one that serves a later block first adds that block's wait for its stream's drain. In either case the first beats of later blocks can wait longer than the timer's allowance.
 
-``in_ready`` is low while a first beat waits for its stream's phase to finish or for room in the queue of eight window records, while the core is in reset, and for at most one cycle after each taken beat.
+``in_ready`` is low while a first beat waits for its stream's phase to finish, for room in the queue of eight window records or for a record of an earlier block with its number to leave, while the core is in reset, and for at most one cycle after each taken beat. After a first beat it is also low while the block makes the beat's boundary handshake, even when nothing holds it back: 8 cycles for a first beat of an active stream that makes one boundary, 5 more for each further boundary that it makes or that is owed ahead of it, and 3 for a first beat of a stream that is not active or that restarts an empty window.
 
 Flip link
 ---------
@@ -68,6 +68,8 @@ bits   field
 =====  ================================
 
 The flips of one phase of one stream form a set, whose order on the link is free. All flips of one phase of a stream leave before any flip of its next phase.
+
+The window buffer holds a block until the record that retires it has been taken on the retire port, and it can hold two blocks of one stream with the same number modulo 8. No flip of a block leaves while an earlier block of the same stream and number awaits its record, so a flip always names the oldest block of its stream and number that the window buffer holds.
 
 Retire status
 -------------
@@ -113,7 +115,7 @@ a first beat for a stream that runs a phase         the beat waits with in_ready
 beats for an inactive stream                        taken, discarded and counted in DISCARDS
 a beat for stream s while stream t waits            the waiting first beat blocks the port until its stream has drained, within admission at most 384 cycles past its expected boundary
 a block late by the timer's allowance or less       one boundary, made by the block
-a register access open during a core reset          reg_ack stays low, and the access is made after the core reset ends, against reset values. A write acknowledged before the reset is lost with the rest of the core state
+a register access open when rst_n falls             either reg_ack rises before the core reset has ended, and the access was made before the reset acted (a read returns data from before the reset, and a write is lost with the rest of the core state), or reg_ack rises after the core reset has ended, and the access is made then, against reset values. A write whose reg_ack has risen is never made again, and reg_rdata never holds a value read during the core reset
 a register access when reg_rst_n falls              the access may or may not be made, and a write is made whole or not at all
 an access in the first cycle after a reset ends     taken normally, once the reset has passed its synchronizer
 ==================================================  ========================================================================================================================================

@@ -202,6 +202,8 @@ Window record
 
 A stream makes a boundary when a block starts, or on its timer. At each boundary of a stream whose window held an arrived block, one window record is queued. It leaves on the ``retire_*`` outputs only after every flip that was written into the flip FIFO before the boundary has been accepted on the flip link, so no flip of a block follows its record. The queue holds eight records. A boundary is made only when the queue has room for its record, so while it is full a first beat waits with ``in_ready`` low and a timer boundary is delayed.
 
+A block enters the window only when no record that retires an earlier block of its stream with the same block number waits in the queue. Until that record has left, the first beat of the block waits with ``in_ready`` low, ahead of the restart, late-block boundary or last boundary that would take the block. Block numbers wrap after eight, and a stream can have more records waiting than that while the flip link is held. Without the wait, a flip of the new block could leave while the window buffer still held the earlier block with its number, and the window buffer could not tell which of the two it named. With it, a flip always names the oldest block of its stream and number that the window buffer holds (interface specification, section Flip link).
+
 ==================  ==========================================================================================
 field               value
 ==================  ==========================================================================================
@@ -213,7 +215,7 @@ retire_corrections  flips sent for that window, the age 0 column-half flips incl
 retire_uncorrected  decoder failures (not discards) in the set of age 0 during the window's last phase A
 ==================  ==========================================================================================
 
-The counters follow the records and the ingress. RETIRED counts records with a retiring block. MISSED counts records with ``retire_missed``. ERRORS counts every beat that an active stream discards. DISCARDS counts every beat of a stream that is not active, including the beats of a stream whose enable is pending before the first beat that activates it, which is not counted.
+The counters follow the records and the ingress. RETIRED counts records with a retiring block. MISSED counts records with ``retire_missed``. ERRORS counts every beat that an active stream discards. DISCARDS counts every beat of a stream that is not active, including the beats of a stream whose enable is pending before the first beat that activates it, which is not counted. The first beat that makes a disable's boundary counts in DISCARDS, with the rest of its block.
 
 Boundaries
 ----------
@@ -236,7 +238,7 @@ A boundary that does not move the window retires nothing, but it makes a window 
 
 A block is present only after its beat 127 has been written. A beat whose word index or block number is not the one expected, or a first beat that arrives before the previous block was complete, aborts the block in progress, so that its set stays absent. The beat that aborts is discarded, and so is every further beat of the stream until its next first beat. Every beat that an active stream discards counts as one ingress error, so a duplicate block counts 128. A stream is not eligible for phases while a block arrives, and its timer does not make a boundary then.
 
-The timer counts from the cycle in which the first beat that made the last boundary was taken, not from the end of its wait, and a timer boundary that was held back by a drain counts from the cycle it fell due. The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. A timer boundary that fell due before a first beat was taken is made first, and the beat's d is then counted from the new ``newest``. A first beat taken in the cycle in which the timer falls due makes the boundary itself. A timer boundary that falls due while a block of the stream arrives is made once its beat 127 has been taken, or the block is aborted, ahead of any later first beat, and the next timer counts from the cycle in which it fell due. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat at the port (see Wait at the port). It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
+The timer counts from the cycle in which the first beat that made the last boundary was taken, not from the end of its wait, and a timer boundary that was held back by a drain counts from the cycle it fell due. The timer makes an empty boundary when the stream holds an arrived block and PERIOD + PERIOD / 4 cycles have passed since the last boundary. Every timer boundary that fell due before a first beat was taken is made first, each counting from the cycle in which it fell due, and the beat's d is then counted from the new ``newest``. A first beat taken in the cycle in which the timer falls due makes the boundary itself. A timer boundary that falls due while a block of the stream arrives is made once its beat 127 has been taken, or the block is aborted, ahead of any later first beat, and the next timer counts from the cycle in which it fell due. The allowance covers clock offset between the client and ``clk`` and the wait of a first beat at the port (see Wait at the port). It also means that a block one cycle late makes exactly one boundary. A disabled stream that still holds arrived blocks makes a boundary every PERIOD cycles until none is left, five boundaries after its last block, so the last block retires too.
 
 Wait at the port
 ~~~~~~~~~~~~~~~~
@@ -248,7 +250,7 @@ This bounds the wait of every first beat. Let n first beats meet at the port wit
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
 
-Beats for a stream that is not active are accepted, discarded and counted. An enable takes effect at the stream's next first beat, but only once the stream holds no arrived block, so that a stream that is still draining keeps the enable pending and every block that arrived is retired. The window then restarts, and because the blocks before it never arrived, rule 3 discards corrections in the column half of its first set. A disable takes effect at the stream's next boundary. The first beat that makes it is discarded, and the present sets keep decoding between the draining boundaries. A timer boundary that fell due before a first beat was taken, but was held back by a drain or by record room, is made ahead of that beat also when a disable is pending. The disable then takes effect at the timer boundary, because the enable is read when a boundary is made. The beat finds its stream no longer active, so it makes no boundary and is discarded and counted in DISCARDS. The timer boundary makes the only record, and the next timer of the draining stream counts from the cycle in which that boundary fell due. After a core reset every stream is disabled, and beats are discarded until a first beat of an enabled stream.
+Beats for a stream that is not active are accepted, discarded and counted. An enable takes effect at the stream's next first beat, but only once the stream holds no arrived block, so that a stream that is still draining keeps the enable pending and every block that arrived is retired. The window then restarts, and because the blocks before it never arrived, rule 3 discards corrections in the column half of its first set. A disable takes effect at the stream's next boundary. The first beat that makes it is discarded, and the present sets keep decoding between the draining boundaries. Every timer boundary that fell due before a first beat was taken, but was held back by a drain or by record room, is made ahead of that beat, for an active and for a draining stream, and also when a disable is pending. A pending disable takes effect at the first of them, because the enable is read when a boundary is made, and the rest are draining boundaries. The beat then finds its stream no longer active, so it makes no boundary and is discarded and counted in DISCARDS. The timer boundaries make the only records, and the next timer of the draining stream counts from the cycle in which the last of them fell due. When the held boundaries of a draining stream empty its window, a pending enable takes effect at the beat, and its block is received. A first beat of a draining stream taken in the cycle in which its draining boundary falls due is judged before that boundary, so it is discarded and an enable stays pending. After a core reset every stream is disabled, and beats are discarded until a first beat of an enabled stream.
 
 Stream scheduler
 ----------------
@@ -331,11 +333,11 @@ Each reset is active low and synchronized in its own domain by a two-flop synchr
 ===========  =====================================  ======================================================================
 reset        minimum low time                        what it must cover
 ===========  =====================================  ======================================================================
-rst_n        16 cycles of clk and 4 of reg_clk      synchronizer, pipeline clear, and the crossing's acknowledge seen low
+rst_n        16 cycles of clk and 4 of reg_clk      synchronizer, pipeline clear, and the request of an acknowledged access seen low by the core side
 reg_rst_n    4 cycles of reg_clk and 16 of clk      synchronizer and the request seen low by the core side
 ===========  =====================================  ======================================================================
 
-The register crossing is a four-phase handshake. The register side holds address, write flag and data in registers that are not reset, and raises its request only when the synchronized acknowledge is low. The core side performs the access on the synchronized rising request, loads a read-data register that is not reset, and raises its acknowledge. The register side releases its request only after the acknowledge has stayed high for four ``reg_clk`` cycles. An acknowledge that falls while the request is still up means a core reset, and the core side repeats the access after its reset, so an access open at a core reset is made after it. A read acknowledged in this way can return data from before the reset. Because the held values never change while a request is open, and the read data never change while an acknowledge is high, a reset of either side cannot start a phantom access or change read data while they are sampled.
+The register crossing is a four-phase handshake. The register side holds address, write flag and data in registers that are not reset, and raises its request only when the synchronized acknowledge is low. The core side performs the access on the synchronized rising request, loads a read-data register that is not reset, and raises its acknowledge. The core side makes no access while it is in reset, and its reset clears the acknowledge. The register side loads ``reg_rdata`` and raises ``reg_ack`` on the synchronized acknowledge, and releases its request once the acknowledge has stayed high for four ``reg_clk`` cycles and ``reg_req`` has fallen. An acknowledge that falls while the request is still up and ``reg_ack`` is high means a core reset after the access was made, and the register side then drops its request at once. That takes at most three ``reg_clk`` cycles after the core reset begins, and the core side sees the request low two ``clk`` cycles later, which is within the core reset's minimum of four ``reg_clk`` cycles, so an access is never made again once it has been acknowledged. An access that the core side had not made when its reset began keeps its request up and is made once the reset has ended, against reset values. The held values never change while a request is open, and the read-data register changes only when an access is made, so a reset of either side cannot start a phantom access, and no value read during a core reset or changing while it is sampled reaches ``reg_rdata``. The outcome at the ports is given in the interface specification, section Where requests meet.
 
 Scan
 ----

@@ -42,7 +42,7 @@ reason = "address, data and direction are held from before the request rises unt
 scheme = "qualified"
 from = ["u_regs.rdata_hold"]
 to = ["u_reg_port.reg_rdata"]
-reason = "read data are held from before the acknowledge rises until the request falls, and the register side samples them only on the synchronized acknowledge"
+reason = "read data are loaded only when the core side makes an access, never in its reset, and the register side samples them once, on the synchronized acknowledge of that access, and drops its request before the core side can make another"
 
 # ports that the function leaves unused or constant
 [[allow]]
