@@ -549,7 +549,8 @@ module scheduler #(
     end
   end
 
-  assign row0_owed_any = row0_owed || row0_owed_more;
+  // until the stream has settled after an owed boundary, the next one is not known yet, and the beat waits
+  assign row0_owed_any = row0_owed || row0_owed_more || (row0_chain && !row_settled);
 
   // the window of a first beat starts when the beat is taken, so its time waiting for a drain counts on the timer.
   // The count starts at 3 because the beat was taken two cycles before row0_seen rose and the timer loads it a
