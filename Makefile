@@ -439,7 +439,8 @@ bench-sim:
 # the testbench at the other accepted decoder counts, in the four-state simulator
 DECODER_COUNTS ?= 5 6
 DECODER_RUNS := +test=workload +test=stress,+seed=3 +test=cases +test=stalls,+seed=13 +test=boundaries,+seed=17 \
-    +test=backlog,+seed=19 +test=array +test=first_beats,+seed=3
+    +test=backlog,+seed=19 +test=array +test=first_beats,+seed=3 +test=owed_timers +test=owed_room +test=block_number \
+    +test=pending_enable +test=crossing
 
 # sign-off allows no parameter override in the testbench, so the override goes into a copy of it
 DECODER_BENCH := $(SIM_OUT)/decoders/fecd_tb.sv
@@ -489,7 +490,8 @@ decoder-proof:
 # the present RTL in lockstep with release 1.0's RTL: every bench run drives a generated fecd that holds both
 # designs, gives the testbench the present design's outputs and compares every output of both at each edge of
 # both clocks in four states, ending the run at the first difference; a run passes with BENCH PASS as its last
-# line and no difference. FAULT=decoder gives a copy of the present RTL one register more in a decoder stage,
+# line and no difference. The runs leave out the cases whose outcome the repairs after release 1.3 change on
+# purpose (+without_repairs). FAULT=decoder gives a copy of the present RTL one register more in a decoder stage,
 # and the check must then fail
 RELEASE_COMMIT := 2d7a32a
 LOCKSTEP_OUT := build/lockstep
@@ -522,7 +524,7 @@ lockstep:
 	printf '%s\n' $(BENCH_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I RUN sh -c ' \
 	    log=$(LOCKSTEP_DIR)/runs/$$(echo RUN | tr -d "+=,").log; \
 	    timeout $(LOCKSTEP_TIMEOUT) $(call SIMULATE,fecd_tb,$(LOCKSTEP_DIR)/files.f) $$(echo RUN | tr , " ") \
-	        +period_ns=0.941 > $$log 2>&1; \
+	        +without_repairs +period_ns=0.941 > $$log 2>&1; \
 	    echo $$? > $$log.status'; \
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
