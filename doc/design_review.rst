@@ -73,8 +73,8 @@ First review
    * - 12
      - A core reset during a register transfer can change read data while the register side samples it.
      - medium
-     - The read-data register is not reset and changes only on a new access, and the reset lengths cover the crossing.
-     - ``test=resets`` (reset in each cycle of a transfer, at minimum length)
+     - The read-data register is not reset and changes only when the core side makes an access, which it never does in reset. The register side samples it once, on the acknowledge of that access, and drops its request before the core side leaves a reset of minimum length (row 46).
+     - ``test=resets`` (its crossing cases: ``rst_n`` falling at every nanosecond of a write and of a read, at minimum length, each access judged by whether ``reg_ack`` rose before the core reset ended)
    * - 13
      - Scan chains that mix ``clk`` and ``reg_clk`` flops are untimed for hold in shift mode.
      - low
@@ -318,3 +318,33 @@ The area recovery after release 1.2 (specification, sections Field arithmetic an
      - low
      - The die is given from the floorplan's rows, which the floorplan script derives from its estimate at 54%.
      - ``make utilization`` and the floorplan log
+
+Findings in release 1.3
+-----------------------
+
+These were found at the ports of release 1.3, at four, five and six decoders, and each was fixed in the RTL with a testbench case that fails on release 1.3 and passes on the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 44
+     - Two timer boundaries of an active stream fell due while its phase could not drain, and its next first beat was taken after both. The design made one, then took the block as a late block with d = 0, so block 0 retired a block period late. A draining stream with its enable pending had four draining boundaries held for record room when its first beat came, and the beat was discarded before any of them was made, so the stream activated a block later. The first-beat decision kept one bit for an owed boundary and judged a beat of a stream that was not active before looking at it.
+     - medium
+     - Every timer boundary that fell due before the take is made ahead of the beat, for an active and for a draining stream, each counting from the cycle in which it fell due (specification, sections Boundaries and Enable and disable).
+     - ``test=timer`` (its owed_timers, owed_room and pending_enable parts)
+   * - 45
+     - With the flip link held, a stream's records waited behind a flip of block 3, and block 11, also numbered 3, was taken and corrected. Its flip left on the link before the record that retired block 3, so the window buffer could not tell which of its two blocks numbered 3 the flip named.
+     - medium
+     - A block enters the window only when no record of an earlier block of its stream with its number waits, so a flip always names the oldest block of its stream and number that the window buffer holds (specification, section Window record, and interface specification, section Flip link).
+     - ``test=timer`` (its block_number part), and a check in every run that no flip leaves while an earlier block of its stream and number awaits its record
+   * - 46
+     - A write was acknowledged, the host saw ``reg_ack`` and dropped ``reg_req``, and ``rst_n`` fell within the four cycles for which the request was held after the acknowledge. The core side made the write again after its reset. A read open when ``rst_n`` fell was made in every cycle of the core reset, so ``reg_ack`` rose during the reset with a value read from logic in reset, and the register side could sample the read data while they changed.
+     - medium
+     - The core side makes no access in reset. The register side drops its request as soon as the acknowledge falls under a raised ``reg_ack``, within three ``reg_clk`` cycles of the core reset, which the core side sees before a reset of minimum length ends. An access open when ``rst_n`` falls is acknowledged either before the core reset has ended, having been made before it, or after, made then against reset values (interface specification, section Where requests meet).
+     - ``test=resets`` (its acked_write, read_in_reset and crossing parts)
