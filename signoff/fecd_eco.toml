@@ -30,12 +30,12 @@ sdc = ["constraints/fecd.sdc"]
 vars = { GRADE = "standard" }
 
 # recovered leakage at TT must stay below that of the routed layout it starts from, which make leakage read
-# as 1,117.0 uW on the layout of run r28 (decoder power maps by arithmetic, chain ends carried by the stitches,
-# port hold repair only where it misses); sign-off gives no Vt mix figure, so make vt-mix holds the shares, and
-# make leakage-recovery compares the two layouts by its own figures
+# as 1,103.2 uW on the layout of run r30 (owed boundaries, block-number wait and register crossing repaired);
+# sign-off gives no Vt mix figure, so make vt-mix holds the shares, and make leakage-recovery compares the two
+# layouts by its own figures
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.117
+max = 1.103
 
 # a swap of flavour neither adds nor moves a cell, nor reroutes a net
 [[goal]]
