@@ -440,7 +440,7 @@ bench-sim:
 DECODER_COUNTS ?= 5 6
 DECODER_RUNS := +test=workload +test=stress,+seed=3 +test=cases +test=stalls,+seed=13 +test=boundaries,+seed=17 \
     +test=backlog,+seed=19 +test=array +test=first_beats,+seed=3 +test=owed_timers +test=owed_room +test=block_number \
-    +test=pending_enable +test=crossing
+    +test=pending_enable +test=number_places +test=number_restart +test=crossing
 
 # sign-off allows no parameter override in the testbench, so the override goes into a copy of it
 DECODER_BENCH := $(SIM_OUT)/decoders/fecd_tb.sv
