@@ -360,30 +360,30 @@ The core then takes the fewest rows whose estimated utilization is at most 54%, 
 Size
 ~~~~
 
-The units were sized in the Tympanum-FECD architecture (section Units) at about 50,000 cells in all. The counts below are from the RTL of release 1.3 at ``DECODERS`` = 4, synthesized at the slow corner with the flow's libraries, don't-use list and register policy, once flat and once with the modules that the top instantiates kept apart (``make unit-sizes``, which writes build/flow/units/unit_sizes.txt). The flat netlist is the one that the flow places. It has 74,974 standard cells (10,516.4 um^2) and the eight macros. Keeping the units apart shares no logic across their borders and adds 823 cells, so the rows below add up to 75,797. Both netlists hold 15,060 flops. The release 1.2 columns come from the same script on release 1.2's RTL (commit 3c80fc9).
+The units were sized in the Tympanum-FECD architecture (section Units) at about 50,000 cells in all. The counts below are from the RTL of release 1.4 at ``DECODERS`` = 4, synthesized at the slow corner with the flow's libraries, don't-use list and register policy, once flat and once with the modules that the top instantiates kept apart (``make unit-sizes``, which writes build/flow/units/unit_sizes.txt). The flat netlist is the one that the flow places. It has 75,282 standard cells (10,557.3 um^2) and the eight macros. Keeping the units apart shares no logic across their borders and adds 803 cells, so the rows below add up to 76,085. Both netlists hold 15,115 flops. The release 1.3 column comes from the same script on release 1.3's RTL (commit 6655e64).
 
-==================================  =======  =======================================  ===============  ======
-unit                                planned  release 1.2                              release 1.3      flops
-==================================  =======  =======================================  ===============  ======
-component decoders, 4 instances     24,000   45,060 / 4,609.9 37,452 / 3,923.7 1,204
-crossing-syndrome update path       9,000    15,738 / 2,942.8 15,758 / 2,943.3 6,145
-bank muxing, issue, hazard check    4,000    8,169 / 1,263.2                          8,158 / 1,262.9  2,716
-stream scheduler                    4,000    7,163 / 1,044.9                          7,154 / 1,045.1  1,730
-flip FIFO and flip link             4,000    4,364 / 955.4                            4,361 / 955.2    2,493
-ingress, registers, clock crossing  3,000    2,889 / 403.6                            2,878 / 403.4    768
-clock gates, synchronizers, top     few      36 / 6.4                                 36 / 6.3         4
-all units                           48,000   83,419 / 11,226                          75,797 / 10,540  15,060
-==================================  =======  =======================================  ===============  ======
+==================================  =======  ================  ================  ======
+unit                                planned  release 1.3       release 1.4       flops
+==================================  =======  ================  ================  ======
+component decoders, 4 instances     24,000   37,452 / 3,923.7  37,452 / 3,923.7  1,204
+crossing-syndrome update path       9,000    15,758 / 2,943.3  15,758 / 2,943.5  6,145
+bank muxing, issue, hazard check    4,000    8,158 / 1,262.9   8,150 / 1,265.5   2,716
+stream scheduler                    4,000    7,154 / 1,045.1   7,452 / 1,089.9   1,785
+flip FIFO and flip link             4,000    4,361 / 955.2     4,351 / 955.8     2,493
+ingress, registers, clock crossing  3,000    2,878 / 403.4     2,886 / 403.7     768
+clock gates, synchronizers, top     few      36 / 6.3          36 / 6.3          4
+all units                           48,000   75,797 / 10,540   76,085 / 10,588   15,115
+==================================  =======  ================  ================  ======
 
 Each entry gives cells and cell area in um^2. One decoder is 9,363 cells (980.9 um^2) with 301 flops, against 6,000 planned and 11,265 cells (1,152.5 um^2) in release 1.2. Its six tables of 1,024 entries are built as logic, because the kit has no ROM: the three logarithm tables, the cubic's roots and the cube root of D in two halves (run r07 split them for placement). With the tables, products and inverters kept apart the decoder is 9,498 cells, of which the tables take 6,719 (70.7%), the eight GF(2^10) products 1,466 (15.4%), the two inverters with their norms 544 (5.7%) and the registers, linear maps and case decision the other 769. In release 1.2 the three power tables that arithmetic replaced took 2,931 cells (283.4 um^2) a decoder, of which D^(5/2) took 222, E^(-3/2) 1,276 and the two halves of D^(-1/2) 1,433.
 
-The update path is 15,758 cells against 9,000. Each of its four queues holds eight word entries of 145 bits (4,640 flops in all), and with their read multiplexers and target masks the queues take 6,860 cells (43.5%). The lanes take 4,811 (30.5%), because each stream turns its row delta into four lane deltas by constant multipliers, scales a column delta by alpha^510, alpha^1530 and alpha^2550, and holds two crossing words with 120-bit lane masks. The two copies of the delta table take 1,112 (7.0%) and the engines' control the other 3,001. In this split a gate belongs to the part whose registers it reads, and a gate that reads several parts belongs to the part that it feeds.
+The update path is 15,758 cells against 9,000. Each of its four queues holds eight word entries of 145 bits (4,640 flops in all), and with their read multiplexers and target masks the queues take 6,856 cells (43.5%). The lanes take 4,800 (30.5%), because each stream turns its row delta into four lane deltas by constant multipliers, scales a column delta by alpha^510, alpha^1530 and alpha^2550, and holds two crossing words with 120-bit lane masks. The two copies of the delta table take 1,107 (7.0%) and the engines' control the other 2,980. In this split a gate belongs to the part whose registers it reads, and a gate that reads several parts belongs to the part that it feeds.
 
-The bank muxing is 8,158 cells against 4,000. It registers the write data and address of all eight banks (1,088 flops), each chosen from the ingress, the write-back and the update engine, and it carries every issued word's 120 syndrome bits through seven decoder stages (840 flops) so that the write-back can zero the corrected lanes.
+The bank muxing is 8,150 cells against 4,000. It registers the write data and address of all eight banks (1,088 flops), each chosen from the ingress, the write-back and the update engine, and it carries every issued word's 120 syndrome bits through seven decoder stages (840 flops) so that the write-back can zero the corrected lanes.
 
-The scheduler is 7,154 cells against 4,000. For each stream it keeps timers, periods, deadlines, limits and slacks of 16 to 19 bits, many of them registered a cycle ahead so that no adder sits on a compare path. It also holds the words left on each parity for the room rule and the queue of eight window records of 42 bits (336 flops).
+The scheduler is 7,452 cells against 4,000. For each stream it keeps timers, periods, deadlines, limits and slacks of 16 to 19 bits, many of them registered a cycle ahead so that no adder sits on a compare path. It also holds the words left on each parity for the room rule and the queue of eight window records of 42 bits (336 flops). Release 1.4 adds 298 cells and 55 flops to it, for the boundaries owed ahead of a waiting first beat and the wait on a block number whose older block still awaits its record (sections Boundaries and Window record).
 
-The flip FIFO is 4,361 cells against 4,000, almost all of it its 16 entries of 142 bits (2,272 flops) and the port and skid registers. The ingress, the register block and the register crossing are within their 3,000, and the pipeline and macro clock gates and the two reset synchronizers take 36 cells with the buffers and tie cells of the top.
+The flip FIFO is 4,351 cells against 4,000, almost all of it its 16 entries of 142 bits (2,272 flops) and the port and skid registers. The ingress, the register block and the register crossing are within their 3,000, and the pipeline and macro clock gates and the two reset synchronizers take 36 cells with the buffers and tie cells of the top.
 
 
 Clock trees
