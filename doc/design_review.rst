@@ -222,7 +222,7 @@ The plan for the fast grade was reviewed from the requirements, the plan with it
      - The testbench cannot show that an RTL change keeps every cycle at the ports, because it compares flips as sets per phase. One register added after the stage-2 table and one after stage 4 keep the write-back on an odd cycle, as at five and six decoders, and every run still passes with every flip and record 2 cycles later.
      - medium
      - Each changed RTL runs in lockstep with release 1.0's RTL under the testbench's runs, with every output port compared in every cycle. A change that must move a cycle is an architecture change, with the specification, a fresh review and a row here.
-     - ``make lockstep`` over every testbench run (workload, stalls, resets, stress and the rest), seen failing with one register added in a decoder stage (``FAULT=decoder``)
+     - ``make lockstep`` over every testbench run (workload, stalls, resets, stress and the rest), with the parts for the defects that rows 44 to 46 mend left out by ``+without_repairs``, since those repairs move cycles on purpose; seen failing with one register added in a decoder stage (``FAULT=decoder``)
    * - 31
      - A catch-all row in the list of open items would let every miss of the fast grade read SIGNOFF OPEN under one reason. At 888 ps the path from ``flip_ready`` to the skid register (+17.9 ps at 941 ps on one release-1.0 layout) falls to about -36 ps.
      - medium
@@ -342,7 +342,7 @@ These were found at the ports of release 1.3, at four, five and six decoders, an
      - With the flip link held, a stream's records waited behind a flip of block 3, and block 11, also numbered 3, was taken and corrected. Its flip left on the link before the record that retired block 3, so the window buffer could not tell which of its two blocks numbered 3 the flip named.
      - medium
      - A block enters the window only when no record of an earlier block of its stream with its number waits, so a flip always names the oldest block of its stream and number that the window buffer holds (specification, section Window record, and interface specification, section Flip link).
-     - ``test=timer`` (its block_number part), and a check in every run that no flip leaves while an earlier block of its stream and number awaits its record
+     - ``test=timer`` (its block_number, number_places and number_restart parts, with the waiting record at each of the eight places of the record queue and at a restart), and checks in every run that no flip leaves while an earlier block of its stream and number awaits its record and that no block's beat 1 is taken while an older block of its number is held
    * - 46
      - A write was acknowledged, the host saw ``reg_ack`` and dropped ``reg_req``, and ``rst_n`` fell within the four cycles for which the request was held after the acknowledge. The core side made the write again after its reset. A read open when ``rst_n`` fell was made in every cycle of the core reset, so ``reg_ack`` rose during the reset with a value read from logic in reset, and the register side could sample the read data while they changed.
      - medium
