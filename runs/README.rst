@@ -35,4 +35,5 @@ r26    release, SIGNOFF PASS       3c80fc9       +17.9     0         +9.3      0
 r27    routed, partial sign-off    d5aa93e       +8.6      0         +9.4      0         not run    22,118       r27-unloaded-cells.rst
 r28    ECO, own checks             6655e64       +13.5     0         +9.3      0         not run    21,524       r28-decoder-arithmetic.rst
 r29    release, SIGNOFF PASS       6655e64       +14.6     0         +8.8      0         0          21,524       r29-release-1.3.rst
+r30    release, SIGNOFF PASS       b57ebb8       +12.4     0         +8.1      0         0          21,565       r30-release-1.4.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
