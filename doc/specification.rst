@@ -497,7 +497,7 @@ Hold cells
 
 Release 1.1's layout held 6,068 hold cells (483.0 um^2), and 4,126 of their 5,245 chains ended at a scan input, between neighbours in a chain that hung on different leaf buffers. With the chains stitched again after the tree (section Scan), release 1.2's layout held 1,623 (140.0 um^2), of which 215 in 192 chains at scan inputs, 1,124 at the macro inputs, whose fakeram needs about 50 ps of hold at every corner, and 284 elsewhere. The floorplan's estimate follows (section Floorplan), and with it the die, from 46,873 to 46,214 um^2 at the same 54% utilization.
 
-Release 1.3's layout holds 2,282 (194.3 um^2): 292 at scan inputs, 1,308 at the macro inputs and 682 elsewhere, mostly at the ingress registers behind the input ports (``make hold-cells``). The stitches that carry the chain ends (section Scan) added about 550 on release 1.2's RTL, and the rise was not traced further. Hold repair keeps its padding off the port paths, and repairs a port path only where it misses the margin, so no output path carries a delay cell (``make port-cells``).
+Release 1.3's layout held 2,282 (194.3 um^2): 292 at scan inputs, 1,308 at the macro inputs and 682 elsewhere, mostly at the ingress registers behind the input ports. Release 1.4's layout (run r30) holds 2,145 (184.0 um^2): 368 at scan inputs, 1,354 at the macro inputs and 423 elsewhere (``make hold-cells``). The stitches that carry the chain ends (section Scan) added about 550 on release 1.2's RTL, and the rise was not traced further. Hold repair keeps its padding off the port paths, and repairs a port path only where it misses the margin, so no output path carries a delay cell (``make port-cells``).
 
 Leakage recovery
 ----------------
