@@ -51,7 +51,7 @@ The generator sends the 128 beats of a block in word order (``in_row`` 0 to 127)
 
 While it has a block ready, the generator keeps ``in_valid`` high, also between the last beat of one block and the first beat of the next. It serves ready blocks in the order in which they became ready, and blocks that became ready in the same cycle in any order. The block counts the cycles in which ``in_valid`` stayed high before a first beat was taken as that beat's queue time, and moves the deadline of the stream's window earlier by as much (specification, section Boundaries). A generator that lowers ``in_valid`` while a block is ready makes the queue time shorter than the wait, and one that serves a later block first adds that block's wait for its stream's drain. In either case the first beats of later blocks can wait longer than the timer's allowance.
 
-``in_ready`` is low while a first beat waits for its stream's phase to finish, for room in the queue of eight window records or for a record of an earlier block with its number to leave, while the core is in reset, and for at most one cycle after each taken beat. After a first beat it is also low while the block makes the beat's boundary handshake, even when nothing holds it back: 8 cycles for a first beat of an active stream that makes one boundary, 5 more for each further boundary that it makes or that is owed ahead of it, and 3 for a first beat of a stream that is not active or that restarts an empty window.
+``in_ready`` is low while a first beat waits for its stream's phase to finish, for room in the queue of eight window records or for a record of an earlier block with its number to leave, while the core is in reset, and for at most one cycle after each taken beat. After a first beat it is also low while the block makes the beat's boundary handshake, even when nothing holds it back: 8 cycles for a first beat of an active stream that makes one boundary, 5 more for each further boundary that it makes or that is owed ahead of it, and 3 for a first beat of a stream that is not active, one that restarts an empty window, a duplicate, and one that makes a pending disable's boundary.
 
 Flip link
 ---------
