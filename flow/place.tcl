@@ -24,6 +24,12 @@ set_dont_touch [get_nets {scan_en scan_en_tree_*}]
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
+
+# The timing-driven placer sizes cells while the placement is still spreading, and takes speed and fast
+# thresholds from paths that the settled placement makes late, such as the decoders' stage-1 and stage-2
+# arithmetic. One sizing pass on the settled placement gives them back, without new buffers.
+size_placement -skip_buffering
+
 detailed_placement
 check_placement
 
