@@ -31,7 +31,7 @@ endef
 .PHONY: synth unit-sizes floorplan place picture check-floorplan early equivalence test mutants coverage bench-sim bench-decoders decoder-proof lockstep model ci FORCE
 .PHONY: ci-function ci-layout
 .PHONY: power-groups scan-shift reset-sim utilization vt-mix hold-cells port-cells macro-clock leakage leakage-recovery own-checks
-.PHONY: check-loads
+.PHONY: check-loads placed-setup
 .PHONY: cts route final eco picture-final signoff views views-check slack-by-unit
 FORCE:
 
@@ -687,6 +687,17 @@ check-loads: $(LAYOUT_DEF)
 	grep -q '^unloaded cells:' $(OWN)/loads/loads.log || { grep -v WARNING $(OWN)/loads/loads.log | tail -n 20; status=1; }; \
 	exit $$status
 
+# placed setup at SS against the figure of the placed-setup row in tb/pending, or against 5% of the period
+# when no row is left; r30's placement, kept in tests/cases/placed_bad, must fail against both kinds of bar
+PLACED_REPORT ?= $(B)/place/timing_func_SS.txt
+PLACED_BAD = tests/cases/placed_bad
+placed-setup: $(PLACED_REPORT)
+	python3 scripts/check_placed.py $(PLACED_REPORT) tb/pending
+	for pending in tb/pending $(PLACED_BAD)/pending; do \
+	    status=0; python3 scripts/check_placed.py $(PLACED_BAD)/timing_func_SS.txt $$pending > /dev/null || status=$$?; \
+	    test $$status -eq 1 || { echo "$(PLACED_BAD) gave $$status against $$pending, not 1"; exit 1; }; \
+	done
+
 own-checks: check-loads port-cells scan-shift reset-sim utilization vt-mix leakage bench-decoders decoder-proof lockstep
 
 # leakage recovery must leave the TT leakage of LAYOUT_DEF, the recovered layout, below that of the
@@ -709,6 +720,7 @@ signoff: final eco
 	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)-eco $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(FAST_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)-fast $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks leakage-recovery LAYOUT_DEF=$(B)/eco/$(TOP).def || status=1; \
+	$(MAKE) placed-setup || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
 
@@ -727,6 +739,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) place
+	$(MAKE) placed-setup
 	$(MAKE) check-floorplan
 	$(MAKE) check-loads LAYOUT_DEF=$(B)/place/$(TOP).def
 	$(MAKE) early

@@ -19,7 +19,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 set file $::env(REPORT)
-report_tns -digits 1 > $file
+set channel [open $file w]
+puts $channel [format "period clk %.1f" [get_property [get_clocks clk] period]]
+close $channel
+report_tns -digits 1 >> $file
 report_wns -digits 1 >> $file
 report_worst_slack -max -digits 1 >> $file
 report_worst_slack -min -digits 1 >> $file
