@@ -6,7 +6,7 @@ Run r30 placed release 1.4 at -149.6 ps of setup at SS at 888 ps (TNS -7,785.9 p
 Trace
 -----
 
-Both placements were rebuilt from their commits (6655e64 for release 1.3, run r29, and b57ebb8 for release 1.4, run r30) and gave their recorded figures again. The worst path of each was timed on the synthesized netlist without wires, on the stitch stage's placement, which has had one global placement and no repair, and on the placed layout with and without its estimated wires. ``report_failing_paths`` split the placed path into logic, buffers and wire.
+Both placements were rebuilt from their commits (6655e64 for release 1.3, run r29, and b57ebb8 for release 1.4, run r30) and gave their recorded figures again. The worst path of each was timed on the synthesized netlist without wires, on the stitch stage's placement, which has had one global placement and no repair, and on the placed layout with and without its estimated wires. ``report_failing_paths`` split the placed path into logic, buffers and wire. The figures before placement are those of the worst path into the same decoder's ``stage2_key_d_over_e`` register.
 
 =========================================  ==============================  ==============================
 worst placed path                          r29: decoder 3, stage1_e[2] to  r30: decoder 0, stage1_e[1] to
@@ -39,7 +39,7 @@ one sizing pass on the settled placement, Vt kept        -51.0      -1,285.7    
 one sizing pass on the settled placement                 -41.6      -490.2       register block, missed_count[1][14]
 =======================================================  =========  ===========  ==========================================
 
-The options behind the second to fifth rows are ``-keep_resize_below_overflow 0`` and ``0.25`` of ``global_placement`` and ``set_opt_config -keep_sizing_vt 1``, and the decoders' logic was held by ``set_dont_touch`` on the fan-in of their stage registers during global placement. Leaving the passes out loses what they gain on the flip_ready tree, and holding the decoders only moves the loss to the scheduler's room load, so the passes stay and are followed by one more. ``size_placement -skip_buffering`` after ``repair_design`` sizes the settled placement once without buffers (commit cba6010). On release 1.3's netlist the same stage reads -19.6 ps (TNS -42.2 ps). The pass that keeps each cell's Vt was taken through routing too: routed setup at SS by the flow's report was +7.4 ps against +11.6 ps, and hold at FF +2.6 ps against +8.9 ps, with 2,107 hold cells against 3,003, so the pass that may change Vt was chosen.
+The second and fourth rows give ``global_placement`` the option ``-keep_resize_below_overflow`` at 0 and 0.25, the third sets ``set_opt_config -keep_sizing_vt 1``, and the fifth holds the decoders' logic by ``set_dont_touch`` on the fan-in of their stage registers during global placement. Leaving the passes out loses what they gain on the flip_ready tree, and holding the decoders only moves the loss to the scheduler's room load, so the passes stay and are followed by one more. ``size_placement -skip_buffering`` after ``repair_design`` sizes the settled placement once without buffers (commit cba6010). On release 1.3's netlist the same stage reads -19.6 ps (TNS -42.2 ps). The pass that keeps each cell's Vt was taken through routing too: routed setup at SS by the flow's report was +7.4 ps against +11.6 ps, and hold at FF +2.6 ps against +8.9 ps, with 2,107 hold cells against 3,003, so the pass that may change Vt was chosen.
 
 Run
 ---
