@@ -49,8 +49,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # chains again, by leaf
 # stitched by location before the tree, neighbours often hang on different leaf buffers, and hold repair

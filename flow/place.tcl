@@ -21,14 +21,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the stitch stage's scan_en tree stays as built
 set_dont_touch [get_nets {scan_en scan_en_tree_*}]
 
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+global_placement -timing_driven -incremental -density $place_density {*}$place_seed_options
 estimate_parasitics -placement
 repair_design
 
-# The timing-driven placer sizes cells while the placement is still spreading, and takes speed and fast
-# thresholds from paths that the settled placement makes late, such as the decoders' stage-1 and stage-2
-# arithmetic. One sizing pass on the settled placement gives them back, without new buffers.
-size_placement -skip_buffering
+# The timing-driven placer sizes cells while the placement is still spreading, and gives slower sizes and
+# thresholds to paths that the settled placement makes late, such as the decoders' stage-1 and stage-2
+# arithmetic. One setup repair on the settled placement wins them back.
+repair_timing -setup
 
 detailed_placement
 check_placement

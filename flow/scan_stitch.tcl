@@ -13,7 +13,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # first placement, by wire length alone, to give the flops a place
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density {*}$place_seed_options
 
 # chains, balanced within each clock and cut from one serpentine order
 set domains [scan_domains $block]

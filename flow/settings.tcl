@@ -294,9 +294,10 @@ set clock_gate_pattern {^ICGx1_}
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 10
 
-# hold repair, sizing and placing the delay cells
+# options of the layout tool's own
 source tools/layout_options.tcl
 
+# hold repair, sizing and placing the delay cells
 # The repair also pads ends that meet the margin narrowly, up to about 27 ps at FF, which no port's budget
 # asks for. Port paths are taken out of that pass, and are then repaired only where they miss the margin.
 proc repair_hold {} {
