@@ -249,7 +249,7 @@ proc output_delay_as_signed_off {call} {
     set options [lsearch -all -inline -not -regexp [lrange $call 0 end-2] {^-(min|max)$}]
 
     # early and late arrival at the reference, by corner
-    set scenes [lmap scene [sta::scenes] { $scene name }]
+    set scenes $::timing_corners
     foreach scene $scenes {
         with_output_to_variable text [list report_arrival -scene $scene -digits 6 $reference]
         if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
