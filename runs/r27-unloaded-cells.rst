@@ -69,7 +69,7 @@ check                                      r26                                  
 ``make check-floorplan``                   all items passed                           all items passed, chains 2,153 to 2,154 and 64
 ``make scan-shift``, recovered             0 wrong bits, chains 0, 3 and 6 inverted   0 wrong bits, chains 0 and 3 inverted
 ``make reset-sim``, recovered              4 of 4                                     4 of 4
-``make equivalence``, placed               equivalent                                 equivalent (eqcheck, 61 s)
+``make equivalence``, placed               equivalent                                 equivalent (61 s)
 sign-off ``equiv``, routed                 pass                                       6 of 6 items
 sign-off ``gatesim``, routed               pass                                       24 of 24 items
 ``make utilization``, recovered            53.77%                                     53.84%

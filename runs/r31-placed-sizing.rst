@@ -39,7 +39,7 @@ one sizing pass on the settled placement, Vt kept        -51.0      -1,285.7    
 one sizing pass on the settled placement                 -41.6      -490.2       register block, missed_count[1][14]
 =======================================================  =========  ===========  ==========================================
 
-The second and fourth rows give ``global_placement`` the option ``-keep_resize_below_overflow`` at 0 and 0.25, the third sets ``set_opt_config -keep_sizing_vt 1``, and the fifth holds the decoders' logic by ``set_dont_touch`` on the fan-in of their stage registers during global placement. Leaving the passes out loses what they gain on the flip_ready tree, and holding the decoders only moves the loss to the scheduler's room load, so the passes stay and are followed by one more. ``size_placement -skip_buffering`` after ``repair_design`` sizes the settled placement once without buffers (commit cba6010). On release 1.3's netlist the same stage reads -19.6 ps (TNS -42.2 ps). The pass that keeps each cell's Vt was taken through routing too: routed setup at SS by the flow's report was +7.4 ps against +11.6 ps, and hold at FF +2.6 ps against +8.9 ps, with 2,107 hold cells against 3,003, so the pass that may change Vt was chosen.
+The second and fourth rows give ``global_placement`` the option ``-keep_resize_below_overflow`` at 0 and 0.25, the third sets ``set_opt_config -keep_sizing_vt 1``, and the fifth holds the decoders' logic by ``set_dont_touch`` on the fan-in of their stage registers during global placement. Leaving the passes out loses what they gain on the flip_ready tree, and holding the decoders only moves the loss to the scheduler's room load, so the passes stay and are followed by one more. A sizing command of the layout tool's own, run after ``repair_design`` without buffering, sizes the settled placement once (commit cba6010). Run r32 replaced it with OpenROAD's setup repair. On release 1.3's netlist the same stage reads -19.6 ps (TNS -42.2 ps). The pass that keeps each cell's Vt was taken through routing too: routed setup at SS by the flow's report was +7.4 ps against +11.6 ps, and hold at FF +2.6 ps against +8.9 ps, with 2,107 hold cells against 3,003, so the pass that may change Vt was chosen.
 
 Run
 ---
