@@ -63,8 +63,7 @@ filler_placement $fill_cells
 check_placement
 connect_supplies
 
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_signal_layer \
-    -top_routing_layer $top_signal_layer -verbose 1
+detailed_route -output_drc $reports/drc.rpt -verbose 1
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 set violations 0
 if {[file exists $reports/drc.rpt]} {

@@ -149,7 +149,6 @@ set m8_m9_cut_pitch 0.114
 set signal_layers M2-M7
 set clock_layers M2-M7
 set top_signal_layer M7
-set bottom_signal_layer M2
 # M2 and M3 carry the cells' pin access, so global routing leaves them a quarter short; the same cut above
 # M3, or 30% on M2 and M3, left overflow at the foot of the macro row between the second and third pair
 set layer_adjustments {M2-M3 0.25}
