@@ -8,19 +8,19 @@ fecd,bench_stream_gbps_from_arrival,31.82
 fecd,bench_stress_missed_retires,39
 fecd,bench_stress_passes_mean,0.86
 fecd,bench_stress_passes_min,0
-fecd,cell_area_um2,12567
+fecd,cell_area_um2,12419.4
 fecd,core_area_um2,44103.9
 fecd,die_area_um2,45072
 fecd,excepted_endpoints,516
 fecd,exceptions,8
-fecd,hold_slack_ns,0.008768
+fecd,hold_slack_ns,0.009751
 fecd,max_delays_ns,10.941
 fecd,period_ns,0.941
-fecd,power_mw,67.4894
-fecd,setup_slack_ns,0.065052
+fecd,power_mw,67.3558
+fecd,setup_slack_ns,0.066914
 fecd,synth_cells,75282
 fecd,timed_endpoints,63192
-fecd,wire_length_um,736395
+fecd,wire_length_um,731841
 fecd-eco,bench_array_words_per_cycle,0.864
 fecd-eco,bench_cycles,71944
 fecd-eco,bench_missed_retires,0
@@ -30,19 +30,19 @@ fecd-eco,bench_stream_gbps_from_arrival,31.82
 fecd-eco,bench_stress_missed_retires,39
 fecd-eco,bench_stress_passes_mean,0.86
 fecd-eco,bench_stress_passes_min,0
-fecd-eco,cell_area_um2,12567
+fecd-eco,cell_area_um2,12419.4
 fecd-eco,core_area_um2,44103.9
 fecd-eco,die_area_um2,45072
 fecd-eco,excepted_endpoints,516
 fecd-eco,exceptions,8
-fecd-eco,hold_slack_ns,0.00915
+fecd-eco,hold_slack_ns,0.009516
 fecd-eco,max_delays_ns,10.941
 fecd-eco,period_ns,0.941
-fecd-eco,power_mw,67.1255
-fecd-eco,setup_slack_ns,0.065937
+fecd-eco,power_mw,67.2187
+fecd-eco,setup_slack_ns,0.054951
 fecd-eco,synth_cells,75282
 fecd-eco,timed_endpoints,63192
-fecd-eco,wire_length_um,736395
+fecd-eco,wire_length_um,731841
 fecd_fast,bench_array_words_per_cycle,0.864
 fecd_fast,bench_cycles,71954
 fecd_fast,bench_missed_retires,0
@@ -52,16 +52,16 @@ fecd_fast,bench_stream_gbps_from_arrival,33.72
 fecd_fast,bench_stress_missed_retires,37
 fecd_fast,bench_stress_passes_mean,0.93
 fecd_fast,bench_stress_passes_min,0
-fecd_fast,cell_area_um2,12567
+fecd_fast,cell_area_um2,12419.4
 fecd_fast,core_area_um2,44103.9
 fecd_fast,die_area_um2,45072
 fecd_fast,excepted_endpoints,516
 fecd_fast,exceptions,8
-fecd_fast,hold_slack_ns,0.00915
+fecd_fast,hold_slack_ns,0.009516
 fecd_fast,max_delays_ns,10.888
 fecd_fast,period_ns,0.888
-fecd_fast,power_mw,68.675
-fecd_fast,setup_slack_ns,0.012938
+fecd_fast,power_mw,68.7735
+fecd_fast,setup_slack_ns,0.015326
 fecd_fast,synth_cells,75282
 fecd_fast,timed_endpoints,63192
-fecd_fast,wire_length_um,736395
+fecd_fast,wire_length_um,731841
