@@ -29,10 +29,9 @@ name = "shift"
 sdc = ["constraints/fecd.sdc"]
 vars = { GRADE = "standard" }
 
-# recovered leakage at TT must stay below the routed leakage of release 1.4's layout without the sizing pass
-# at placement, which make leakage read as 1,103.2 uW (run r30); the routed layout with the pass reads
-# 1,123.4 uW (run r31), so the goal stays at the lower figure; sign-off gives no Vt mix figure, so make vt-mix
-# holds the shares, and make leakage-recovery compares the two layouts by its own figures
+# recovered leakage at TT must stay below release 1.4's first routed figure, 1,103.2 uW by make leakage (run
+# r30); make leakage-recovery holds it below the routed layout that it was recovered from, by its own figures,
+# and since sign-off gives no Vt mix figure, make vt-mix holds the shares
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.103
