@@ -72,32 +72,32 @@ scan       ``scan_in``, ``scan_out``, ``scan_en``        both        shift
 
 The port figures do not depend on the clock period, so both grades are compared against the same models, and the clock periods are what tell the SDC files of the two grades apart.
 
-The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. In r31 it covered the 209,840 instances, fill and decap cells included, and the 419,680 VDD and VSS pins among 763,657 connected pins and ports.
+The database is the ECO stage's DEF, from which the netlists were written, read into OpenROAD. Sign-off's LVS holds the GDS to that database and reads no netlist, so this check is what ties fecd_supplies.v to the layout. In r32 it covered the 209,874 instances, fill and decap cells included, and the 419,748 VDD and VSS pins among 762,006 connected pins and ports.
 
 The flat timing runs in the timer that wrote the models, so that the comparison shows what the models leave out rather than the delay calculation of two timers. It is taken with an ideal clock edge at the clock pins, a sharp input edge and 5 fF on every output. At a sharp edge the setup and hold arcs are read at their first table point, and the top's 5% on a whole delay arc equals the flat timing's 5% on each cell and wire. What remains is the shape of each clock-to-output arc between its load points of 2.88 fF and 11.52 or 23.04 fF, which the top interpolates at 5 fF. On the recovered layout of r14 the slope of each table below 2.88 fF bounded that error to 1.68 ps at SS (``scan_out[6]``), 1.14 ps at TT and 0.86 ps at FF, or 1.76 ps once derated, which sets the tolerance of 2 ps (``VIEW_TOLERANCE``).
 
 ``make views-check FAULT=pin`` checks a copy of the views whose LEF lacks ``scan_out[7]``. ``FAULT=timing`` shifts every value of the setup arc of ``in_valid`` in a copy of fecd_SS.lib by 5 ps (``FAULT_ARC``, ``FAULT_CORNER``, ``FAULT_SHIFT``), and ``FAULT=netlist`` puts one cell's VDD pin on VSS in a copy of fecd_supplies.v. Each of the three must fail. The timing fault fails in the ingress group at SS at both grades, and in r20 it failed as ``FAIL SS standard func  ingress  142 ports  268 figures, worst in_valid setup: flat 131.1, model 136.1, difference +5.0 ps``, with the same line for the fast grade.
 
-On the recovered layout of r31 every group is within 0.5 ps at both grades, and the two grades give the same figures. The worst difference of each group is always a clock to output:
+On the recovered layout of r32 every group is within 0.7 ps at both grades, and the two grades give the same figures. The worst difference of each group is a clock to output, but at FF in the ingress group, where every figure agrees within 0.05 ps:
 
 ======  ========  =====  =============================================  =========  ==========  ===============
 corner  group     ports  worst figure                                   flat (ps)  model (ps)  difference (ps)
 ======  ========  =====  =============================================  =========  ==========  ===============
-SS      ingress   142    latest clock to ``in_ready``                   478.0      478.0       +0.1
-SS      flip      98     earliest clock to ``flip_data[91]``            342.4      342.3       -0.1
-SS      retire    37     latest clock to ``retire_corrections[7]``      481.5      481.9       +0.4
-SS      register  75     latest clock to ``reg_rdata[28]``              225.0      225.1       +0.2
-SS      scan      17     latest clock to ``scan_out[5]``                587.9      588.4       +0.5
-TT      ingress   142    latest clock to ``in_ready``                   336.7      336.9       +0.2
-TT      flip      98     latest clock to ``flip_mask[1]``               308.5      308.9       +0.4
-TT      retire    37     latest clock to ``retire_phases[2]``           348.2      348.6       +0.4
-TT      register  75     latest clock to ``reg_rdata[1]``               160.2      160.3       +0.1
-TT      scan      17     latest clock to ``scan_out[0]``                371.7      372.2       +0.5
-FF      ingress   142    latest clock to ``in_ready``                   256.6      256.9       +0.2
-FF      flip      98     latest clock to ``flip_data[9]``               225.2      225.6       +0.4
-FF      retire    37     latest clock to ``retire_phases[1]``           273.7      274.0       +0.2
-FF      register  75     latest clock to ``reg_rdata[10]``              116.3      116.4       +0.1
-FF      scan      17     latest clock to ``scan_out[1]``                285.6      286.1       +0.4
+SS      ingress   142    latest clock to ``in_ready``                   463.4      463.8       +0.4
+SS      flip      98     latest clock to ``flip_data[56]``              443.9      444.6       +0.7
+SS      retire    37     latest clock to ``retire_block[0]``            501.5      502.2       +0.7
+SS      register  75     latest clock to ``reg_rdata[6]``               229.3      229.5       +0.2
+SS      scan      17     latest clock to ``scan_out[6]``                626.7      627.4       +0.7
+TT      ingress   142    latest clock to ``in_ready``                   327.0      327.3       +0.3
+TT      flip      98     latest clock to ``flip_mask[2]``               319.2      319.6       +0.4
+TT      retire    37     latest clock to ``retire_corrections[7]``      355.1      355.5       +0.4
+TT      register  75     latest clock to ``reg_rdata[11]``              165.4      165.6       +0.1
+TT      scan      17     latest clock to ``scan_out[6]``                446.6      446.9       +0.4
+FF      ingress   142    setup at ``in_row[6]``                         -62.0      -61.9       +0.0
+FF      flip      98     latest clock to ``flip_mask[1]``               258.3      258.7       +0.4
+FF      retire    37     latest clock to ``retire_corrections[10]``     272.7      273.0       +0.3
+FF      register  75     latest clock to ``reg_rdata[14]``              117.9      118.0       +0.1
+FF      scan      17     latest clock to ``scan_out[3]``                279.7      280.2       +0.5
 ======  ========  =====  =============================================  =========  ==========  ===============
 
 Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]`` and ``scan_en`` have no arc on either side. Every figure of each group is written to ``build/own/views/figures_MODE_GRADE_CORNER.txt``. The models give these figures at the flip link, and the other ports are in the same files:
@@ -106,9 +106,9 @@ Bits 31 and 30 of each ``in_data`` lane, ``reg_addr[1:0]``, ``reg_wdata[31:16]``
 corner  setup at          hold at          clock to flip_valid,  clock to flip_valid,
         flip_ready (ps)   flip_ready (ps)  latest (ps)           earliest (ps)
 ======  ================  ===============  ====================  ====================
-SS      -45.5             187.0            386.9                 331.4
-TT      -35.9             142.0            285.7                 246.0
-FF      -24.2             117.4            229.2                 196.9
+SS      -55.3             198.4            419.3                 361.1
+TT      -44.5             150.2            305.9                 265.9
+FF      -34.3             121.4            241.2                 211.1
 ======  ================  ===============  ====================  ====================
 
 The hold figures are large because the input registers are clocked behind the block's tree (see Clocks). On the recovered layout of r14, OpenROAD's own timer, reading the same netlist and SPEF, gave 6.7 ps less setup and 5.4 ps less hold than the model at ``in_valid`` at SS and 3.8 ps less hold at ``flip_ready``, and agreed within 1 ps at every other port. A top that is timed in another tool should allow for such differences at the block's high-fanout inputs.
@@ -132,12 +132,12 @@ The block routes its signals on M2 to M7 and its supplies up to M9, and the abst
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen of each on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r31 (0.75%, 5.2 mV on VDD, and 0.71%, 5.0 mV on VSS, at 941 ps) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
+The block has one supply pair, VDD and VSS. The power grid ends in straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um, which are the supply pins of the abstract: seven straps of each net on M8 and fourteen of each on M9. The top connects its grid to the M9 straps by vias from its own M9 or by landing bumps on them. The static IR drop of r32 (0.75%, 5.2 mV on VDD, and 0.71%, 5.0 mV on VSS, at 941 ps) was measured with the supplies fed over every M9 pin, so a top that feeds fewer straps must allow for a larger drop inside the block. The macros' own supplies are joined to the block's grid inside the block.
 
 Power
 -----
 
-On the testbench's workload at TT, sign-off reads the recovered layout at 67.13 mW at 941 ps and 68.68 mW at 888 ps (run r31), against 66.99 and 68.54 mW in release 1.3. Of each, 40 mW is an assumed 5 mW a macro and about 7.0 to 7.4 mW the macros' Liberty power. The specification, section Power, gives the split by group.
+On the testbench's workload at TT, sign-off reads the recovered layout at 67.22 mW at 941 ps and 68.77 mW at 888 ps (run r32), against 66.99 and 68.54 mW in release 1.3. Of each, 40 mW is an assumed 5 mW a macro and about 7.0 to 7.4 mW the macros' Liberty power. The specification, section Power, gives the split by group.
 
 The macro figures are estimates on fakeram_256x128's Liberty view, which charges its clock pin on every edge. The block clocks each macro only in the cycles that access it, through a clock gate in front of its clock pin, which saves about 17 mW at 941 ps on that model. With a compiled SRAM that gates itself on its enable, the gates would save only the clock pin's load and the branch to it, and the macros' share would follow that SRAM's own model. The top's power analysis should use the real macro's model with the top's own activity.
 
@@ -151,24 +151,24 @@ clk         941 ps (standard) or 888 ps (fast)     LVT BUFx12 and BUFx8, SLVT IC
 reg_clk     4 ns                                   LVT BUFx12 and BUFx8
 ==========  =====================================  =====================================================================
 
-Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. Each macro clock pin is driven by a clock gate of its own, which opens only in the cycles that access the macro, and the gated macro clocks are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The tree is the same at both grades. Sign-off of the recovered layout in r31 gives these figures of the tree:
+Each tree starts at its port and was built for SS with at most 25 ps of skew and 70 ps of slew. Each macro clock pin is driven by a clock gate of its own, which opens only in the cycles that access the macro, and the gated macro clocks are branches of the register tree, balanced against the flops. The clocks are asynchronous to each other, and in shift mode both run at 10 ns. The tree is the same at both grades. Sign-off of the recovered layout in r32 gives these figures of the tree:
 
 =========================================  ====================================
-figure (r31)                               value
+figure (r32)                               value
 =========================================  ====================================
-mean clock arrival at the port registers   ``clk`` 282, 207 and 164 ps at SS, TT and FF, ``reg_clk`` 62, 45 and 36 ps
-skew at the port registers, SS             10.6 ps (limit 44.4 ps at 888 ps, 47.05 ps at 941 ps)
-clock-pin slew at TT                       43.3 ps (limit 60 ps)
+mean clock arrival at the port registers   ``clk`` 286, 209 and 166 ps at SS, TT and FF, ``reg_clk`` 61, 45 and 36 ps
+skew at the port registers, SS             11.0 ps (limit 44.4 ps at 888 ps, 47.05 ps at 941 ps)
+clock-pin slew at TT                       39.3 ps (limit 60 ps)
 =========================================  ====================================
 
-The models of r31 give the insertion delay from each clock pin, at a sharp clock edge:
+The models of r32 give the insertion delay from each clock pin, at a sharp clock edge:
 
 ======  ======================  ======================
 corner  clk, min to max (ps)    reg_clk, min to max (ps)
 ======  ======================  ======================
-SS      234 to 286              52 to 63
-TT      175 to 215              39 to 44
-FF      140 to 177              31 to 35
+SS      243 to 301              52 to 62
+TT      182 to 218              39 to 44
+FF      146 to 173              32 to 34
 ======  ======================  ======================
 
 The top must treat ``clk`` and ``reg_clk`` of the block as sinks with this insertion delay, so that the block's registers are clocked together with the top's registers that talk to it. Without that, the block's inputs need a hold time of about the insertion delay, as the hold figures under Views show.
@@ -221,10 +221,10 @@ Each macro's clock passes through a clock gate in the block, enabled by the macr
 Hold at the top
 ---------------
 
-After leakage recovery the block's own worst hold slack in r31 is +9.2 ps at FF, +14.7 ps at TT and +22.1 ps at SS, at both grades, after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
+After leakage recovery the block's own worst hold slack in r32 is +9.5 ps at FF, +15.8 ps at TT and +26.4 ps at SS, at both grades, after repair with a 10 ps margin. Every input is registered behind the block's clock tree, so a late arrival of the block's clock relative to the top's launching registers adds to the hold that the block's inputs need. The top should:
 
 * balance the block's clock pins against its own registers with the insertion delays of the models, at each corner;
-* repair hold at FF on every path into and out of the block with at least 10 ps of margin, since the block keeps only +9.2 ps inside;
+* repair hold at FF on every path into and out of the block with at least 10 ps of margin, since the block keeps only +9.5 ps inside;
 * time the paths across the block's edge with the models and derate their delay arcs as its own cells, or time the block flat with fecd.v and the SPEF of the corner, which is the more exact of the two.
 
 What was not checked
