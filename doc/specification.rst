@@ -353,7 +353,7 @@ Floorplan
 
 The core is a 2:1 rectangle at 54% utilization, counted as cells, taps and macros over the core on the final layout. The eight macros (16.72 x 84 um each) stand in one row along the north edge, unrotated, banks 0 to 7 from west to east. Their pins are all on one edge, so the even bank of each stream is mirrored to face east and the odd bank faces west, across a pin channel of about 13 um where the stream's write muxes, read mux stage and hold buffers sit. The band below the row holds the decoders in its middle, the update path and issue logic near the macros' feet, the ingress at the west end, the flip FIFO and the flip port registers at the east end, and the register block and retire logic at the south edge by their pins. Signals route on M2 to M7 (M1 carries only the cells' own shapes and rails), and the power grid ends in M8 and M9 straps, which are the block's supply pins.
 
-The outline is sized at the floorplan from the synthesized netlist, before the layout adds its cells. The final area is estimated as the synthesized logic with each flop grown by its scan twin (0.0729 um^2), grown again by 4.7% for the clock tree, port buffers and setup repair, plus 0.003 um^2 of hold cells a flop and 0.087 um^2 a macro input, plus the taps and the macros. The growth was measured on the final layout of run r09, in which the synthesized 11,006 um^2 of logic and 15,040 flops became 12,676 um^2 of cells. The hold cells were measured on run r21, the first layout whose chains were stitched again after the tree (section Scan), where the register paths took 44.6 um^2 over 15,140 flops and the 1,104 macro inputs 96.1 um^2. Stitched by location alone, the register paths had taken 408 to 571 um^2 (0.028 um^2 a flop), mostly on scan paths between neighbours on different leaf buffers. The hold cells vary from layout to layout. On release 1.2's layout (run r23, rebuilt by r26) they took 41.5 um^2 on register paths and 98.5 um^2 at the macro inputs, whose gated clocks arrive at 256.6 to 268.2 ps at SS (``make macro-clock``, with the early derate), against 278.9 to 286.0 ps behind release 1.1's buffers, so more of the macros' hold is paid in cells. On release 1.3's layout (run r29) they took 79.1 um^2 on register paths and 115.2 um^2 at the macro inputs. On the layout of release 1.4 (run r31), after the placement's sizing pass (section Timing), they take 101.4 um^2 on register paths, 31.3 um^2 of it at scan inputs, and 155.7 um^2 at the macro inputs, whose gated clocks arrive at 264.3 to 274.5 ps at SS, against 141.4 um^2 estimated. For that netlist the estimate is about 23,780 um^2 of cells, taps and macros (53.9% of the core), against 23,997.5 um^2 measured (54.41%).
+The outline is sized at the floorplan from the synthesized netlist, before the layout adds its cells. The final area is estimated as the synthesized logic with each flop grown by its scan twin (0.0729 um^2), grown again by 4.7% for the clock tree, port buffers and setup repair, plus 0.003 um^2 of hold cells a flop and 0.087 um^2 a macro input, plus the taps and the macros. The growth was measured on the final layout of run r09, in which the synthesized 11,006 um^2 of logic and 15,040 flops became 12,676 um^2 of cells. The hold cells were measured on run r21, the first layout whose chains were stitched again after the tree (section Scan), where the register paths took 44.6 um^2 over 15,140 flops and the 1,104 macro inputs 96.1 um^2. Stitched by location alone, the register paths had taken 408 to 571 um^2 (0.028 um^2 a flop), mostly on scan paths between neighbours on different leaf buffers. The hold cells vary from layout to layout. On release 1.2's layout (run r23, rebuilt by r26) they took 41.5 um^2 on register paths and 98.5 um^2 at the macro inputs, whose gated clocks arrive at 256.6 to 268.2 ps at SS (``make macro-clock``, with the early derate), against 278.9 to 286.0 ps behind release 1.1's buffers, so more of the macros' hold is paid in cells. On release 1.3's layout (run r29) they took 79.1 um^2 on register paths and 115.2 um^2 at the macro inputs. On the layout of release 1.4 (run r32) they take 42.4 um^2 on register paths, 20.1 um^2 of it at scan inputs, and 129.7 um^2 at the macro inputs, whose gated clocks arrive at 255.7 to 277.7 ps at SS, against 141.4 um^2 estimated. For that netlist the estimate is about 23,780 um^2 of cells, taps and macros (53.9% of the core), against 23,849.8 um^2 measured (54.08%).
 
 The core then takes the fewest rows whose estimated utilization is at most 54%, with the die twice as wide as high and the core 1.08 um inside it. For the released netlist that is 548 rows, a core of 298.08 x 147.96 um and a die of 300.24 x 150.12 um (45,072 um^2), while the specification's outline, 54% of r08's final 24,908 um^2, allows at most 47,120 um^2. A row more or less moves the die by about 165 um^2. Release 1.2's die, for a netlist with the decoders' power tables, was 304.02 x 152.01 um (46,214 um^2, 555 rows), and release 1.1's, sized with the old hold-cell figure, 306.18 x 153.09 um (46,873 um^2).
 
@@ -409,7 +409,7 @@ register port   50% of 4 ns  2 ns in and out              2 ns
 
 The paths that set the floorplan are the SRAM read through the bank mux to the lane registers, the issue hazard check into the macros' address pins, the update writes to any bank, and the flip link, which has only its port register, so the flip FIFO's output register sits at the east pins.
 
-Long paths are judged at placement, before the clock tree, at SS and 888 ps with scan flops, clock gates, OCV and uncertainty in. Placed setup slack must be within 5% of the period (-44.4 ps), and ``make placed-setup`` fails on a placement that is worse, or worse than the figure that tb/pending lists while the bar is missed. The timing-driven placer sizes the netlist twice while its cells are still spreading, and those passes take drive and fast thresholds from paths that have slack at that moment, some of which the settled placement makes late. The placement stage therefore sizes the settled placement once more, without new buffers, before the cells are legalized. Release 1.4's layout reads -41.6 ps (TNS -490.2 ps), at the register block's ``missed_count[1]`` and then decoder 3's stage-2 register of D^(5/2) E^-1 (run r31).
+Long paths are judged at placement, before the clock tree, at SS and 888 ps with scan flops, clock gates, OCV and uncertainty in. Placed setup slack must be within 5% of the period (-44.4 ps), and ``make placed-setup`` fails on a placement that is worse, or worse than the figure that tb/pending lists while the bar is missed. The timing-driven placer sizes the netlist twice while its cells are still spreading, and those passes take drive and fast thresholds from paths that have slack at that moment, some of which the settled placement makes late. The placement stage therefore repairs setup once more on the settled placement, by sizing and buffering, before the cells are legalized. Release 1.4's layout reads -33.6 ps (TNS -277.2 ps), at decoder 3's stage-2 register of D^(5/2) E^-1 and then the flip FIFO's ``done_seq[4]`` (run r32).
 
 Speed grades
 ~~~~~~~~~~~~
@@ -436,31 +436,31 @@ Power
 
 The block's power on the workload at TT is set by the eight macros. Sign-off adds an assumed 5 mW a macro (40 mW in all) to what the Liberty views give, and the design cannot move that share. The rest is recovered by three measures: a clock gate in front of each macro, clock gates on registers that load rarely, and a second stitch of the scan chains that removes most hold cells. Each measure keeps every cycle at the ports, and the lockstep comparison with release 1.0's RTL holds the RTL to that (section Verification).
 
-The table gives the recovered layout, which is handed off, at both grades, for release 1.3 (run r29) and release 1.4 (run r31). Release 1.2's layout read 67.73 mW at 941 ps and 69.32 mW at 888 ps (run r26), and release 1.1's 86.88 mW and 89.61 mW (run r20).
+The table gives the recovered layout, which is handed off, at both grades, for release 1.3 (run r29) and release 1.4 (run r32). Release 1.2's layout read 67.73 mW at 941 ps and 69.32 mW at 888 ps (run r26), and release 1.1's 86.88 mW and 89.61 mW (run r20).
 
 ==================================  ===========  ===========  ===========  ===========
 group (mW, TT)                      941 ps, 1.3  941 ps, 1.4  888 ps, 1.3  888 ps, 1.4
 ==================================  ===========  ===========  ===========  ===========
 macros, Liberty view                7.03         7.04         7.39         7.40
 macros, assumed 5 mW each           40.00        40.00        40.00        40.00
-clock tree                          3.25         3.29         3.44         3.48
-clock gates                         0.10         0.10         0.11         0.11
-hold cells                          0.11         0.13         0.12         0.14
-flops, decoders                     2.25         2.31         2.38         2.44
-flops, bank muxing and issue        2.93         2.95         3.11         3.12
+clock tree                          3.25         3.65         3.44         3.87
+clock gates                         0.10         0.09         0.11         0.10
+hold cells                          0.11         0.10         0.12         0.11
+flops, decoders                     2.25         2.24         2.38         2.37
+flops, bank muxing and issue        2.93         2.92         3.11         3.10
 flops, scheduler                    1.43         1.51         1.52         1.60
-flops, update path                  1.03         1.03         1.09         1.09
-flops, flip FIFO                    0.57         0.57         0.60         0.60
+flops, update path                  1.03         1.02         1.09         1.08
+flops, flip FIFO                    0.57         0.54         0.60         0.57
 flops, ingress                      0.30         0.30         0.32         0.32
 flops, register block               0.00         0.00         0.00         0.00
 flops, register port                0.02         0.02         0.02         0.02
-other buffers and inverters         2.83         2.71         3.00         2.87
-logic                               5.11         5.17         5.42         5.48
-total                               66.99        67.13        68.54        68.68
+other buffers and inverters         2.83         2.69         3.00         2.85
+logic                               5.11         5.09         5.42         5.39
+total                               66.99        67.22        68.54        68.77
 limit                                            70.0                      72.0
 ==================================  ===========  ===========  ===========  ===========
 
-By sign-off's own groups, release 1.4 gives 47.04 mW in macros, 8.69 in sequential cells, 8.01 in combinational cells and 3.39 in the clock network at 941 ps, and 47.40, 9.20, 8.49 and 3.59 mW at 888 ps. Leakage is about 1.06 mW of each total. The routed layout before leakage recovery reads 67.49 mW at 941 ps, against 67.31 mW in release 1.3. The scheduler's flops take 0.08 mW more than in release 1.3, for the 55 registers of the owed boundaries and the block-number wait, and the other buffers and inverters 0.12 to 0.13 mW less on this layout. The sizing pass at placement (section Timing) costs 0.20 mW at 941 ps against release 1.4's layout without it (run r30), mostly in logic, the decoders' flops and hold cells. The decoders' arithmetic of release 1.3 takes 0.46 to 0.48 mW less in logic than the tables of release 1.2 did, and 0.08 to 0.09 mW less in flops. The activity comes from a simulation without cell delays, so glitches are not counted, and arithmetic built of XOR trees glitches more than a table. The logic figures are therefore a lower bound for the decoders.
+By sign-off's own groups, release 1.4 gives 47.04 mW in macros, 8.56 in sequential cells, 7.88 in combinational cells and 3.74 in the clock network at 941 ps, and 47.40, 9.07, 8.35 and 3.97 mW at 888 ps. Leakage is about 1.07 mW of each total. The routed layout before leakage recovery reads 67.36 mW at 941 ps, against 67.31 mW in release 1.3. The scheduler's flops take 0.08 mW more than in release 1.3, for the 55 registers of the owed boundaries and the block-number wait, and the other buffers and inverters 0.14 to 0.15 mW less on this layout. The clock tree of this layout holds 989 cells and takes 0.39 mW more at 941 ps than the 899 of release 1.4's first layout without the setup repair at placement (run r30), which is most of the 0.30 mW between the two, and why the tree grew was not traced. The decoders' arithmetic of release 1.3 takes 0.46 to 0.48 mW less in logic than the tables of release 1.2 did, and 0.08 to 0.09 mW less in flops. The activity comes from a simulation without cell delays, so glitches are not counted, and arithmetic built of XOR trees glitches more than a table. The logic figures are therefore a lower bound for the decoders.
 
 The figures are sign-off's, on the testbench's workload run at the grade's period, from its table of instances (``make power-groups``). A flop is counted in the unit of its instance name. Logic and buffers lose their hierarchy in synthesis, so they are given for the block as a whole.
 
@@ -499,7 +499,7 @@ Hold cells
 
 Release 1.1's layout held 6,068 hold cells (483.0 um^2), and 4,126 of their 5,245 chains ended at a scan input, between neighbours in a chain that hung on different leaf buffers. With the chains stitched again after the tree (section Scan), release 1.2's layout held 1,623 (140.0 um^2), of which 215 in 192 chains at scan inputs, 1,124 at the macro inputs, whose fakeram needs about 50 ps of hold at every corner, and 284 elsewhere. The floorplan's estimate follows (section Floorplan), and with it the die, from 46,873 to 46,214 um^2 at the same 54% utilization.
 
-Release 1.3's layout held 2,282 (194.3 um^2): 292 at scan inputs, 1,308 at the macro inputs and 682 elsewhere, mostly at the ingress registers behind the input ports. Release 1.4's layout (run r31) holds 3,003 (257.1 um^2): 394 at scan inputs, 1,764 at the macro inputs and 845 elsewhere (``make hold-cells``). Without the sizing pass at placement (section Timing) the same netlist took 2,145 (run r30). The stitches that carry the chain ends (section Scan) added about 550 on release 1.2's RTL, and the rise was not traced further. Hold repair keeps its padding off the port paths, and repairs a port path only where it misses the margin, so no output path carries a delay cell (``make port-cells``).
+Release 1.3's layout held 2,282 (194.3 um^2): 292 at scan inputs, 1,308 at the macro inputs and 682 elsewhere, mostly at the ingress registers behind the input ports. Release 1.4's layout (run r32) holds 1,989 (172.2 um^2): 265 at scan inputs, 1,469 at the macro inputs and 255 elsewhere (``make hold-cells``). The stitches that carry the chain ends (section Scan) added about 550 on release 1.2's RTL, and the rise was not traced further. Hold repair keeps its padding off the port paths, and repairs a port path only where it misses the margin, so no output path carries a delay cell (``make port-cells``).
 
 Leakage recovery
 ----------------
