@@ -37,4 +37,5 @@ r28    ECO, own checks             6655e64       +13.5     0         +9.3      0
 r29    release, SIGNOFF PASS       6655e64       +14.6     0         +8.8      0         0          21,524       r29-release-1.3.rst
 r30    release, SIGNOFF PASS       b57ebb8       +12.4     0         +8.1      0         0          21,565       r30-release-1.4.rst
 r31    release, SIGNOFF PASS       4b0f427       +12.9     0         +9.2      0         0          21,565       r31-placed-sizing.rst
+r32    release, SIGNOFF PASS       589610d       +15.3     0         +9.5      0         0          21,565       r32-placement-repair.rst
 =====  ==========================  ============  ========  ========  ========  ========  =========  ===========  ================================
