@@ -724,14 +724,16 @@ signoff: final eco
 	$(MAKE) views-check || status=1; \
 	exit $$status
 
-# what every landing must pass, in two lines that run side by side: the testbench's sign-off checks with the
-# lockstep comparison against release 1.0's RTL, and the flow to placement with its checks
+# what every landing must pass, in two lines that run side by side: the testbench's sign-off checks with its
+# runs at five and six decoders and the lockstep comparison against release 1.0's RTL, and the flow to
+# placement with its checks
 CI_MUTANT_JOBS ?= 8
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
 	$(MAKE) test
+	$(MAKE) bench-decoders
 	$(MAKE) decoder-proof
 	$(MAKE) lockstep
 	$(MAKE) coverage
