@@ -54,7 +54,7 @@ First review
      - ``DECODERS`` of 5 or 6 gets no data from a four-lane word.
      - medium
      - Above 4, issue reads a second word from another stream of the same parity at the pair position of a frame (every second cycle on parity 0 with 6 decoders, and at 5 a four-cycle frame whose pair position repeats until a pair issues), and a lane buffer feeds the decoders from both words. The results are realigned so that a word's lanes reach the result stage together, and the update queues, the flip FIFO and the result counting take two words a cycle. Other values stop elaboration. The closed block keeps 4, where the second word is not generated and the synthesized netlist is the same as before.
-     - first synthesis cell count; ``test=array`` holds the words issued to one a cycle at 4 decoders, and ``make bench-decoders`` (in ``make signoff``) runs it and the other runs at 5 and 6, where it must exceed one a cycle (1.078 and 1.155 words a cycle); at 4 the synthesized netlist is the same byte for byte as before
+     - first synthesis cell count; ``test=array`` holds the words issued to one a cycle at 4 decoders, and ``make bench-decoders`` (in CI and ``make signoff``) runs it and the other runs at 5 and 6, where it must exceed one a cycle (1.078 and 1.155 words a cycle); at 4 the synthesized netlist is the same byte for byte as before
    * - 9
      - The locked size limit allows up to 150,000 cells against a planned 50,000.
      - medium
